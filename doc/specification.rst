@@ -1,0 +1,436 @@
+Garrya-HSU specification
+========================
+
+Garrya-HSU is the halo suppressor of a 1080p120 local-dimming LCD controller.
+It receives four pixels per clock from the light-spread model, finds small
+bright objects on dark ground, builds a distance map around them, limits the
+backlight of each of the 576 zones by its distance to the nearest object, and
+lifts the gain of the object's own pixels so that they keep their luminance
+under the capped backlight. The caps leave on a valid/ready stream to the
+backlight driver. Software sets thresholds, weights and curves over APB.
+
+The block is closed flat in the sky130 high-density library at 75 MHz with
+eight SRAM macros. This document is the specification. The ports and
+registers are listed in the interface description (Garrya-HSU interface),
+and the results of the plan's review are in the design review record.
+
+
+Frame and pixel format
+----------------------
+
+A frame is a raster of active lines. The input is qualified by ``pix_in_de``
+and all syncs are active high. Four pixels arrive on every clock in which
+``pix_in_de`` is high. Pixel ``k`` of a clock (``k`` = 0 is the leftmost)
+occupies bits ``40k+39`` to ``40k`` of ``pix_in_data``:
+
+=========  ====================
+Bits       Field
+=========  ====================
+39:30      gain
+29:20      red
+19:10      green
+9:0        blue
+=========  ====================
+
+The brightness of a pixel is ``b = max(red, green, blue)``.
+
+A *line* is a run of consecutive clocks with ``pix_in_de`` high. Clock ``t``
+of a line (``t`` = 0 for the first) carries pixels ``x = 4t`` to ``4t+3``. A
+*VS pulse* is a rising edge of ``pix_in_vs`` followed by its falling edge.
+``pix_in_hs`` is carried to the output and is not otherwise used.
+
+The product raster is CEA-861 1080p120 at four pixels per clock: 550 clocks per
+line (480 active), 1125 lines per frame (1080 active), and 45 lines (24,750
+clocks) of vertical blanking.
+
+Geometry
+~~~~~~~~
+
+The active width ``W`` and height ``H`` are programmed, ``W = 16 * WIDTH_CELLS``
+(16 to 1920) and ``H = 8 * HEIGHT_UNITS`` (8 to 1080). The frame is divided
+into cells of 16 x 16 pixels, ``C = W / 16`` columns and ``R = ceil(H / 16)``
+rows. When ``H`` is an odd multiple of 8 the last cell row is 8 lines tall. A
+cell column spans four clocks of a line.
+
+A pixel is *in frame* when its line index ``y < H`` and its clock index
+``t < W / 4``. Pixels that are not in frame pass unchanged and set the sticky
+``GEOMETRY`` status bit, as described under frame sequencing.
+
+Horizontal blanking (``pix_in_de`` low between two lines of a frame) must be
+at least 48 clocks. Vertical blanking must be long enough for the update,
+as given under the blanking schedule.
+
+Frame sequencing
+~~~~~~~~~~~~~~~~
+
+After a pixel-domain reset the block waits for a complete VS pulse. Lines seen
+before the end of that pulse pass unchanged and are not counted.
+
+The first line that starts after the end of a VS pulse is line 0 of a frame
+(the *frame start*). Lines are then counted in order. Once ``H`` lines have
+ended the frame is *complete*, and its update starts on the clock after the
+last pixel of line ``H-1``. Further lines before the next VS pulse pass
+unchanged and set ``GEOMETRY``.
+
+The following set ``GEOMETRY`` and make the frame *incomplete*:
+
+* a line of a frame shorter than ``W / 4`` clocks,
+* a rising edge of ``pix_in_vs`` before ``H`` lines have ended.
+
+A line longer than ``W / 4`` clocks sets ``GEOMETRY``. Its extra clocks pass
+unchanged, and the frame stays complete. An incomplete frame starts no update.
+
+A VS pulse whose rising edge comes after the end of an earlier VS pulse with
+no line between them is an *empty frame*. It sets the sticky ``EMPTY_FRAME``
+bit and invalidates the map.
+
+The frame counter (``STATUS.FRAME_COUNT``) counts frame starts since the
+pixel-domain reset, modulo 65,536.
+
+Maps and their use
+~~~~~~~~~~~~~~~~~~
+
+A frame is *built* when a valid settings set is present at its frame start
+(see settings). The statistics, detector, dilation and distance units work on
+every built frame, and a built, complete frame starts an update in the
+blanking after it. A successful update ends with the map *ready*.
+
+At a frame start the map is *used* by that frame if it is ready, and it stops
+being ready at that moment. A map is therefore used by exactly the frame that
+follows its update. If the frame start arrives while an update is still
+running, the update is abandoned, the sticky ``LATE`` bit is set, no caps are
+sent for it, and the frame passes unchanged. A pixel-domain reset and an empty
+frame also clear the ready map.
+
+Each frame therefore uses the map of the frame before it. A frame that does
+not use a map passes every pixel unchanged.
+
+
+Map pipeline
+------------
+
+All quantities below are unsigned integers unless stated. ``S(v)`` means
+``min(v, 15)``. Cells, zones and neighbours outside the frame are ignored,
+not treated as zero, unless stated.
+
+Statistics
+~~~~~~~~~~
+
+For every cell ``(r, c)`` of a built frame, the statistics unit forms the
+largest brightness ``max(r, c)`` and the sum of the brightness of its in-frame
+pixels. Its mean is ``mean(r, c) = sum >> 8``, or ``sum >> 7`` for an 8-line
+last row (floor division by the pixel count).
+
+Detector
+~~~~~~~~
+
+A cell is *flagged* when ``max(r, c) >= BRIGHT`` and every one of its eight
+neighbours that lies in the frame has ``mean <= DARK``. The level of a cell is
+``level(r, c) = max(r, c)`` if it is flagged and 0 otherwise.
+
+Dilation
+~~~~~~~~
+
+``dil(r, c)`` is the largest ``level`` over the cells ``(r', c')`` in the frame
+with ``|r' - r| <= 3`` and ``|c' - c| <= 3``. It is computed as a horizontal
+7-maximum followed by a vertical 7-maximum, which gives the same result.
+
+Distance
+~~~~~~~~
+
+A cell is a *seed* when ``dil(r, c) >= SEED``. The forward pass visits the
+cells in raster order (rows top to bottom, columns left to right):
+
+``f(r, c) = min(init, S(f(r, c-1) + A), S(f(r-1, c-1) + B), S(f(r-1, c) + A), S(f(r-1, c+1) + B))``
+
+where ``init`` is 0 for a seed and 15 otherwise, ``A`` and ``B`` are the
+chamfer weights, and terms whose cell lies outside the frame are left out.
+The backward pass visits the cells in reverse raster order:
+
+``d(r, c) = min(f(r, c), S(d(r, c+1) + A), S(d(r+1, c+1) + B), S(d(r+1, c) + A), S(d(r+1, c-1) + B))``
+
+``d`` is the distance map, four bits per cell.
+
+Zones
+~~~~~
+
+The zone grid has ``ZONE_COLS`` x ``ZONE_ROWS`` zones (up to 32 x 18) of
+``ZONE_W`` x ``ZONE_H`` pixels (each at least 16). An in-frame pixel
+``(x, y)`` lies in zone column ``min(x / ZONE_W, ZONE_COLS - 1)`` and zone row
+``min(y / ZONE_H, ZONE_ROWS - 1)`` (integer division). A cell *overlaps* every
+zone that holds one of its in-frame pixels, so a cell overlaps at most two
+zone columns and two zone rows. Zones are numbered ``z = row * ZONE_COLS +
+col``.
+
+For each zone of the grid:
+
+* ``level`` is the largest ``max(r, c)`` of the cells that overlap it, or 0,
+* ``dmin`` is the smallest ``d(r, c)`` of the cells that overlap it, or 15,
+* the zone is *dark* when ``level <= DARK``.
+
+Cap and lift
+~~~~~~~~~~~~
+
+Let ``F`` be ``GAIN_FRAC_BITS`` (10 in this design; see sizing). A lift is an
+unsigned fixed-point number with two integer bits and ``F`` fraction bits, so
+1.0 is ``2^F``. The lift limit of a zone is
+``lim = max(2^F, LIFT_LIMIT[dmin] >> (12 - F))``.
+
+If ``CTRL.ENABLE`` is 0 in the set that builds the map, every zone gets
+``cap = 1023`` and ``lift = 2^F``. Otherwise:
+
+* ``cap = CAP_CURVE[dmin]``
+* ``capped = min(level, cap)``
+* ``lift = 2^F`` if ``level = 0``; else ``lim`` if ``capped = 0``; else
+  ``min(floor(level * 2^F / capped), lim)``.
+
+A zone at or under its cap therefore keeps a lift of 1.0. A star of level 600
+under a cap of 512 gets ``floor(600 * 1024 / 512) = 1200``, or 1.17.
+
+Gain lanes
+~~~~~~~~~~
+
+In a frame that uses a map, a pixel at ``(x, y)`` is an *object pixel* when it
+lies in the geometry of the settings set that built the map, its cell
+``(y / 16, x / 16)`` has distance 0 in that map, and ``b >= OBJECT``. An
+object pixel leaves with
+
+``gain' = min(1023, (gain * L) >> F)``
+
+and with red, green and blue unchanged. Every other pixel leaves unchanged.
+
+The lift ``L`` is interpolated bilinearly between zone centres. With the
+reciprocal registers ``RECIP_W`` and ``RECIP_H`` (about ``2^16 / ZONE_W`` and
+``2^16 / ZONE_H``, programmed by software):
+
+* ``tx = (2x + 1 - ZONE_W) * RECIP_W`` (signed). If ``tx < 0`` then ``i0 = 0``
+  and ``fx = 0``. Otherwise ``i0 = min(tx >> 17, ZONE_COLS - 1)`` and
+  ``fx = (tx >> (17 - F)) mod 2^F``.
+* ``ty``, ``j0`` and ``fy`` follow in the same way from ``y``, ``ZONE_H``,
+  ``RECIP_H`` and ``ZONE_ROWS``.
+* ``i1 = min(i0 + 1, ZONE_COLS - 1)`` and ``j1 = min(j0 + 1, ZONE_ROWS - 1)``.
+
+The four corner lifts are ``P = lift(j0, i0)``, ``Q = lift(j0, i1)``,
+``U = lift(j1, i0)`` and ``V = lift(j1, i1)``. A dark corner takes the largest
+of the four lifts instead of its own, so that a black zone next to a capped
+object does not dilute the object's lift (a black zone gave no light before
+capping either). Then, with ``>>>`` an arithmetic shift (floor):
+
+* ``left = P + ((fy * (U - P)) >>> F)``
+* ``right = Q + ((fy * (V - Q)) >>> F)``
+* ``L = left + ((fx * (right - left)) >>> F)``
+
+``L`` lies between the smallest and the largest corner, so it is at least 1.0.
+
+Latency
+~~~~~~~
+
+Every output lags its input by exactly 9 clocks: a value present at
+``pix_in_*`` before rising edge ``n`` is present at ``pix_out_*`` after rising
+edge ``n + 8``. ``pix_out_de``, ``pix_out_hs`` and ``pix_out_vs`` are the
+inputs delayed by the same 9 clocks. While the pixel domain is in reset every
+``pix_out_*`` is 0.
+
+Cap stream
+~~~~~~~~~~
+
+After each successful update the block sends one beat for each zone of the
+grid, in zone order ``z = 0, 1, ...``, on ``cap_valid`` and ``cap_data``:
+
+=========  ==============================
+Bits       Field
+=========  ==============================
+31         1 for zone 0, else 0
+30:26      0
+25:16      zone number ``z``
+15:10      0
+9:0        cap
+=========  ==============================
+
+A beat is transferred on a rising edge where ``cap_valid`` and ``cap_ready``
+are both high. Once ``cap_valid`` is high it stays high, with ``cap_data``
+stable, until the beat is transferred. No caps are sent after a pixel-domain
+reset until the first successful update has ended.
+
+When an update starts while a stream is still sending, the beat on the port
+is completed, no further beat of the old stream is sent, and the sticky
+``STREAM_RESTART`` bit is set. If the new update succeeds, its stream starts
+again at zone 0.
+
+Blanking schedule
+~~~~~~~~~~~~~~~~~
+
+The update of a frame runs in the vertical blanking that follows it:
+
+1. Flush. The detector and dilation lag the statistics by four cell rows,
+   which are processed at one cell per four clocks (``4 * (4C + 16)``
+   clocks, 1,984 at full width).
+2. Backward pass at one cell per clock, with a few clocks at each row turn
+   (about ``R * (C + 8)`` clocks, 8,704 at full size). The zone minima become
+   final as the pass leaves each zone row, and the caps and lifts of that row
+   are written to the zone memory behind the pass.
+3. The last zone row is written, and the stream starts.
+
+At 1920 x 1080 with a 32 x 18 grid the update takes about 11,000 clocks. The
+figure ``update_clocks`` is measured at the ports, from the first clock with
+``pix_in_de`` low after the last line of a built frame to the first clock with
+``cap_valid`` high for that update. The block accepts any vertical blanking
+of at least 13,500 clocks (24.5 lines of 550 clocks) at full size. With
+shorter blanking the update is abandoned as described above.
+
+
+Settings and status
+-------------------
+
+The settings registers (thresholds, weights, geometry, zone grid, curves and
+``CTRL.ENABLE``) are written over APB. They take effect only through a
+*commit*. Writing 1 to ``CTRL.COMMIT`` copies the whole set into a held
+register and sends it to the pixel domain in one request and acknowledge
+handshake. The pixel domain takes a pending set at the next frame start, and
+the set then applies to that whole frame: its geometry, its map and its
+update. ``CTRL.COMMIT`` reads 1 from the write until the set has been taken.
+
+A commit written while an earlier one is still open is remembered. When the
+open one has been taken, the registers as they are at that moment are sent as
+a new set, and ``CTRL.COMMIT`` stays 1 until that set has been taken too.
+
+The gain lanes use the set that built the map that they read. It is copied
+when that map's update ends, so caps, lifts, the zone grid and the object
+threshold always agree with the map.
+
+A set in flight is held in registers with no reset, which are loaded only
+while no transfer is open, so a reset of either domain never delivers a
+mixture of two sets. A transfer cut by a reset is sent again in full.
+
+Status
+~~~~~~
+
+Events of the pixel domain (``GEOMETRY``, ``LATE``, ``STREAM_RESTART``,
+``EMPTY_FRAME``), the frame count and ``MAP_USED`` reach ``STATUS`` through a
+second handshake, which runs continuously. Events are sticky in ``STATUS``
+until software writes 1 to the bit. An event reaches ``STATUS`` within 16
+``clk_apb`` cycles plus 16 ``clk_pix`` cycles. Events not yet delivered when
+``rst_pix_n`` is asserted are lost.
+
+
+Resets
+------
+
+=============  ==================  ======================================
+Reset          Minimum length      Clears
+=============  ==================  ======================================
+``rst_pix_n``  4 ``clk_pix``       Pixel path, map pipeline, update, cap
+               cycles              stream, ready map, pixel-side set
+``rst_apb_n``  4 ``clk_apb``       APB registers (to their reset values),
+               cycles              sticky status
+=============  ==================  ======================================
+
+Each reset is asserted asynchronously and released synchronously to its own
+clock, which must run during the reset. The memories are not cleared.
+
+A pixel-domain reset alone:
+
+* sets every ``pix_out_*`` and ``cap_valid`` to 0 until the reset is released,
+* discards the map, so frames pass unchanged until a new map is ready,
+* discards the pixel-side settings, and the APB domain then sends the last
+  committed set again without software action (no frame is built until it has
+  arrived),
+* waits for a complete VS pulse before the next frame start.
+
+An APB-domain reset alone:
+
+* holds ``apb_pready`` low until it is released, so no APB transfer completes,
+* returns every register to its reset value and clears ``STATUS``,
+* commits the reset values automatically: ``CTRL.COMMIT`` reads 1 until the
+  pixel domain has taken them at a frame start,
+* does not disturb frames in progress or their map.
+
+After both resets the reset values are taken at the first frame start, so the
+first frame is built with them and the second frame uses its map.
+
+
+Clocks and modes
+----------------
+
+========  ===========  ===========  ==========================
+Mode      clk_pix      clk_apb      Case analysis
+========  ===========  ===========  ==========================
+func      13.333 ns    20 ns        scan_en 0, test_mode 0
+shift     40 ns        40 ns        scan_en 1, test_mode 1
+========  ===========  ===========  ==========================
+
+``clk_pix`` runs at 74.25 MHz in the product and is closed at 75 MHz.
+``clk_apb`` is asynchronous to it. Timing is signed off at ss_100C_1v60
+(setup and hold) and ff_n40C_1v95 (hold), with 5% on-chip variation, 400 ps
+of setup uncertainty and 50 ps of hold uncertainty. Every crossing and
+asynchronous input is bounded by a maximum delay of one pixel clock period.
+
+Clock gates (the library's scan-enabled latch gate behind a wrapper) stop the
+detector, dilation, distance, zone and register units while they are idle.
+They are forced open by ``scan_en``. The memories and their wrappers run on
+the ungated pixel clock, because the gain lanes read the distance and zone
+memories while those units are idle.
+
+Each reset has its own two-stage synchronizer, bypassed by ``test_mode`` so
+that scan controls the reset pins directly.
+
+
+Memories
+--------
+
+Every memory is a kit macro behind a wrapper whose flop captures the read
+data on the rising edge after the macro's falling-edge output, so each read
+has half a cycle and a read returns data two clocks after its request. Only
+port 0 is used. Port 1 is tied off (``csb1`` high, ``clk1`` and ``addr1`` low).
+
+=================  ================================  ==============================================
+Instance           Macro                             Contents
+=================  ================================  ==============================================
+``u_mem_acc``      sky130_sram_1kbyte_1rw1r_32x256_8  words 0-119: running max (bits 27:18) and sum
+                                                     (bits 17:0) of the current cell row; words
+                                                     128-247: detector column data (bits 29:20
+                                                     ``mean(r-2)``, 19:10 ``max(r-1)``, 9:0
+                                                     ``mean(r-1)``)
+``u_mem_dil0``     sky130_sram_1kbyte_1rw1r_32x256_8  words 0-119: horizontal maxima of rows
+                                                     ``k-1``, ``k-2``, ``k-3`` (bits 29:20, 19:10,
+                                                     9:0); words 128-226: levels of even zone rows
+``u_mem_dil1``     sky130_sram_1kbyte_1rw1r_32x256_8  words 0-119: rows ``k-4``, ``k-5``, ``k-6``;
+                                                     words 128-226: levels of odd zone rows
+``u_mem_dist0-3``  sky130_sram_2kbyte_1rw1r_32x512_8  distance map, eight cells per word (cell ``c``
+                                                     in bits ``4(c mod 8)+3`` to ``4(c mod 8)``),
+                                                     15 words per cell row at word ``15r + c/8``;
+                                                     bank 0 is dist0 (words 0-511) and dist1
+                                                     (512-1019), bank 1 is dist2 and dist3
+``u_mem_zone``     sky130_sram_2kbyte_1rw1r_32x512_8  words 0-197: caps, three per word, zone row
+                                                     ``j`` column ``i`` at word ``11j + i/3``
+                                                     bits ``10(i mod 3)+9`` to ``10(i mod 3)``;
+                                                     words 200-487: lifts, two per word, at word
+                                                     ``200 + 16j + i/2``, bits ``16(i mod 2)+13``
+                                                     to ``16(i mod 2)``, with the dark flag in bit
+                                                     ``16(i mod 2)+15``
+=================  ================================  ==============================================
+
+Zone levels use the same layout as caps in the dilation memories: zone row
+``j`` is in ``u_mem_dil(j mod 2)`` at word ``128 + 11 * (j / 2) + i/3``.
+
+The distance banks alternate. The forward and backward passes of a frame
+write one bank while the gain lanes read the other, and the banks swap when
+an update succeeds. The zone memory has a single buffer: the update writes it
+only during the update, the gain lanes read lifts in the horizontal blanking
+before each line, and the cap stream reads caps whenever it has a beat to
+send. The lanes are served first and the stream waits.
+
+Port use is at most three accesses in four clocks (the accumulator memory on
+the last line of a cell row: accumulator read, detector word read and write)
+and three in eight in the backward pass (forward row read, lower row read,
+final row write).
+
+
+Sizing
+------
+
+``GAIN_FRAC_BITS`` sets the fraction width of the lift and of the
+interpolation weights. It moves the size of the lanes most. It is a constant
+of the RTL package, set once at the first synthesis (the accepted range is 8
+to 12) to bring the cell count nearest 36,000, and throughput does not depend
+on it.
