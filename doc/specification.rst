@@ -84,6 +84,17 @@ A VS pulse whose rising edge comes after the end of an earlier VS pulse with
 no line between them is an *empty frame*. It sets the sticky ``EMPTY_FRAME``
 bit and invalidates the map.
 
+A line that starts while ``pix_in_vs`` is high belongs to no frame. It passes
+unchanged, is not counted and sets no status bit. A line that is running when
+``pix_in_vs`` rises stays in the frame that it started in, and that frame is
+incomplete. Only lines 0 to ``H-1`` can make a frame incomplete. Later lines
+only set ``GEOMETRY``. After reset ``pix_in_vs`` is taken as having been low,
+so a high level on the first clock is a rising edge.
+
+A frame that starts while no settings set has been received is counted, but
+it is not built, its lines are not checked against the geometry, and it starts
+no update.
+
 The frame counter (``STATUS.FRAME_COUNT``) counts frame starts since the
 pixel-domain reset, modulo 65,536.
 
@@ -100,7 +111,9 @@ being ready at that moment. A map is therefore used by exactly the frame that
 follows its update. If the frame start arrives while an update is still
 running, the update is abandoned, the sticky ``LATE`` bit is set, no caps are
 sent for it, and the frame passes unchanged. A pixel-domain reset and an empty
-frame also clear the ready map.
+frame also clear the ready map. An update that is still running when an empty
+frame occurs makes its map ready when it ends. Whether a frame start in the
+same clock as the end of an update uses the new map is not defined.
 
 Each frame therefore uses the map of the frame before it. A frame that does
 not use a map passes every pixel unchanged.
@@ -191,7 +204,8 @@ Gain lanes
 ~~~~~~~~~~
 
 In a frame that uses a map, a pixel at ``(x, y)`` is an *object pixel* when it
-lies in the geometry of the settings set that built the map, its cell
+is in frame, lies in the geometry of the settings set that built the map, its
+cell
 ``(y / 16, x / 16)`` has distance 0 in that map, and ``b >= OBJECT``. An
 object pixel leaves with
 
@@ -228,8 +242,9 @@ Latency
 Every output lags its input by exactly 9 clocks: a value present at
 ``pix_in_*`` before rising edge ``n`` is present at ``pix_out_*`` after rising
 edge ``n + 8``. ``pix_out_de``, ``pix_out_hs`` and ``pix_out_vs`` are the
-inputs delayed by the same 9 clocks. While the pixel domain is in reset every
-``pix_out_*`` is 0.
+inputs delayed by the same 9 clocks. Every ``pix_out_*`` is 0 while the pixel
+domain is in reset, and stays 0 until the first input clock after the reset
+has passed through the nine stages.
 
 Cap stream
 ~~~~~~~~~~
@@ -434,3 +449,100 @@ interpolation weights. It moves the size of the lanes most. It is a constant
 of the RTL package, set once at the first synthesis (the accepted range is 8
 to 12) to bring the cell count nearest 36,000, and throughput does not depend
 on it.
+
+
+Floorplan
+---------
+
+The block is a rectangle about 1.6 times as wide as it is tall, with the
+pixel input on the west edge and the output on the east edge, because both
+neighbours abut there. A square keep-out for the input receiver's PLL sits at
+the south-west corner. Its side is one fifth of the die height, and no cell,
+macro, signal wire or block power strap enters it.
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area of the scan-inserted netlist plus the
+macro area, over the core area less the keep-out. For a core of width ``w``
+and height ``h = w / 1.6`` it is
+
+``u = (A_cells + A_macros) / (w * h - (h / 5)^2)``
+
+The eight macros take ``3 * 479.78 * 397.5 + 5 * 683.1 * 416.54 = 1,994,830``
+um². With the planned 0.38 mm² of cells, 42% gives a core of about
+3,050 x 1,905 um for the base revision. The narrow revision keeps the height
+and the keep-out and moves the east edge in until the same netlist reaches
+48%, about 2,675 um wide. Both outlines are fixed at RTL freeze from the
+measured netlist, and the run records give the figures.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Eight unrotated macros do not fit in two edge rows of the narrow outline,
+since their widths and the keep-out add up to 5,231 um against
+2 x 2,675 um. Both revisions therefore use one three-row placement:
+
+==========  =================================================  =================
+Row         Macros                                             Position
+==========  =================================================  =================
+North       ``u_mem_dist0``, ``u_mem_dist1``, ``u_mem_dist2``  flush with the
+                                                               north edge
+Middle      ``u_mem_dist3``, ``u_mem_zone``                    in the corridor
+South       ``u_mem_acc``, ``u_mem_dil0``, ``u_mem_dil1``      flush with the
+                                                               south edge, east
+                                                               of the keep-out
+==========  =================================================  =================
+
+Macros are placed R0, MX, MY or R180, never turned by 90 degrees. Turned,
+their met4 supply rails would run parallel to the met5 straps that the chip
+shares and could be reached only by extra straps off the chip's pitch. Every
+macro and every north and south pin lies west of the narrow revision's east
+edge, so the late change moves only standard cells and east pins.
+
+Regions and pins
+~~~~~~~~~~~~~~~~
+
+=======================================  ==========================================
+Region                                   Logic
+=======================================  ==========================================
+West end, above the keep-out             input register, statistics, pixel reset
+Channel above the south row              detector and dilation
+Channels around the middle row           distance unit, zone limiter
+North edge, east of the north row        cap stream output register
+East of the macros                       gain lanes, line prefetch, output register
+South, east of the south row             APB registers, settings link, scan ports
+=======================================  ==========================================
+
+``clk_pix``, ``rst_pix_n`` and ``pix_in_*`` are on the west edge above the
+keep-out, ``clk_pix`` nearest to it. ``pix_out_*`` are on the east edge in the
+same order and spacing as the inputs, and move with the edge. ``cap_*`` are on
+the north edge, and the APB, reset, clock and scan ports of the APB side on
+the south edge.
+
+Power grid
+~~~~~~~~~~
+
+Cells use met1 rails. The grid has met4 vertical straps and met5 horizontal
+straps, with met5 at the pitch of the chip's own straps, and no block strap
+over the keep-out. The macros connect from met5 to their met4 rails. Signals
+use met1 to met4 only. The static drop must stay within 3% on each rail, with
+5 mW counted for every macro.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_pix`` enters on the west edge just north of the keep-out and feeds a
+trunk to the centre of the corridor, with leaf clusters built by the tree
+builder. The macros' clock pins hang on the register tree, so their read data
+is captured on the same tree. The port registers on the west and east edges
+must lie within 300 ps of the mean clock arrival, because the port budgets
+are counted from it.
+
+Scan
+~~~~
+
+Eight chains are stitched by location after placement. A chain never crosses
+a clock domain and never ends on a synchronizer's first stage. The
+scan-inserted netlist is written once, before any buffering, and both
+revisions are built from that file.
