@@ -33,7 +33,7 @@ South ``apb_pwrite``     in   1      AMBA APB write
 South ``apb_paddr``      in   12     byte address, bits 1:0 ignored
 South ``apb_pwdata``     in   32     write data
 South ``apb_prdata``     out  32     read data
-South ``apb_pready``     out  1      high whenever the APB domain is out of reset
+South ``apb_pready``     out  1      high once the APB domain is out of reset
 South ``apb_pslverr``    out  1      high for an unmapped address
 South ``scan_en``        in   1      scan shift enable, 0 in functional mode
 South ``test_mode``      in   1      bypasses the reset synchronizers, 0 in functional mode
@@ -42,7 +42,10 @@ South ``scan_out``       out  8      scan chain outputs (0 in the RTL)
 ====  =================  ===  =====  ==========================================
 
 The APB slave has no wait states. A transfer completes in its access phase
-when ``apb_pready`` is high. An access to an address that is not in the table
+when ``apb_pready`` is high. After ``rst_apb_n`` is released, ``apb_pready``
+stays low for the two cycles of the reset synchronizer and four more cycles,
+in which the reset values are loaded into the held set for the automatic
+commit, so a write that waits across the reset never mixes into that set. An access to an address that is not in the table
 below completes with ``apb_pslverr`` high, reads 0 and writes nothing.
 
 

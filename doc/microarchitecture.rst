@@ -8,7 +8,8 @@ Garrya-HSU specification and interface pages.
 Every module is in its own file ``rtl/<module>.sv``. All pixel-domain modules
 take ``clk`` (the free-running ``clk_pix``), ``rst_n`` (the synchronized
 pixel reset, asynchronous assert) and, where they gate their own clock,
-``scan_en``. Settings arrive as one packed struct.
+``scan_en``. Settings arrive as one packed struct on the port ``config_set`` (``config``
+is a keyword of SystemVerilog).
 
 
 Package
@@ -58,7 +59,7 @@ the pixel that is at stage T1 in the same cycle (one clock after P0).
 ====================  ===  =====================================================
 Signal                Dir  Meaning
 ====================  ===  =====================================================
-``config``            in   ``hsu_config_t`` of the set being built with
+``config_set``        in   ``hsu_config_t`` of the set being built with
 ``config_valid``      in   a set has been received since the pixel reset
 ``config_pending``    in   from ``u_link``: a set is waiting to be taken
 ``update_busy``       in   from ``u_zone``: an update is running
@@ -76,7 +77,8 @@ Signal                Dir  Meaning
 ``line_end_y``        out  index of the line that just ended
 ``update_start``      out  pulse on the clock after the last line of a built,
                            complete frame
-``update_abandon``    out  pulse at a frame start while ``update_busy``
+``update_abandon``    out  pulse with ``frame_take`` while ``update_busy`` and
+                           not ``update_done``
 ``ev_geometry``       out  pulse, ``GEOMETRY`` event
 ``ev_late``           out  pulse, ``LATE`` event
 ``ev_empty``          out  pulse, ``EMPTY_FRAME`` event
@@ -86,7 +88,9 @@ Signal                Dir  Meaning
 
 ``u_frame`` also drives ``frame_take`` to ``u_link``, a pulse one clock ahead
 of ``frame_start`` (the P0 clock of the first line), so that a pending set
-is in ``config`` from the frame start on. ``u_link`` gives ``config_pending``
+is in ``config_set`` from the frame start on. ``u_stats``, ``u_detect`` and
+``u_dilate`` also take ``frame_take`` and drop any column still in flight, so
+no beat of a cut update appears after the frame start. ``u_link`` gives ``config_pending``
 (a set is waiting to be taken), and the frame is built when
 ``config_valid | config_pending`` at ``frame_take``.
 
@@ -197,7 +201,7 @@ sequential divider), writes the zone memory, and raises ``update_done``.
 after the beat on the port at ``update_start`` (raising ``ev_restart`` when
 beats were left), and drives ``cap_valid`` and ``cap_data``.
 
-``u_line`` (``hsu_lift_line``) copies the lane set from ``config`` at
+``u_line`` (``hsu_lift_line``) copies the lane set from ``config_set`` at
 ``update_done``, and before each line reads the 15 distance words of its cell
 row and the 32 lift words of its two zone rows. It gives the lanes the
 120 distance-zero flags of the row and, for each zone column ``i``, the
@@ -216,7 +220,7 @@ APB domain and crossings
 synchronized by ``u_rst_apb``. It holds the registers, the held set and the
 commit state, and the APB side of both handshakes. ``u_link``
 (``hsu_config_link``) is the pixel side: it takes the held set at
-``frame_start`` into ``config`` and raises ``config_valid``, and it sends
+``frame_take`` into ``config_set`` and raises ``config_valid``, and it sends
 status.
 
 =========================  ======================================================

@@ -268,8 +268,8 @@ stable, until the beat is transferred. No caps are sent after a pixel-domain
 reset until the first successful update has ended.
 
 When an update starts while a stream is still sending, the beat on the port
-is completed, no further beat of the old stream is sent, and the sticky
-``STREAM_RESTART`` bit is set. If the new update succeeds, its stream starts
+is completed and no further beat of the old stream is sent. If that drops at
+least one beat, the sticky ``STREAM_RESTART`` bit is set. If the new update succeeds, its stream starts
 again at zone 0.
 
 Blanking schedule
@@ -291,7 +291,11 @@ figure ``update_clocks`` is measured at the ports, from the first clock with
 ``pix_in_de`` low after the last line of a built frame to the first clock with
 ``cap_valid`` high for that update. The block accepts any vertical blanking
 of at least 13,500 clocks (24.5 lines of 550 clocks) at full size. With
-shorter blanking the update is abandoned as described above.
+shorter blanking the update is abandoned as described above. After the
+update has ended, the lanes need 64 clocks to prepare line 0 of the next
+frame, so the next frame must not start within 64 clocks of the end of an
+update. The block does not detect a frame start inside that window, whose
+first line can then be lifted with wrong values.
 
 
 Settings and status
@@ -354,7 +358,8 @@ A pixel-domain reset alone:
 
 An APB-domain reset alone:
 
-* holds ``apb_pready`` low until it is released, so no APB transfer completes,
+* holds ``apb_pready`` low until six ``clk_apb`` cycles after its release, so
+  no APB transfer completes before the reset values have been committed,
 * returns every register to its reset value and clears ``STATUS``,
 * commits the reset values automatically: ``CTRL.COMMIT`` reads 1 until the
   pixel domain has taken them at a frame start,

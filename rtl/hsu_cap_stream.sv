@@ -1,0 +1,161 @@
+// Cap stream
+
+module hsu_cap_stream
+  import hsu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  hsu_config_t config_set,
+
+  input  logic        update_start,
+  input  logic        update_done,
+
+  output logic        cap_valid,
+  output logic [31:0] cap_data,
+  input  logic        cap_ready,
+
+  output logic        caps_req,
+  output logic [8:0]  caps_addr,
+  input  logic        caps_gnt,
+  input  logic        caps_rvalid,
+  input  logic [31:0] caps_rdata,
+
+  output logic        ev_restart
+);
+
+  // clamp the zone grid to the memory layout
+  logic [4:0] last_zone_col;
+  logic [4:0] last_zone_row;
+
+  always_comb begin
+    if (config_set.zone_cols == 6'd0) begin
+      last_zone_col = 5'd0;
+    end else if (config_set.zone_cols > 6'd32) begin
+      last_zone_col = 5'd31;
+    end else begin
+      last_zone_col = 5'(config_set.zone_cols - 6'd1);
+    end
+    if (config_set.zone_rows == 5'd0) begin
+      last_zone_row = 5'd0;
+    end else if (config_set.zone_rows > 5'd18) begin
+      last_zone_row = 5'd17;
+    end else begin
+      last_zone_row = config_set.zone_rows - 5'd1;
+    end
+  end
+
+  // track the stream
+  logic        active;
+  logic        read_wait;
+  logic        word_valid;
+  logic [29:0] word;
+  logic [4:0]  grid_last_col;
+  logic [4:0]  grid_last_row;
+  logic [9:0]  zone;
+  logic [4:0]  col;
+  logic [4:0]  row;
+  logic [1:0]  field;
+  logic [8:0]  row_addr;
+
+  logic        load;
+  logic        row_end;
+  logic        word_end;
+  logic [9:0]  cap;
+
+  assign load = active & word_valid & (~cap_valid | cap_ready) & ~update_start;
+  assign row_end = (col == grid_last_col);
+  assign word_end = row_end | (field == 2'd2);
+
+  always_comb begin
+    case (field)
+      2'd0: cap = word[9:0];
+      2'd1: cap = word[19:10];
+      default: cap = word[29:20];
+    endcase
+  end
+
+  // request the word of the next beat
+  assign caps_req = active & ~word_valid & ~read_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      read_wait <= 1'b0;
+      word_valid <= 1'b0;
+      cap_valid <= 1'b0;
+      ev_restart <= 1'b0;
+    end else begin
+      ev_restart <= update_start & active;
+
+      // start at zone 0 after an update; stop at the next one
+      if (update_done) begin
+        active <= 1'b1;
+        word_valid <= 1'b0;
+      end else if (update_start) begin
+        active <= 1'b0;
+      end else if (load & row_end & (row == grid_last_row)) begin
+        active <= 1'b0;
+      end
+
+      // fetch the cap word
+      if (caps_req & caps_gnt) begin
+        read_wait <= 1'b1;
+      end else if (caps_rvalid) begin
+        read_wait <= 1'b0;
+      end
+      if (caps_rvalid & read_wait) begin
+        word_valid <= 1'b1;
+      end else if (load & word_end) begin
+        word_valid <= 1'b0;
+      end
+
+      // hold each beat until it is taken
+      if (load) begin
+        cap_valid <= 1'b1;
+      end else if (cap_ready) begin
+        cap_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (caps_rvalid & read_wait) begin
+      word <= caps_rdata[29:0];
+    end
+    if (load) begin
+      cap_data <= {(zone == 10'd0), 5'b00000, zone, 6'b000000, cap};
+    end
+  end
+
+  // step through the grid in zone order
+  always_ff @(posedge clk) begin
+    if (update_done) begin
+      grid_last_col <= last_zone_col;
+      grid_last_row <= last_zone_row;
+      zone <= 10'd0;
+      col <= 5'd0;
+      row <= 5'd0;
+      field <= 2'd0;
+      row_addr <= 9'd0;
+      caps_addr <= 9'd0;
+    end else if (load) begin
+      zone <= zone + 10'd1;
+      if (row_end) begin
+        col <= 5'd0;
+        row <= row + 5'd1;
+        field <= 2'd0;
+        row_addr <= row_addr + 9'd11;
+        caps_addr <= row_addr + 9'd11;
+      end else begin
+        col <= col + 5'd1;
+        if (field == 2'd2) begin
+          field <= 2'd0;
+          caps_addr <= caps_addr + 9'd1;
+        end else begin
+          field <= field + 2'd1;
+        end
+      end
+    end
+  end
+
+endmodule

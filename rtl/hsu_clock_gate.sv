@@ -1,0 +1,19 @@
+// Clock gate
+
+module hsu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  // Instantiate the library gate itself, so that gate-level and RTL
+  // simulation latch the enable the same way.
+  sky130_fd_sc_hd__sdlclkp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule
