@@ -220,7 +220,7 @@ def star_gain_end_to_end():
     image = ground(64, 128)
     image[1:3, 1:3] = m.pack_pixels(500, 600, 20, 20)
     image[5, 2] = m.pack_pixels(1000, 600, 0, 0)
-    result, data = play([image, image], s)
+    result, data = play([image, image], s, frac_bits=10)
     assert result.frame_count == 2 and result.map_used == 1
     assert result.caps == [0x8000_0000 | 512, 1 << 16 | 1023] * 2
     assert result.updates[0].map.zone_lift[0].tolist() == [1200, 1024]
@@ -261,7 +261,7 @@ def dark_corner_at_zone_edge():
     image = ground(120, 320)
     image[:, 240:] = m.pack_pixels(400, 0, 0, 0)
     image[20:28, 232:240] = m.pack_pixels(400, 1023, 1023, 1023)
-    result, _ = play([image, image], s)
+    result, _ = play([image, image], s, frac_bits=10)
     source = result.updates[0].map
     assert source.zone_level[0, 3] == 1023 and source.zone_level[0, 4] == 0
     assert source.zone_dark[0, 4] and not source.zone_dark[0, 3]

@@ -3,7 +3,7 @@
 package hsu_pkg;
 
   // sizing
-  localparam int GAIN_FRAC_BITS = 10;
+  localparam int GAIN_FRAC_BITS = 8;
   localparam int LIFT_BITS = GAIN_FRAC_BITS + 2;
 
   // settings set, as committed over APB
