@@ -32,6 +32,8 @@ module hsu_apb_regs
 );
 
   logic [1:0]  unused_byte_address;
+  logic        regs_enable;
+  logic        regs_clk;
   logic        held_clk;
   logic        in_page;
   logic [1:0]  group;
@@ -62,6 +64,19 @@ module hsu_apb_regs
   logic [3:0]  sticky_q;
   logic        map_used_q;
   logic [15:0] frame_count_q;
+
+  // Stop the register file between transfers, and keep it running until
+  // apb_pready rises. A simulation that starts with the reset already low
+  // sees no falling edge, so the registers would take their reset values
+  // only on a clock edge.
+  assign regs_enable = apb_psel | ~ready;
+
+  hsu_clock_gate u_regs_gate (
+    .clk     (clk),
+    .enable  (regs_enable),
+    .scan_en (scan_en),
+    .gclk    (regs_clk)
+  );
 
   // split the word address
   assign unused_byte_address = apb_paddr[1:0];
@@ -111,13 +126,13 @@ module hsu_apb_regs
   // data. Both hold through the completing edge.
   assign sample = apb_psel & ~(apb_penable & ready);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regs_clk) begin
     if (sample && !apb_pwrite) begin
       prdata_q <= read_data;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       slverr_q <= 1'b0;
     end else if (sample) begin
@@ -130,7 +145,7 @@ module hsu_apb_regs
   assign apb_pready = ready;
 
   // write the settings registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       settings_q <= CONFIG_RESET;
     end else if (write && in_page) begin
