@@ -370,9 +370,13 @@ module hsu_distance
   logic [31:0] word_next;
   logic        write_now;
 
+  // Pick each nibble by compare rather than a variable part-select write.
+  // Yosys writes that write back out as a select at a negative offset,
+  // which Verilator does not simulate as written.
   always_comb begin
-    word_next = out_word;
-    word_next[{s3_col[2:0], 2'b00} +: 4] = loop_dist;
+    for (int n = 0; n < 8; n++) begin
+      word_next[4*n +: 4] = (s3_col[2:0] == 3'(n)) ? loop_dist : out_word[4*n +: 4];
+    end
   end
 
   assign write_now = assemble_valid & s3_word_end;

@@ -28,6 +28,15 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/sram/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+# macro models keep their delays in the mutant runs
+[[mutants.keep]]
+module = "sky130_sram_1kbyte_1rw1r_32x256_8"
+reason = "the macro's read data arrives 3 ns after the falling edge and is unknown from 1 ns after the rising edge, and the wrapper's capture timing depends on both"
+
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "the macro's read data arrives 3 ns after the falling edge and is unknown from 1 ns after the rising edge, and the wrapper's capture timing depends on both"
+
 [[timing.macro_pin]]
 name = ["u_mem_*.u_macro/addr0", "u_mem_*.u_macro/wmask0", "u_mem_*.u_macro/addr1"]
 reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, the end of its own tables, which no standard cell can drive at the slow corner. These pins are held to the design-wide 0.75 ns limit of the SDC."
