@@ -4,15 +4,18 @@ SHELL := /bin/bash
 export PYTHONDONTWRITEBYTECODE := 1
 
 CONFIG := signoff/garrya_hsu.toml
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-function ci-layout model-test fourstate fourstate-bad bench signoff-function early check-floorplan
+.PHONY: ci ci-function ci-layout model-test cases fourstate fourstate-bad bench signoff-function early layouts
 
 include flow/flow.mk
 
-# model
+# model and its replay cases
 model-test:
 	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
 
 # testbench and mutants
 bench:
@@ -33,6 +36,10 @@ fourstate-bad:
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff_early
 
+# both revisions placed side by side from the one scan-inserted netlist
+layouts: $(HSU_SCAN_V)
+	$(MAKE) -j2 place place-narrow
+
 # continuous integration
 ci-function:
 	$(MAKE) model-test
@@ -40,10 +47,11 @@ ci-function:
 	$(MAKE) signoff-function
 
 ci-layout:
-	$(MAKE) place
-	$(MAKE) check-floorplan
+	$(MAKE) scan
 	$(MAKE) fourstate
+	$(MAKE) layouts
+	$(MAKE) check-floorplan
 	$(MAKE) early
 
 ci:
-	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+	$(MAKE) -j2 --output-sync=line ci-function ci-layout

@@ -1,0 +1,47 @@
+# PRE_GLOBAL_PLACE_TCL: each wrapper's capture register at its macro's dout0
+# pins.
+#
+# The read data leaves the macro half a cycle after the falling edge, and
+# dout0 may drive only 0.028 pF: the capture flops (hsu::capture_flops, by
+# connectivity) must sit at the pins. Each goes right outside its pin, in
+# one of the three rows beyond the macro's 2 um halo (bit i in row i mod 3,
+# so that neighbours do not overlap), and stays FIRM while the rest is
+# placed around it. capture_release.tcl, after global placement, hands them
+# to the detailed placer, which legalizes them next to the taps. (A fence
+# per wrapper made the global placer diverge, GPL-0304.)
+
+source [file join $::env(HSU_FLOW) plan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_h [expr {round($hsu::row_height * $dbu)}]
+set halo [expr {round(2.0 * $dbu)}]
+set rows0 [[$block getCoreArea] yMin]
+set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# orientation of the rows at each height
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+set captured [hsu::capture_flops]
+foreach entry $captured {
+  lassign $entry flop macro bit iterm
+  set mbox [$macro getBBox]
+  set pin [$iterm getBBox]
+  set w [[$flop getMaster] getWidth]
+  set x [expr {((([$pin xMin] + [$pin xMax]) / 2 - $w / 2) / $site_w) * $site_w}]
+  if {[$pin yMax] < ([$mbox yMin] + [$mbox yMax]) / 2} {
+    # pins on the macro's south edge: the rows below it
+    set top [expr {$rows0 + (([$mbox yMin] - $halo - $rows0) / $row_h) * $row_h}]
+    set y [expr {$top - (1 + $bit % 3) * $row_h}]
+  } else {
+    set bottom [expr {$rows0 + (([$mbox yMax] + $halo - $rows0 + $row_h - 1) / $row_h) * $row_h}]
+    set y [expr {$bottom + ($bit % 3) * $row_h}]
+  }
+  $flop setOrient [dict get $row_orient $y]
+  $flop setLocation $x $y
+  $flop setPlacementStatus FIRM
+}
+puts "capture: [llength $captured] capture flops placed at their dout0 pins (FIRM during global placement)"

@@ -1,0 +1,102 @@
+# Garrya-HSU: ORFS design configuration (DESIGN_CONFIG), one file for every
+# revision. flow/flow.mk calls ORFS with FLOW_VARIANT set to
+#   scan    synthesis, then the scan stage: flops swapped to scan flops,
+#           base floorplan, global placement, chains stitched by location,
+#           and the scan-inserted netlist written (before any buffering)
+#   base    the 42% outline, built from the scan-inserted netlist
+#   narrow  the 48% outline (east edge moved in), from the same netlist
+# Everything designed lives in the hook scripts beside this file.
+
+export DESIGN_NAME     = garrya_hsu
+export DESIGN_NICKNAME = garrya_hsu
+export PLATFORM        = sky130hd
+
+HSU_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HSU_FLOW  := $(HSU_ROOT)/flow
+HSU_BUILD := $(HSU_ROOT)/build/flow
+export HSU_FLOW HSU_BUILD
+export HSU_REVISION = $(FLOW_VARIANT)
+
+export NUM_CORES = 6
+
+# ---------------------------------------------------------------- sources
+# The RTL file list is design.json's "files" (paths from the project root).
+# HSU_RTL_FILES overrides it (bring-up on a scratch top).
+HSU_RTL_FILES ?= $(addprefix $(HSU_ROOT)/,$(shell python3 -c \
+  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(HSU_ROOT)/design.json))
+export VERILOG_FILES = $(HSU_RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+
+# Constraints: the project's func.sdc once it exists (scan_en and test_mode
+# stay free in it, so the flow times shift paths too).
+HSU_SDC ?= $(firstword $(wildcard $(HSU_ROOT)/constraints/func.sdc) $(HSU_ROOT)/build/flow_scratch/func.sdc)
+export SDC_FILE = $(HSU_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# ---------------------------------------------------------------- synthesis
+# sky130hd at size (signoff help closing): flat synthesis, the area script
+# (which maps for delay), no adder map, and no generic abc inside 'synth'.
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA           = 1
+export ADDER_MAP_FILE    :=
+export SYNTH_ARGS         = -noabc
+
+# ---------------------------------------------------------------- macros
+# Run-time copies of the kit views (flow/sram_views.py): LEF with antenna
+# gate area on every input, Liberty without the 0.04 ns pin slew limit.
+HSU_SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+HSU_SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+HSU_SRAM_LIBS = $(foreach m,$(HSU_SRAMS),$(HSU_BUILD)/sram/lib/$(m)_TT_1p8V_25C_$(1).lib)
+export ADDITIONAL_LEFS = $(foreach m,$(HSU_SRAMS),$(HSU_BUILD)/sram/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(call HSU_SRAM_LIBS,slow)
+export ADDITIONAL_GDS  = $(foreach m,$(HSU_SRAMS),$(HSU_SRAM_KIT)/gds/$(m).gds)
+
+# ---------------------------------------------------------------- corners
+# Sign-off corners: slow for setup and hold, fast for hold. The SRAMs have a
+# typical view only; the SDC derates them.
+HSU_SC_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(HSU_SC_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(call HSU_SRAM_LIBS,slow)
+export FAST_LIB_FILES = $(HSU_SC_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(call HSU_SRAM_LIBS,fast)
+
+# ---------------------------------------------------------------- floorplan
+# The outline is measured, not typed: flow/floorplan_pre.tcl sets DIE_AREA
+# and CORE_AREA from the netlist's cell area and the revision's utilization.
+export HSU_UTIL_BASE   = 0.42
+export HSU_UTIL_NARROW = 0.48
+export PRE_FLOORPLAN_TCL   = $(HSU_FLOW)/floorplan_pre.tcl
+export POST_FLOORPLAN_TCL  = $(HSU_FLOW)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(HSU_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(HSU_FLOW)/tapcell.tcl
+export PDN_TCL             = $(HSU_FLOW)/pdn.tcl
+# Pins are designed (pins.tcl); with FOOTPRINT_TCL set, ORFS places none itself.
+export FOOTPRINT_TCL       = $(HSU_FLOW)/pins.tcl
+
+# Signals on met1 to met4; met5 is the supply layer shared with the chip.
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY     = 0.55
+# The wrappers' capture flops at their macros' dout0 pins.
+export PRE_GLOBAL_PLACE_TCL = $(HSU_FLOW)/capture.tcl
+# Port buffers: the default pick is a delay cell (clkdlybuf4s15_1).
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export HOLD_SLACK_MARGIN = 0.15
+
+ifeq ($(FLOW_VARIANT),scan)
+  # Placement here only serves the stitch: no port buffers, no virtual repair.
+  export DONT_BUFFER_PORTS     = 1
+  export GPL_TIMING_DRIVEN     = 0
+  export GPL_ROUTABILITY_DRIVEN = 0
+  export POST_GLOBAL_PLACE_TCL = $(HSU_FLOW)/scan_stitch.tcl
+  export HSU_SCAN_NETLIST_OUT  = $(HSU_BUILD)/scan/garrya_hsu.scan.v
+else
+  export POST_GLOBAL_PLACE_TCL = $(HSU_FLOW)/capture_release.tcl
+  # Both revisions start from the one scan-inserted netlist: flow.mk puts it
+  # in place as their synthesis result (this keeps ORFS from synthesizing
+  # the RTL for them if its synth target is called by hand).
+  export SYNTH_NETLIST_FILES = $(HSU_BUILD)/scan/garrya_hsu.scan.v
+endif

@@ -1,0 +1,113 @@
+# Garrya-HSU physical design, RTL to placement (ORFS, sky130hd).
+# Included by the project's Makefile. Every OpenROAD run uses 6 cores, and
+# the stages run one after another.
+#
+#   make synth             flat synthesis of design.json's files; prints the cell count
+#   make scan              scan stage: flops swapped to scan flops, base floorplan,
+#                          global placement, chains stitched by location, and the
+#                          scan-inserted netlist written (build/flow/scan/)
+#   make floorplan         base outline (42%) floorplan, from that netlist
+#   make place             base outline placed; timing report and picture
+#   make floorplan-narrow  narrow outline (48%) floorplan, from the same netlist
+#   make place-narrow      narrow outline placed; timing report and picture
+#   make check-floorplan   both placed databases held to the plan, and the check
+#                          seen to fail on bad inputs (CI)
+#
+# Files: SYNTH_NETLIST (synthesis), HSU_SCAN_V (scan-inserted netlist),
+# PLACED_ODB and PLACED_NARROW_ODB (placed databases), build/flow/<rev>_place.png,
+# and reports/sky130hd/garrya_hsu/<rev>/hsu_place.rpt (placed timing).
+# HSU_RTL_FILES=... replaces design.json's file list; HSU_SDC=... the SDC;
+# HSU_KEEP_SCAN=1 builds a revision from the scan-inserted netlist already
+# there, without resynthesizing edited RTL.
+
+HSU_FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+HSU_ROOT_DIR  := $(abspath $(HSU_FLOW_DIR)/..)
+HSU_WORK      := $(HSU_ROOT_DIR)/build/flow
+HSU_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+HSU_RESULTS   := $(HSU_WORK)/results/sky130hd/garrya_hsu
+HSU_OBJECTS   := $(HSU_WORK)/objects/sky130hd/garrya_hsu
+HSU_SDC       ?= $(firstword $(wildcard $(HSU_ROOT_DIR)/constraints/func.sdc) \
+                   $(HSU_ROOT_DIR)/build/flow_scratch/func.sdc)
+HSU_RTL       := $(or $(HSU_RTL_FILES),$(addprefix $(HSU_ROOT_DIR)/,$(shell python3 -c \
+                   'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                   $(HSU_ROOT_DIR)/design.json 2>/dev/null)))
+
+SYNTH_NETLIST     := $(HSU_RESULTS)/scan/1_2_yosys.v
+HSU_SCAN_V        := $(HSU_WORK)/scan/garrya_hsu.scan.v
+PLACED_ODB        := $(HSU_RESULTS)/base/3_place.odb
+PLACED_NARROW_ODB := $(HSU_RESULTS)/narrow/3_place.odb
+
+HSU_ORFS = $(MAKE) --no-print-directory -C $(HSU_FLOW_HOME) \
+  DESIGN_CONFIG=$(HSU_FLOW_DIR)/config.mk WORK_HOME=$(HSU_WORK) NUM_CORES=6 \
+  HSU_RTL_FILES="$(abspath $(HSU_RTL))" HSU_SDC="$(abspath $(HSU_SDC))"
+HSU_CHECK = openroad -python -no_init -no_splash -exit $(HSU_FLOW_DIR)/check_floorplan.py
+
+# What each stage reads besides the previous stage's result.
+HSU_SRAM_VIEWS := $(HSU_WORK)/sram/.done
+HSU_FLOORPLAN_HOOKS := $(addprefix $(HSU_FLOW_DIR)/,config.mk plan.tcl scan.tcl floorplan_pre.tcl \
+                         pins.tcl floorplan_post.tcl macros.tcl tapcell.tcl pdn.tcl)
+HSU_PLACE_HOOKS := $(addprefix $(HSU_FLOW_DIR)/,capture.tcl capture_release.tcl)
+
+.PHONY: sram-views synth scan floorplan place floorplan-narrow place-narrow \
+        report-place report-place-narrow check-floorplan check-floorplan-selftest flow-clean
+
+sram-views: $(HSU_SRAM_VIEWS)
+$(HSU_SRAM_VIEWS): $(HSU_FLOW_DIR)/sram_views.py
+	python3 $(HSU_FLOW_DIR)/sram_views.py $(HSU_WORK)/sram
+	touch $@
+
+# ---- synthesis (redone whenever the RTL, the SDC or the settings change)
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(HSU_SRAM_VIEWS) $(HSU_RTL) $(HSU_SDC) $(HSU_FLOW_DIR)/config.mk
+	$(HSU_ORFS) FLOW_VARIANT=scan do-yosys-canonicalize do-yosys do-1_synth
+	python3 $(HSU_FLOW_DIR)/synth_report.py $(HSU_WORK)/reports/sky130hd/garrya_hsu/scan/synth_stat.txt
+
+# ---- scan stage: swap, base floorplan, global placement, stitch, write
+scan: $(HSU_SCAN_V)
+$(HSU_SCAN_V): $(SYNTH_NETLIST) $(HSU_FLOORPLAN_HOOKS) $(HSU_PLACE_HOOKS) $(HSU_FLOW_DIR)/scan_stitch.tcl
+	rm -f $@
+	$(HSU_ORFS) FLOW_VARIANT=scan do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@test -s $@ || { echo "scan: $@ was not written"; exit 1; }
+
+# ---- the revisions, both from the scan-inserted netlist. It stands in for
+# their synthesis: ORFS's own synthesis step, given a netlist, would redo
+# every later stage on each call. HSU_KEEP_SCAN=1 keeps the netlist that is
+# there, whatever the RTL did since, so that a revision built later still
+# comes from the same file as the other.
+HSU_SCAN_DEP := $(if $(filter 1,$(HSU_KEEP_SCAN)),,$(HSU_SCAN_V))
+floorplan: $(HSU_RESULTS)/base/2_floorplan.odb
+floorplan-narrow: $(HSU_RESULTS)/narrow/2_floorplan.odb
+$(HSU_RESULTS)/%/2_floorplan.odb: $(HSU_FLOORPLAN_HOOKS) $(HSU_SDC) $(HSU_SCAN_DEP)
+	mkdir -p $(HSU_RESULTS)/$*
+	cp $(HSU_SCAN_V) $(HSU_RESULTS)/$*/1_2_yosys.v
+	cp $(HSU_SDC) $(HSU_RESULTS)/$*/1_2_yosys.sdc
+	$(HSU_ORFS) FLOW_VARIANT=$* do-1_synth do-floorplan
+
+place: $(PLACED_ODB) $(HSU_WORK)/base_place.png
+place-narrow: $(PLACED_NARROW_ODB) $(HSU_WORK)/narrow_place.png
+$(HSU_RESULTS)/%/3_place.odb: $(HSU_RESULTS)/%/2_floorplan.odb $(HSU_PLACE_HOOKS)
+	$(HSU_ORFS) FLOW_VARIANT=$* do-place vars
+
+# Placed timing at the slow corner, top paths and utilization
+# (reports/sky130hd/garrya_hsu/<revision>/hsu_place.rpt), and the picture.
+$(HSU_WORK)/%_place.png: $(HSU_RESULTS)/%/3_place.odb $(HSU_FLOW_DIR)/report_place.tcl \
+                         $(HSU_FLOW_DIR)/picture.tcl
+	$(MAKE) -f $(HSU_FLOW_DIR)/flow.mk report-place-$*
+
+report-place: report-place-base
+report-place-base report-place-narrow: report-place-%:
+	QT_QPA_PLATFORM=offscreen $(HSU_ORFS) FLOW_VARIANT=$* run \
+	  RUN_SCRIPT=$(HSU_FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=hsu_place_report
+
+# ---- checks (CI): both revisions, then the check must fail on bad inputs
+check-floorplan: $(PLACED_ODB) $(PLACED_NARROW_ODB)
+	$(HSU_CHECK) base $(PLACED_ODB) $(HSU_OBJECTS)/base/vars.tcl
+	$(HSU_CHECK) narrow $(PLACED_NARROW_ODB) $(HSU_OBJECTS)/narrow/vars.tcl --same-as $(PLACED_ODB)
+	$(MAKE) -f $(HSU_FLOW_DIR)/flow.mk check-floorplan-selftest
+
+check-floorplan-selftest: $(PLACED_ODB)
+	python3 $(HSU_FLOW_DIR)/tests/selftest.py $(PLACED_ODB) $(HSU_OBJECTS)/base/vars.tcl \
+	  $(HSU_WORK)/selftest
+
+flow-clean:
+	rm -rf $(HSU_WORK)

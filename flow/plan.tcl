@@ -1,0 +1,177 @@
+# Garrya-HSU floorplan plan: the numbers behind the designed floorplan, in
+# one place. Sourced by the hook scripts (which ORFS sources inside a proc,
+# so everything here lives in the ::hsu namespace). Lengths in microns.
+#
+# Data flow, west to east: pixels enter on the west edge above the PLL
+# keep-out, cross the upper channel (between the north and middle macro rows)
+# and leave on the east edge. The map pipeline works in the channels: stats,
+# detector and dilation above the south row, distance and zone around the
+# middle row. APB and scan sit south-east of the south row, the cap stream
+# at the north edge east of the north row.
+
+namespace eval hsu {
+  # ---- outline (specification, "Outline")
+  variable aspect        1.6    ;# base core width / height
+  variable keepout_frac  0.2    ;# keep-out side = die height / 5, at the south-west corner
+  variable margin_x      10.12  ;# die to core, west and east (22 sites)
+  variable margin_bottom 10.88  ;# die to core, south: four rows (the row grid starts at the die's origin)
+  variable row_height    2.72
+  variable margin_top    10.0   ;# die to core, north
+
+  # ---- macro rows (specification, "Macro placement"); R0 keeps port 0
+  # (bottom and west edges of the LEF) facing south, R180 turns it north.
+  variable rows {
+    north  {u_mem_dist0 u_mem_dist1 u_mem_dist2}  R0
+    middle {u_mem_dist3 u_mem_zone}               R0
+    south  {u_mem_acc u_mem_dil0 u_mem_dil1}      R180
+  }
+  variable macro_gap     60.0   ;# between macros in a row (closing notes)
+  variable north_x0      200.0  ;# north row's west edge, from the die's west edge
+  variable south_gap     60.0   ;# keep-out to the south row (u_mem_acc's tied port-1 side pins face it)
+  variable middle_x0     441.0  ;# middle row's west edge: in line with the south row
+  variable upper_channel 250.0  ;# north row to middle row (the pixel path)
+  # SRAM top edges about 0.8 um above a multiple of 6.9 um (one global-route
+  # cell) routed, and 1.5 um did too; 2.5 and 3.6 overflowed (closing notes).
+  variable gcell         6.9
+  variable gcell_offset  0.8
+
+  # ---- pins (specification, "Regions and pins")
+  variable side_pitch    6.9    ;# west and east pins, one per global-route cell
+  variable side_start    4.0    ;# clk_pix this far above the keep-out
+  variable edge_pitch    2.76   ;# north and south pins (six met2 tracks)
+  variable edge_clear    40.0   ;# north/south pins start this far east of their macro row
+  variable west_pins  {clk_pix rst_pix_n pix_in_de pix_in_hs pix_in_vs pix_in_data}
+  variable east_pins  {pix_out_de pix_out_hs pix_out_vs pix_out_data}
+  variable north_pins {cap_valid cap_data cap_ready}
+  variable south_pins {clk_apb rst_apb_n apb_psel apb_penable apb_pwrite apb_paddr
+                       apb_pwdata apb_prdata apb_pready apb_pslverr
+                       scan_en test_mode scan_in scan_out}
+}
+
+# Snap v up (dir 1) or down (dir -1) to offset + k * pitch.
+proc hsu::snap {v pitch offset dir} {
+  set k [expr {($v - $offset) / $pitch}]
+  set k [expr {$dir > 0 ? ceil($k - 1e-9) : floor($k + 1e-9)}]
+  return [expr {round(($offset + $k * $pitch) * 1000) / 1000.0}]
+}
+
+# The outline for a revision from the standard-cell area of the scan-inserted
+# netlist and the macro area (specification, "Outline"):
+#   u = (A_cells + A_macros) / (w * h - (h / 5)^2)
+#   base:   h = w / 1.6 at u = 0.42
+#   narrow: the base height, w from u = 0.48
+# Returns {die_w die_h core_llx core_lly core_urx core_ury}.
+proc hsu::outline {revision cell_area macro_area} {
+  variable aspect; variable keepout_frac; variable margin_x
+  variable margin_bottom; variable margin_top; variable row_height
+  set area [expr {$cell_area + $macro_area}]
+  set k2 [expr {$keepout_frac * $keepout_frac}]
+  set w [expr {sqrt($area / $::env(HSU_UTIL_BASE) / (1.0 / $aspect - $k2 / ($aspect * $aspect)))}]
+  set h [expr {$w / $aspect}]
+  if {$revision eq "narrow"} {
+    set w [expr {($area / $::env(HSU_UTIL_NARROW) + $k2 * $h * $h) / $h}]
+  }
+  # The core is whole rows. The north row's top edge lies on the SRAM grid
+  # less than a row below the core's top edge (flush: no row is left above
+  # it); add rows until there is such a grid line.
+  set rows [expr {int(ceil($h / $row_height))}]
+  while {1} {
+    set core_ury [expr {round(($margin_bottom + $rows * $row_height) * 1000) / 1000.0}]
+    if {$core_ury - [hsu::north_top $core_ury] < $row_height} { break }
+    incr rows
+  }
+  set core_urx [expr {$margin_x + [hsu::snap $w 0.46 0 1]}]
+  set die_w [expr {$core_urx + $margin_x}]
+  set die_h [expr {$core_ury + $margin_top}]
+  return [list $die_w $die_h $margin_x $margin_bottom $core_urx $core_ury]
+}
+
+# Top edge of the north row: the highest SRAM grid line within the core.
+proc hsu::north_top {core_ury} {
+  variable gcell; variable gcell_offset
+  return [hsu::snap $core_ury $gcell $gcell_offset -1]
+}
+
+# Keep-out square {llx lly urx ury}, from the die's height.
+proc hsu::keepout {die_h} {
+  variable keepout_frac
+  set side [expr {round($keepout_frac * $die_h * 1000) / 1000.0}]
+  return [list 0 0 $side $side]
+}
+
+# The macro instance of a plan name: the BLOCK whose path starts with it.
+proc hsu::find_macro {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "${name}\[./\]*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 901 "plan macro $name matches [llength $found] macro instances"
+  }
+  return [lindex $found 0]
+}
+
+proc hsu::size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# West-to-east length of a macro row: its macros' widths and the gaps.
+proc hsu::row_length {names} {
+  variable macro_gap
+  set length [expr {-$macro_gap}]
+  foreach name $names {
+    set length [expr {$length + [lindex [hsu::size [hsu::find_macro $name]] 0] + $macro_gap}]
+  }
+  return $length
+}
+
+# West edge of each row (north, middle, south), from the die's west edge.
+proc hsu::row_x0 {row die_h} {
+  variable north_x0; variable middle_x0; variable south_gap
+  switch $row {
+    north  { return $north_x0 }
+    middle { return $middle_x0 }
+    south  { return [expr {[lindex [hsu::keepout $die_h] 2] + $south_gap}] }
+  }
+}
+
+proc hsu::row_names {row} {
+  variable rows
+  foreach {r names orient} $rows { if {$r eq $row} { return $names } }
+}
+
+# The port's bits in order: the port itself, or NAME[0], NAME[1], ...
+proc hsu::port_bits {name} {
+  set block [ord::get_db_block]
+  if {[$block findBTerm $name] ne "NULL"} { return [list $name] }
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(.*)\[(\d+)\]$} [$bterm getName] -> base i] && $base eq $name} {
+      lappend bits [list $i [$bterm getName]]
+    }
+  }
+  if {$bits eq {}} { utl::error FLW 902 "port $name not found" }
+  return [lmap b [lsort -integer -index 0 $bits] { lindex $b 1 }]
+}
+
+# The wrappers' capture flops: for each macro's dout0[i] pin, the flop whose
+# D it drives. Returns a list of {flop macro bit pin_iterm}.
+proc hsu::capture_flops {} {
+  set found {}
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} { continue }
+    foreach iterm [$macro getITerms] {
+      if {![regexp {^dout0\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D"} { lappend found [list [$load getInst] $macro $bit $iterm] }
+      }
+    }
+  }
+  return $found
+}

@@ -1,0 +1,35 @@
+# TAPCELL_TCL: well taps.
+#
+# The kit wants every cell within 15 um of a tap along both of its wells.
+# Taps every 14 um in a checkerboard meet that in full rows. Rows are cut
+# around the macros (2 um halo) and the PLL keep-out's placement blockage;
+# the macros sit flush with the core edges and 60 um apart, so no row
+# segment beside a macro is left short of a tap (closing notes: rows under
+# 14 um beside a macro get none).
+
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
+  -halo_width_x 2 -halo_width_y 2
+
+# Every row segment must hold a tap.
+set block [ord::get_db_block]
+set taps_at_y [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+    dict lappend taps_at_y [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+  }
+}
+set untapped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set tapped 0
+  if {[dict exists $taps_at_y [$box yMin]]} {
+    foreach x [dict get $taps_at_y [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} { set tapped 1; break }
+    }
+  }
+  if {!$tapped} {
+    incr untapped
+    puts "row [$row getName] ([$box xMin] [$box yMin] [$box xMax] [$box yMax]) has no tap"
+  }
+}
+puts "tapcell: [dict size $taps_at_y] tapped row heights, $untapped row segments without a tap"
