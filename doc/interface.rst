@@ -9,37 +9,37 @@ specification.
 Ports
 -----
 
-====  =================  ===  =====  ==========================================
-Edge  Port               Dir  Width  Description
-====  =================  ===  =====  ==========================================
-West  ``clk_pix``        in   1      pixel clock, 13.333 ns
-West  ``rst_pix_n``      in   1      pixel-domain reset, active low
-West  ``pix_in_de``      in   1      data enable
-West  ``pix_in_hs``      in   1      horizontal sync, carried only
-West  ``pix_in_vs``      in   1      vertical sync
-West  ``pix_in_data``    in   160    four pixels, gain/red/green/blue each
-East  ``pix_out_de``     out  1      ``pix_in_de`` delayed 9 clocks
-East  ``pix_out_hs``     out  1      ``pix_in_hs`` delayed 9 clocks
-East  ``pix_out_vs``     out  1      ``pix_in_vs`` delayed 9 clocks
-East  ``pix_out_data``   out  160    four pixels, gain lifted on object pixels
-North ``cap_valid``      out  1      cap beat valid
-North ``cap_data``       out  32     zone cap beat
-North ``cap_ready``      in   1      backlight driver accepts the beat
-South ``clk_apb``        in   1      APB clock, 20 ns, asynchronous
-South ``rst_apb_n``      in   1      APB-domain reset, active low
-South ``apb_psel``       in   1      AMBA APB select
-South ``apb_penable``    in   1      AMBA APB enable
-South ``apb_pwrite``     in   1      AMBA APB write
-South ``apb_paddr``      in   12     byte address, bits 1:0 ignored
-South ``apb_pwdata``     in   32     write data
-South ``apb_prdata``     out  32     read data
-South ``apb_pready``     out  1      high once the APB domain is out of reset
-South ``apb_pslverr``    out  1      high for an unmapped address
-South ``scan_en``        in   1      scan shift enable, 0 in functional mode
-South ``test_mode``      in   1      bypasses the reset synchronizers, 0 in functional mode
-South ``scan_in``        in   8      scan chain inputs
-South ``scan_out``       out  8      scan chain outputs (0 in the RTL)
-====  =================  ===  =====  ==========================================
+=====  =================  ===  =====  ==========================================
+Edge   Port               Dir  Width  Description
+=====  =================  ===  =====  ==========================================
+West   ``clk_pix``        in   1      pixel clock, 13.333 ns
+West   ``rst_pix_n``      in   1      pixel-domain reset, active low
+West   ``pix_in_de``      in   1      data enable
+West   ``pix_in_hs``      in   1      horizontal sync, carried only
+West   ``pix_in_vs``      in   1      vertical sync
+West   ``pix_in_data``    in   160    four pixels, gain/red/green/blue each
+East   ``pix_out_de``     out  1      ``pix_in_de`` delayed 9 clocks
+East   ``pix_out_hs``     out  1      ``pix_in_hs`` delayed 9 clocks
+East   ``pix_out_vs``     out  1      ``pix_in_vs`` delayed 9 clocks
+East   ``pix_out_data``   out  160    four pixels, gain lifted on object pixels
+North  ``cap_valid``      out  1      cap beat valid
+North  ``cap_data``       out  32     zone cap beat
+North  ``cap_ready``      in   1      backlight driver accepts the beat
+South  ``clk_apb``        in   1      APB clock, 20 ns, asynchronous
+South  ``rst_apb_n``      in   1      APB-domain reset, active low
+South  ``apb_psel``       in   1      AMBA APB select
+South  ``apb_penable``    in   1      AMBA APB enable
+South  ``apb_pwrite``     in   1      AMBA APB write
+South  ``apb_paddr``      in   12     byte address, bits 1:0 ignored
+South  ``apb_pwdata``     in   32     write data
+South  ``apb_prdata``     out  32     read data
+South  ``apb_pready``     out  1      high once the APB domain is out of reset
+South  ``apb_pslverr``    out  1      high for an unmapped address
+South  ``scan_en``        in   1      scan shift enable, 0 in functional mode
+South  ``test_mode``      in   1      bypasses the reset synchronizers, 0 in functional mode
+South  ``scan_in``        in   8      scan chain inputs
+South  ``scan_out``       out  8      scan chain outputs (0 in the RTL)
+=====  =================  ===  =====  ==========================================
 
 The APB slave has no wait states. A transfer completes in its access phase
 when ``apb_pready`` is high. After ``rst_apb_n`` is released, ``apb_pready``

@@ -35,14 +35,14 @@ Pixel path stages
 
 The pixel path has nine register stages, so the latency is nine clocks:
 
-=======  ======================  ==========================================
-Stage    Module                  Content
-=======  ======================  ==========================================
-P0       ``u_pixin``             input register at the west pins
-T1, T2   ``u_pixin``             transport stages across the upper channel
-L1-L5    ``u_lane0``-``u_lane3``  gain lanes, one 40-bit pixel each
-O        ``u_pixout``            output register at the east pins
-=======  ======================  ==========================================
+=======  ==========================  ==========================================
+Stage    Module                      Content
+=======  ==========================  ==========================================
+P0       ``u_pixin``                 input register at the west pins
+T1, T2   ``u_pixin``                 transport stages across the upper channel
+L1-L5    ``u_lane0``-``u_lane3``      gain lanes, one 40-bit pixel each
+O        ``u_pixout``                output register at the east pins
+=======  ==========================  ==========================================
 
 ``de``, ``hs`` and ``vs`` travel beside the data through the same nine
 stages. ``u_pixin`` exposes the P0 outputs (``p0_de``, ``p0_hs``, ``p0_vs``,
@@ -159,31 +159,31 @@ macro is instance ``u_macro`` and the capture register ``rdata_q``.
 Memory ports belong to one unit each. Other users reach them through that
 unit:
 
-=====================  ============  ==============================================
-Memory                 Owner         Other users
-=====================  ============  ==============================================
-``u_mem_acc``          ``u_stats``   none
-``u_mem_dil0/1``       ``u_dilate``  ``u_zone`` stores and reads zone levels on a
-                                     side port: ``lvl_req``, ``lvl_we``,
-                                     ``lvl_bank`` (1), ``lvl_addr`` (8),
-                                     ``lvl_wdata`` (32), ``lvl_gnt`` (request
-                                     taken in this cycle), ``lvl_rvalid`` and
-                                     ``lvl_rdata`` (two cycles after the grant).
-                                     The dilation has priority.
+=====================  ==============  ==============================================
+Memory                 Owner           Other users
+=====================  ==============  ==============================================
+``u_mem_acc``          ``u_stats``     none
+``u_mem_dil0/1``       ``u_dilate``    ``u_zone`` stores and reads zone levels on a
+                                       side port: ``lvl_req``, ``lvl_we``,
+                                       ``lvl_bank`` (1), ``lvl_addr`` (8),
+                                       ``lvl_wdata`` (32), ``lvl_gnt`` (request
+                                       taken in this cycle), ``lvl_rvalid`` and
+                                       ``lvl_rdata`` (two cycles after the grant).
+                                       The dilation has priority.
 ``u_mem_dist0-3``      ``u_distance``  ``u_line`` reads the map bank:
-                                     ``map_req``, ``map_addr`` (10, word 0-1019
-                                     of the map bank), ``map_rvalid`` and
-                                     ``map_rdata`` two cycles later. Always
-                                     granted, because the passes use the other
-                                     bank.
-``u_mem_zone``         ``u_zone``    ``u_line`` reads lifts (``line_req``,
-                                     ``line_addr`` (9), always granted,
-                                     ``line_rvalid``/``line_rdata`` two cycles
-                                     later). ``u_caps`` reads caps (``caps_req``,
-                                     ``caps_addr`` (9), ``caps_gnt``,
-                                     ``caps_rvalid``/``caps_rdata``). The line
-                                     port has priority.
-=====================  ============  ==============================================
+                                       ``map_req``, ``map_addr`` (10, word 0-1019
+                                       of the map bank), ``map_rvalid`` and
+                                       ``map_rdata`` two cycles later. Always
+                                       granted, because the passes use the other
+                                       bank.
+``u_mem_zone``         ``u_zone``      ``u_line`` reads lifts (``line_req``,
+                                       ``line_addr`` (9), always granted,
+                                       ``line_rvalid``/``line_rdata`` two cycles
+                                       later). ``u_caps`` reads caps (``caps_req``,
+                                       ``caps_addr`` (9), ``caps_gnt``,
+                                       ``caps_rvalid``/``caps_rdata``). The line
+                                       port has priority.
+=====================  ==============  ==============================================
 
 ``u_distance`` keeps ``map_bank`` and swaps it on ``update_done``.
 

@@ -403,32 +403,32 @@ data on the rising edge after the macro's falling-edge output, so each read
 has half a cycle and a read returns data two clocks after its request. Only
 port 0 is used. Port 1 is tied off (``csb1`` high, ``clk1`` and ``addr1`` low).
 
-=================  ================================  ==============================================
-Instance           Macro                             Contents
-=================  ================================  ==============================================
-``u_mem_acc``      sky130_sram_1kbyte_1rw1r_32x256_8  words 0-119: running max (bits 27:18) and sum
-                                                     (bits 17:0) of the current cell row; words
-                                                     128-247: detector column data (bits 29:20
-                                                     ``mean(r-2)``, 19:10 ``max(r-1)``, 9:0
-                                                     ``mean(r-1)``)
-``u_mem_dil0``     sky130_sram_1kbyte_1rw1r_32x256_8  words 0-119: horizontal maxima of rows
-                                                     ``k-1``, ``k-2``, ``k-3`` (bits 29:20, 19:10,
-                                                     9:0); words 128-226: levels of even zone rows
-``u_mem_dil1``     sky130_sram_1kbyte_1rw1r_32x256_8  words 0-119: rows ``k-4``, ``k-5``, ``k-6``;
-                                                     words 128-226: levels of odd zone rows
-``u_mem_dist0-3``  sky130_sram_2kbyte_1rw1r_32x512_8  distance map, eight cells per word (cell ``c``
-                                                     in bits ``4(c mod 8)+3`` to ``4(c mod 8)``),
-                                                     15 words per cell row at word ``15r + c/8``;
-                                                     bank 0 is dist0 (words 0-511) and dist1
-                                                     (512-1019), bank 1 is dist2 and dist3
-``u_mem_zone``     sky130_sram_2kbyte_1rw1r_32x512_8  words 0-197: caps, three per word, zone row
-                                                     ``j`` column ``i`` at word ``11j + i/3``
-                                                     bits ``10(i mod 3)+9`` to ``10(i mod 3)``;
-                                                     words 200-487: lifts, two per word, at word
-                                                     ``200 + 16j + i/2``, bits ``16(i mod 2)+13``
-                                                     to ``16(i mod 2)``, with the dark flag in bit
-                                                     ``16(i mod 2)+15``
-=================  ================================  ==============================================
+=================  ==================================  ==============================================
+Instance           Macro                               Contents
+=================  ==================================  ==============================================
+``u_mem_acc``      sky130_sram_1kbyte_1rw1r_32x256_8   words 0-119: running max (bits 27:18) and sum
+                                                       (bits 17:0) of the current cell row; words
+                                                       128-247: detector column data (bits 29:20
+                                                       ``mean(r-2)``, 19:10 ``max(r-1)``, 9:0
+                                                       ``mean(r-1)``)
+``u_mem_dil0``     sky130_sram_1kbyte_1rw1r_32x256_8   words 0-119: horizontal maxima of rows
+                                                       ``k-1``, ``k-2``, ``k-3`` (bits 29:20, 19:10,
+                                                       9:0); words 128-226: levels of even zone rows
+``u_mem_dil1``     sky130_sram_1kbyte_1rw1r_32x256_8   words 0-119: rows ``k-4``, ``k-5``, ``k-6``;
+                                                       words 128-226: levels of odd zone rows
+``u_mem_dist0-3``  sky130_sram_2kbyte_1rw1r_32x512_8   distance map, eight cells per word (cell ``c``
+                                                       in bits ``4(c mod 8)+3`` to ``4(c mod 8)``),
+                                                       15 words per cell row at word ``15r + c/8``;
+                                                       bank 0 is dist0 (words 0-511) and dist1
+                                                       (512-1019), bank 1 is dist2 and dist3
+``u_mem_zone``     sky130_sram_2kbyte_1rw1r_32x512_8   words 0-197: caps, three per word, zone row
+                                                       ``j`` column ``i`` at word ``11j + i/3``
+                                                       bits ``10(i mod 3)+9`` to ``10(i mod 3)``;
+                                                       words 200-487: lifts, two per word, at word
+                                                       ``200 + 16j + i/2``, bits ``16(i mod 2)+13``
+                                                       to ``16(i mod 2)``, with the dark flag in bit
+                                                       ``16(i mod 2)+15``
+=================  ==================================  ==============================================
 
 Zone levels use the same layout as caps in the dilation memories: zone row
 ``j`` is in ``u_mem_dil(j mod 2)`` at word ``128 + 11 * (j / 2) + i/3``.

@@ -37,7 +37,7 @@ HSU_SCAN_V        := $(HSU_WORK)/scan/garrya_hsu.scan.v
 PLACED_ODB        := $(HSU_RESULTS)/base/3_place.odb
 PLACED_NARROW_ODB := $(HSU_RESULTS)/narrow/3_place.odb
 
-HSU_ORFS = $(MAKE) --no-print-directory -C $(HSU_FLOW_HOME) \
+HSU_ORFS = $(MAKE) -j1 --no-print-directory -C $(HSU_FLOW_HOME) \
   DESIGN_CONFIG=$(HSU_FLOW_DIR)/config.mk WORK_HOME=$(HSU_WORK) NUM_CORES=6 \
   HSU_RTL_FILES="$(abspath $(HSU_RTL))" HSU_SDC="$(abspath $(HSU_SDC))"
 HSU_CHECK = openroad -python -no_init -no_splash -exit $(HSU_FLOW_DIR)/check_floorplan.py

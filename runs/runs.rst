@@ -1,0 +1,21 @@
+Run table
+=========
+
+Timing at placement is from estimated parasitics with ideal clocks, at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% derates and the
+specification's uncertainty. Routing has not been run, so overflow and DRC
+count are not measured yet. Area is the placed standard-cell area without
+taps.
+
+=======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
+Run                      Commit   Stage reached    WNS (ns)   TNS      Hold (ns)  Overflow  DRC   Area (um²)   Record
+=======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
+synthesis 1 (F = 10)     9af41a8  synthesis        not timed  -        -          -         -     -            synthesis.rst
+synthesis 2 (F = 8)      5deeba4  synthesis        not timed  -        -          -         -     -            synthesis.rst
+bench 1                  7dfa678  RTL simulation   -          -        -          -         -     -            bench_first.rst (0 of 11)
+bench 2                  7dfa678  RTL simulation   -          -        -          -         -     -            bench_first.rst (11 of 11)
+mutants 1                7dfa678  mutant draw      -          -        -          -         -     -            mutants.rst (error)
+mutants 2                e9c3bc9  mutant draw      -          -        -          -         -     -            mutants.rst (26/30, 17/20)
+place base 1             8c28614  placement        +0.397     0.000    +0.140     -         -     456,325      placement_first.rst
+place narrow 1           8c28614  placement        +0.490     0.000    +0.166     -         -     455,098      placement_first.rst
+=======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
