@@ -16,6 +16,7 @@ bench 1                  7dfa678  RTL simulation   -          -        -        
 bench 2                  7dfa678  RTL simulation   -          -        -          -         -     -            bench_first.rst (11 of 11)
 mutants 1                7dfa678  mutant draw      -          -        -          -         -     -            mutants.rst (error)
 mutants 2                e9c3bc9  mutant draw      -          -        -          -         -     -            mutants.rst (26/30, 17/20)
+coverage 1               4006018  RTL simulation   -          -        -          -         -     -            coverage.rst (99.0%, 98.2%)
 place base 1             8c28614  placement        +0.397     0.000    +0.140     -         -     456,325      placement_first.rst
 place narrow 1           8c28614  placement        +0.490     0.000    +0.166     -         -     455,098      placement_first.rst
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
