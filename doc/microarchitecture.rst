@@ -77,8 +77,10 @@ Signal                Dir  Meaning
 ``line_end_y``        out  index of the line that just ended
 ``update_start``      out  pulse on the clock after the last line of a built,
                            complete frame
-``update_abandon``    out  pulse with ``frame_take`` while ``update_busy`` and
-                           not ``update_done``
+``update_abandon``    out  pulse with ``frame_take`` while ``update_busy`` or
+                           ``update_done`` is high or ``prepare_count`` is not 0
+``prepare_done``      out  pulse that ends the update, 65 clocks after
+                           ``update_done`` unless a frame was taken
 ``ev_geometry``       out  pulse, ``GEOMETRY`` event
 ``ev_late``           out  pulse, ``LATE`` event
 ``ev_empty``          out  pulse, ``EMPTY_FRAME`` event
@@ -94,9 +96,15 @@ no beat of a cut update appears after the frame start. ``u_link`` gives ``config
 (a set is waiting to be taken), and the frame is built when
 ``config_valid | config_pending`` at ``frame_take``.
 
-``u_frame`` keeps the ready map flag: set by ``update_done``, cleared at a
+``u_frame`` keeps the ready map flag: set by ``prepare_done``, cleared at a
 frame start (after sampling it into ``frame_uses_map``), by an empty frame and
 by reset.
+
+The update ends only after ``u_line`` has prepared line 0. ``u_frame`` loads
+``prepare_count`` with 64 at ``update_done`` and counts it down to 0, and
+``prepare_done`` follows on the clock after the count reaches 1. A frame take
+in the ``update_done`` clock or while the count runs abandons the update like
+a take while ``update_busy``.
 
 ``u_frame`` also sequences the *passes* of the map pipeline. A pass is one
 sweep over the ``C`` cell columns at one column per four clocks. Pass ``p``
@@ -197,9 +205,10 @@ sequential divider), writes the zone memory, and raises ``update_done``.
 ``update_busy`` is high from ``update_start`` until ``update_done`` or
 ``update_abandon``.
 
-``u_caps`` (``hsu_cap_stream``) starts the stream at ``update_done``, stops it
-after the beat on the port at ``update_start`` (raising ``ev_restart`` when
-beats were left), and drives ``cap_valid`` and ``cap_data``.
+``u_caps`` (``hsu_cap_stream``) starts the stream at ``prepare_done`` (wired
+to its ``update_done`` port), stops it after the beat on the port at
+``update_start`` (raising ``ev_restart`` when beats were left), and drives
+``cap_valid`` and ``cap_data``.
 
 ``u_line`` (``hsu_lift_line``) copies the lane set from ``config_set`` at
 ``update_done``, and before each line reads the 15 distance words of its cell

@@ -110,10 +110,11 @@ At a frame start the map is *used* by that frame if it is ready, and it stops
 being ready at that moment. A map is therefore used by exactly the frame that
 follows its update. If the frame start arrives while an update is still
 running, the update is abandoned, the sticky ``LATE`` bit is set, no caps are
-sent for it, and the frame passes unchanged. A pixel-domain reset and an empty
-frame also clear the ready map. An update that is still running when an empty
-frame occurs makes its map ready when it ends. Whether a frame start in the
-same clock as the end of an update uses the new map is not defined.
+sent for it, and the frame passes unchanged. An update runs until the lanes
+have prepared line 0 of the next frame, as given under the blanking schedule.
+A pixel-domain reset and an empty frame also clear the ready map. An update
+that is still running when an empty frame occurs makes its map ready when it
+ends.
 
 Each frame therefore uses the map of the frame before it. A frame that does
 not use a map passes every pixel unchanged.
@@ -284,18 +285,24 @@ The update of a frame runs in the vertical blanking that follows it:
    (about ``R * (C + 8)`` clocks, 8,704 at full size). The zone minima become
    final as the pass leaves each zone row, and the caps and lifts of that row
    are written to the zone memory behind the pass.
-3. The last zone row is written, and the stream starts.
+3. The last zone row is written.
+4. Preparation. The lanes read the lifts and distance words of line 0 of the
+   next frame and set up their interpolation, which takes 64 clocks. The map
+   becomes ready and the stream starts on the clock after them.
 
 At 1920 x 1080 with a 32 x 18 grid the update takes about 11,000 clocks. The
 figure ``update_clocks`` is measured at the ports, from the first clock with
 ``pix_in_de`` low after the last line of a built frame to the first clock with
 ``cap_valid`` high for that update. The block accepts any vertical blanking
 of at least 13,500 clocks (24.5 lines of 550 clocks) at full size. With
-shorter blanking the update is abandoned as described above. After the
-update has ended, the lanes need 64 clocks to prepare line 0 of the next
-frame, so the next frame must not start within 64 clocks of the end of an
-update. The block does not detect a frame start inside that window, whose
-first line can then be lifted with wrong values.
+shorter blanking the update is abandoned as described above.
+
+The 64 preparation clocks are part of the update and follow the last clock
+of step 3. A frame that starts on that last clock or 1 to 64 clocks after it
+therefore starts during the update, which is abandoned as described under
+maps and their use. A frame that starts 65 or more clocks after it uses the
+map. Because the stream starts only after the preparation, the update has
+always ended by the first clock with ``cap_valid`` high.
 
 
 Settings and status

@@ -8,6 +8,7 @@ import numpy as np
 
 LATENCY = 9
 DISTANCE_MAX = 15
+PREPARE_CLOCKS = 64
 STATUS_BITS = {"GEOMETRY": 0, "LATE": 1, "STREAM_RESTART": 2, "EMPTY_FRAME": 3}
 MAP_USED_BIT = 4
 LINE_END, VS_RISE, VS_FALL, LINE_START = range(4)
@@ -366,6 +367,11 @@ class Update:
     map: Map
     state: str = "running"
 
+    @property
+    def ready(self):
+        """First clock after the lanes have prepared line 0, when the map is ready."""
+        return self.end + PREPARE_CLOCKS + 1
+
 
 @dataclass
 class Result:
@@ -421,17 +427,18 @@ def run(de, hs, vs, data, sets, frac_bits=GAIN_FRAC_BITS, update_end=None, beat_
     Settings taken there; frame starts not in it take no set.
 
     The model has no notion of how long an update runs. ``update_end`` gives
-    the clock at which each update ends (its map becomes ready and its cap
-    stream starts): None makes every update end on its start clock, so it
-    always ends before the next frame start and is never abandoned, which
-    holds when the vertical blanking is long. An int is taken as a fixed
-    update length in clocks, and a sequence gives the end clock of each
-    update in order of start (None entries take the default). A frame start
-    before the end clock abandons the update.
+    the last clock of each update's work: None makes the work of every update
+    end on its start clock, which holds when the vertical blanking is long.
+    An int is taken as a fixed length of the work in clocks, and a sequence
+    gives the last clock of each update in order of start (None entries take
+    the default). The lanes then prepare line 0 for PREPARE_CLOCKS clocks,
+    which count as part of the update. The map becomes ready and the cap
+    stream starts on the clock after them (``Update.ready``), and a frame
+    start before that clock abandons the update.
 
     ``beat_clocks`` is the spacing of cap beats on the port. None makes every
     stream finish on its first clock, so no stream is ever cut. With a
-    number, beat n of a stream is taken to transfer at end + n * beat_clocks,
+    number, beat n of a stream is taken to transfer at ready + n * beat_clocks,
     and an update starting during the stream lets the beat on the port
     complete and drops the rest.
     """
@@ -468,11 +475,11 @@ def run(de, hs, vs, data, sets, frac_bits=GAIN_FRAC_BITS, update_end=None, beat_
         nonlocal ready_map
         finished.state = "done"
         ready_map = finished.map
-        streams.append([finished.end, list(finished.map.caps)])
+        streams.append([finished.ready, list(finished.map.caps)])
 
     def end_due_update(clock):
         nonlocal running
-        if running is not None and running.end <= clock:
+        if running is not None and running.ready <= clock:
             end_update(running)
             running = None
 

@@ -53,7 +53,7 @@ def zone_grid(settings, zone_w, zone_h):
 
 
 def update_estimate(settings):
-    """Clocks from the end of the last line to the stream start, from the blanking schedule."""
+    """Clocks of the update's work after the last line, from the blanking schedule."""
     cols = settings.width // 16
     rows = -(-settings.height // 16)
     return 4 * (4 * cols + 16) + rows * (cols + 8)

@@ -428,12 +428,63 @@ def late_update_is_abandoned():
 
 
 @test
+def frame_start_while_lanes_prepare():
+    s = star_settings()
+    image = ground(64, 128)
+    image[0, 0:2] = m.pack_pixels(500, 600, 20, 20)
+    image[1:3, 1:3] = m.pack_pixels(500, 600, 20, 20)
+    result, _ = play([image] * 2, s)
+    start = result.frames[1].start
+
+    # place the last clock of the first update's work before the second frame start
+    for after in (0, 1, 32, 64, 65):
+        result, data = play([image] * 2, s, update_end=[start - after])
+        first = result.updates[0]
+        print(f"    frame start {after} clocks after the work, map ready at +{first.ready - first.end}, "
+              f"{first.state}")
+        if after <= m.PREPARE_CLOCKS:
+            assert result.sticky() == {"LATE"} and first.state == "abandoned"
+            assert result.map_used == 0 and len(result.caps) == 2
+            assert (result.data == data).all()
+        else:
+            assert result.sticky() == set() and first.state == "done"
+            assert result.map_used == 1 and len(result.caps) == 4
+            assert gains_of(result, line_clock(result, 1, 0, 0))[0:2].tolist() == [585, 585]
+
+
+@test
+def empty_frame_while_lanes_prepare():
+    s = star_settings()
+    image = ground(64, 128)
+    image[1:3, 1:3] = m.pack_pixels(500, 600, 20, 20)
+    writer = m.StreamWriter()
+    writer.idle(16)
+    writer.frame(image, vblank=0)
+    end = writer.clocks() - 48
+    writer.vs_pulse(4)
+    writer.idle(2)
+    writer.frame(image)
+    de, hs, vs, data = writer.finish()
+    empty = end + 54
+    assert vs[empty] and not vs[empty - 1]
+
+    # an empty frame in the preparation clocks leaves the map to the next frame
+    result = m.run(de, hs, vs, data, {0: s}, update_end=[end])
+    assert result.sticky() == {"EMPTY_FRAME"} and result.map_used == 1
+    assert result.frames[1].source is result.updates[0].map
+
+    # one after them clears it
+    result = m.run(de, hs, vs, data, {0: s}, update_end=[empty - m.PREPARE_CLOCKS - 1])
+    assert result.sticky() == {"EMPTY_FRAME"} and result.map_used == 0
+
+
+@test
 def cap_stream_restart():
     s = star_settings(zone_cols=4, zone_w=32, recip_w=2048)
     image = ground(64, 128)
     result, _ = play([image] * 2, s, beat_clocks=5000)
     assert result.sticky() == {"STREAM_RESTART"}
-    # the next update starts 7192 clocks after the first stream, during its third beat
+    # the next update starts 7127 clocks after the first stream, during its third beat
     assert len(result.caps) == 3 + 4
     assert result.caps[3] == 0x8000_0000 | 1023 and result.caps[2] == 2 << 16 | 1023
 

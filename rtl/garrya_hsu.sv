@@ -83,6 +83,7 @@ module garrya_hsu
   logic [10:0] line_end_y;
   logic        update_start;
   logic        update_abandon;
+  logic        prepare_done;
   logic        update_busy;
   logic        update_done;
   logic        ev_geometry;
@@ -359,6 +360,7 @@ module garrya_hsu
     .line_end_y     (line_end_y),
     .update_start   (update_start),
     .update_abandon (update_abandon),
+    .prepare_done   (prepare_done),
     .ev_geometry    (ev_geometry),
     .ev_late        (ev_late),
     .ev_empty       (ev_empty),
@@ -560,7 +562,7 @@ module garrya_hsu
     .rst_n        (rst_n),
     .config_set   (config_set),
     .update_start (update_start),
-    .update_done  (update_done),
+    .update_done  (prepare_done),
     .cap_valid    (cap_valid),
     .cap_data     (cap_data),
     .cap_ready    (cap_ready),

@@ -30,6 +30,7 @@ module hsu_frame_ctrl
   output logic [10:0] line_end_y,
   output logic        update_start,
   output logic        update_abandon,
+  output logic        prepare_done,
 
   // events and counters
   output logic        ev_geometry,
@@ -77,6 +78,8 @@ module hsu_frame_ctrl
   logic        last_line_end;
   logic        start_next;
   logic        frame_pass;
+  logic [6:0]  prepare_count;
+  logic        prepare_active;
   logic        flush_active;
   logic [4:0]  flush_timer;
   logic [2:0]  flush_wraps;
@@ -186,11 +189,32 @@ module hsu_frame_ctrl
   // start the update after the last line of a built, complete frame
   assign start_next = last_line_end & frame_built & frame_whole & ~short_line;
 
-  // Abandon a running update in the frame-take clock, a clock ahead of
+  // Count the 64 clocks after update_done in which the lanes prepare line 0.
+  // They belong to the update, so a frame taken in the update_done clock or in
+  // any of them is late, because its line 0 would be lifted with values that
+  // are not yet fetched.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_count <= '0;
+      prepare_done <= 1'b0;
+    end else begin
+      if (frame_take) begin
+        prepare_count <= '0;
+      end else if (update_done) begin
+        prepare_count <= 7'd64;
+      end else if (prepare_active) begin
+        prepare_count <= prepare_count - 7'd1;
+      end
+      prepare_done <= (prepare_count == 7'd1) & ~frame_take;
+    end
+  end
+
+  assign prepare_active = prepare_count != 7'd0;
+
+  // Abandon the update in the frame-take clock, a clock ahead of
   // frame_start, so that the update unit is stopped before it can end in the
-  // frame-start clock. An update that ends in the frame-take clock itself is
-  // finished, and the frame uses its map.
-  assign update_abandon = frame_take & update_busy & ~update_done;
+  // frame-start clock.
+  assign update_abandon = frame_take & (update_busy | update_done | prepare_active);
   assign ev_late = update_abandon;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -207,11 +231,11 @@ module hsu_frame_ctrl
       frame_start <= frame_take;
       frame_built <= built_next;
       if (frame_take) begin
-        frame_uses_map <= map_ready | update_done;
+        frame_uses_map <= map_ready | prepare_done;
       end
       if (frame_take | ((state == ARMED) & vs_rise)) begin
         map_ready <= 1'b0;
-      end else if (update_done) begin
+      end else if (prepare_done) begin
         map_ready <= 1'b1;
       end
       update_start <= start_next;
