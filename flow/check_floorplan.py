@@ -13,6 +13,7 @@ the late change moves only standard cells and east pins).
 Checks (specification "Floorplan" and "Scan"):
   settings     signals on met1 to met4 (MIN/MAX_ROUTING_LAYER), in the
                settings and in the database
+  outline      die and core exactly as frozen for the revision
   utilization  standard-cell area of the scan-inserted netlist plus macro
                area, over the core less the keep-out: 42% base, 48% narrow,
                within +-1 point
@@ -40,7 +41,9 @@ import odb
 UTIL_TARGET = {"base": 42.0, "narrow": 48.0}
 UTIL_TOLERANCE = 1.0          # percentage points
 KEEPOUT_FRAC = 0.2            # side = die height / 5
-ASPECT = 1.6                  # base core width / height
+# outlines frozen with the RTL: die width and height, core corners
+OUTLINE = {"base": (3081.54, 1938.48, 10.12, 10.88, 3071.42, 1928.48),
+           "narrow": (2708.48, 1938.48, 10.12, 10.88, 2698.36, 1928.48)}
 EAST_RESERVE_UM = 100.0       # logic room east of the macros in the narrow outline
 ALLOWED_ORIENT = {"R0", "MX", "MY", "R180"}
 CAPTURE_UM = 40.0             # capture flop to its dout0 pin (the fence is 4 rows deep)
@@ -155,10 +158,15 @@ def plan_macro(macros, name):
 
 
 # ------------------------------------------------------------------ outline
-def narrow_east(cell_area, macro_area, core_h):
-    """The narrow outline's core width for the same netlist (spec formula)."""
-    area = cell_area + macro_area
-    return (area / (UTIL_TARGET["narrow"] / 100) + (KEEPOUT_FRAC * core_h) ** 2) / core_h
+def check_outline(block, revision):
+    die = box_um(block, block.getDieArea())
+    core = box_um(block, block.getCoreArea())
+    have = (die[2] - die[0], die[3] - die[1], *core)
+    want = OUTLINE[revision]
+    report(die[:2] == (0.0, 0.0) and all(abs(h - w) < 0.001 for h, w in zip(have, want)),
+           f"outline {revision}",
+           "die {:.2f} x {:.2f}, core ({:.2f} {:.2f}) ({:.2f} {:.2f}) um".format(*have)
+           + ", frozen: die {:.2f} x {:.2f}, core ({:.2f} {:.2f}) ({:.2f} {:.2f}) um".format(*want))
 
 
 def check_settings(block, settings):
@@ -513,7 +521,8 @@ def main(argv):
         print(f"info  die {die[2]:.2f} x {die[3]:.2f} um, keep-out {side:.2f} um square")
         check_settings(block, settings)
         cell, macro, core = check_utilization(block, revision, keepout)
-        east_limit = core[0] + narrow_east(cell, macro, core[3] - core[1]) - EAST_RESERVE_UM
+        check_outline(block, revision)
+        east_limit = OUTLINE["narrow"][4] - EAST_RESERVE_UM
         print(f"info  narrow outline's core east edge at {east_limit + EAST_RESERVE_UM:.1f} um "
               f"(macros and north/south pins must stay {EAST_RESERVE_UM:.0f} um west of it)")
         check_keepout(block, keepout)

@@ -40,6 +40,7 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA           = 1
 export ADDER_MAP_FILE    :=
 export SYNTH_ARGS         = -noabc
+export SYNTH_CANONICALIZE_TCL = $(HSU_FLOW)/synth_memory.tcl
 
 # ---------------------------------------------------------------- macros
 # Run-time copies of the kit views (flow/sram_views.py): LEF with antenna
@@ -60,10 +61,7 @@ export SLOW_LIB_FILES = $(HSU_SC_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(call H
 export FAST_LIB_FILES = $(HSU_SC_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(call HSU_SRAM_LIBS,fast)
 
 # ---------------------------------------------------------------- floorplan
-# The outline is measured, not typed: flow/floorplan_pre.tcl sets DIE_AREA
-# and CORE_AREA from the netlist's cell area and the revision's utilization.
-export HSU_UTIL_BASE   = 0.42
-export HSU_UTIL_NARROW = 0.48
+# The outlines are typed in plan.tcl, frozen with the RTL.
 export PRE_FLOORPLAN_TCL   = $(HSU_FLOW)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL  = $(HSU_FLOW)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(HSU_FLOW)/macros.tcl

@@ -1,14 +1,4 @@
-# PRE_FLOORPLAN_TCL: scan swap (scan stage only), then the outline from the
-# measured netlist.
-#
-# 1. In the scan stage every flop becomes its scan twin here, before the
-#    floorplan, so the outline is sized on the scan-inserted netlist. The
-#    chains are stitched by location after placement (scan_stitch.tcl).
-#    The base and narrow revisions read the stitched netlist and swap nothing.
-# 2. Utilization is the standard-cell area of the scan-inserted netlist plus
-#    the macro area, over the core area less the keep-out (specification,
-#    "Outline"). The outline follows from it; see hsu::outline in plan.tcl.
-#    The two areas are kept on the block, for the checks.
+# Scan swap and outline
 
 source [file join $::env(HSU_FLOW) plan.tcl]
 source [file join $::env(HSU_FLOW) scan.tcl]
@@ -39,10 +29,10 @@ if {$plain > 0} {
   utl::error FLW 920 "$plain flops have no scan twin in the netlist: it is not scan-inserted"
 }
 
-# The outline layout for the outline of this revision ("scan" is placed on
-# the base outline).
+# Set the revision's outline
+# The scan stage is placed on the base outline.
 set outline_rev [expr {$revision eq "narrow" ? "narrow" : "base"}]
-lassign [hsu::outline $outline_rev $cell_area $macro_area] die_w die_h llx lly urx ury
+lassign [hsu::outline $outline_rev] die_w die_h llx lly urx ury
 set ::env(DIE_AREA) [list 0 0 $die_w $die_h]
 set ::env(CORE_AREA) [list $llx $lly $urx $ury]
 set keepout [lindex [hsu::keepout $die_h] 2]
@@ -55,7 +45,6 @@ puts [format "outline %s: die %.2f x %.2f um, core (%.2f %.2f) (%.2f %.2f), keep
 puts [format "outline %s: utilization %.2f%% of the core less the keep-out" \
   $outline_rev [expr {100.0 * ($cell_area + $macro_area) / $usable}]]
 
-# Kept on the block for the floorplan check (the scan stage's areas are the
-# same netlist as the revisions').
+# Keep the netlist's areas on the block for the floorplan check
 odb::dbDoubleProperty_create $block hsu_netlist_cell_area_um2 $cell_area
 odb::dbDoubleProperty_create $block hsu_netlist_macro_area_um2 $macro_area

@@ -11,12 +11,8 @@
 
 namespace eval hsu {
   # ---- outline (specification, "Outline")
-  variable aspect        1.6    ;# base core width / height
   variable keepout_frac  0.2    ;# keep-out side = die height / 5, at the south-west corner
   variable margin_x      10.12  ;# die to core, west and east (22 sites)
-  variable margin_bottom 10.88  ;# die to core, south: four rows (the row grid starts at the die's origin)
-  variable row_height    2.72
-  variable margin_top    10.0   ;# die to core, north
 
   # ---- macro rows (specification, "Macro placement"); R0 keeps port 0
   # (bottom and west edges of the LEF) facing south, R180 turns it north.
@@ -55,35 +51,18 @@ proc hsu::snap {v pitch offset dir} {
   return [expr {round(($offset + $k * $pitch) * 1000) / 1000.0}]
 }
 
-# The outline for a revision from the standard-cell area of the scan-inserted
-# netlist and the macro area (specification, "Outline"):
-#   u = (A_cells + A_macros) / (w * h - (h / 5)^2)
-#   base:   h = w / 1.6 at u = 0.42
-#   narrow: the base height, w from u = 0.48
+# The outline of a revision, frozen with the RTL (specification, "Outline")
+# It was sized once from the scan-inserted netlist at 42% (base) and 48%
+# (narrow), and stays put when the netlist changes, so that the narrow
+# revision keeps the base's north, south and west pins. The floorplan check
+# reports the utilization that the netlist reaches in it.
 # Returns {die_w die_h core_llx core_lly core_urx core_ury}.
-proc hsu::outline {revision cell_area macro_area} {
-  variable aspect; variable keepout_frac; variable margin_x
-  variable margin_bottom; variable margin_top; variable row_height
-  set area [expr {$cell_area + $macro_area}]
-  set k2 [expr {$keepout_frac * $keepout_frac}]
-  set w [expr {sqrt($area / $::env(HSU_UTIL_BASE) / (1.0 / $aspect - $k2 / ($aspect * $aspect)))}]
-  set h [expr {$w / $aspect}]
-  if {$revision eq "narrow"} {
-    set w [expr {($area / $::env(HSU_UTIL_NARROW) + $k2 * $h * $h) / $h}]
+proc hsu::outline {revision} {
+  switch $revision {
+    base   { return {3081.54 1938.48 10.12 10.88 3071.42 1928.48} }
+    narrow { return {2708.48 1938.48 10.12 10.88 2698.36 1928.48} }
   }
-  # The core is whole rows. The north row's top edge lies on the SRAM grid
-  # less than a row below the core's top edge (flush: no row is left above
-  # it); add rows until there is such a grid line.
-  set rows [expr {int(ceil($h / $row_height))}]
-  while {1} {
-    set core_ury [expr {round(($margin_bottom + $rows * $row_height) * 1000) / 1000.0}]
-    if {$core_ury - [hsu::north_top $core_ury] < $row_height} { break }
-    incr rows
-  }
-  set core_urx [expr {$margin_x + [hsu::snap $w 0.46 0 1]}]
-  set die_w [expr {$core_urx + $margin_x}]
-  set die_h [expr {$core_ury + $margin_top}]
-  return [list $die_w $die_h $margin_x $margin_bottom $core_urx $core_ury]
+  error "no outline for revision $revision"
 }
 
 # Top edge of the north row: the highest SRAM grid line within the core.

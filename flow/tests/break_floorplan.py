@@ -70,6 +70,19 @@ def cell_area(block):
     return f"netlist cell area raised to {prop.getValue():.0f} um2"
 
 
+def netlist_grown(block):
+    prop = odb.dbDoubleProperty.find(block, "hsu_netlist_cell_area_um2")
+    prop.setValue(prop.getValue() * 1.03)
+    return f"netlist cell area raised by 3% to {prop.getValue():.0f} um2, outline kept"
+
+
+def outline_wide(block):
+    die = block.getDieArea()
+    step = block.getDbUnitsPerMicron() * 10
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + step, die.yMax()))
+    return "die widened by 10 um to the east"
+
+
 def keepout_cell(block):
     inst = next(i for i in block.getInsts() if i.getMaster().getName().startswith("sky130_fd_sc_hd__nand2_"))
     x, y, side = keepout(block)
@@ -153,7 +166,8 @@ def capture_far(block):
     sys.exit("break_floorplan: no capture flop found")
 
 
-CASES = {"met5_wire": met5_wire, "cell_area": cell_area, "keepout_cell": keepout_cell,
+CASES = {"met5_wire": met5_wire, "cell_area": cell_area, "netlist_grown": netlist_grown,
+         "outline_wide": outline_wide, "keepout_cell": keepout_cell,
          "keepout_wire": keepout_wire, "keepout_strap": keepout_strap,
          "west_pin_north": west_pin_north, "east_pins_swapped": east_pins_swapped,
          "scan_broken": scan_broken, "capture_far": capture_far}
