@@ -4,10 +4,11 @@ SHELL := /bin/bash
 export PYTHONDONTWRITEBYTECODE := 1
 
 CONFIG := signoff/garrya_hsu.toml
+NARROW_CONFIG := signoff/garrya_hsu_narrow.toml
 SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-function ci-layout model-test cases fourstate fourstate-bad bench signoff-function early layouts \
-        signoff own-checks
+        signoff own-checks early-narrow
 
 include flow/flow.mk
 
@@ -46,40 +47,77 @@ scan-sim-bad:
 	tests/scan/run_bad.sh $(NETLIST) build/scan_sim/bad_tie 3 tie
 	tests/scan/run_bad.sh $(NETLIST) build/scan_sim/bad_open 7 open
 
-# constraints and taps on the placed base
+# constraints and taps on the placed revisions
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff_early
 
-# whole sign-off of the routed base, then the own checks; fails if either does
-# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
-signoff: $(FINAL_GDS)
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_full 2>&1 | tee build/signoff_full.log; \
-	  echo $${PIPESTATUS[0]} > build/signoff_full.exit
-	$(MAKE) own-checks; echo $$? > build/own_checks.exit
-	@echo "signoff: command exit $$(cat build/signoff_full.exit), own checks exit $$(cat build/own_checks.exit)"
-	@test "$$(cat build/signoff_full.exit)" = 0 && test "$$(cat build/own_checks.exit)" = 0
+early-narrow: $(PLACED_NARROW_ODB)
+	signoff run $(NARROW_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_NARROW_ODB) --out build/signoff_early_narrow
 
-own-checks: $(FINAL_GDS)
-	flow/own_checks.sh $(HSU_RESULTS)/base $(HSU_OBJECTS)/base/vars.tcl $(HSU_WORK)/sram/lib build/own_checks
+# Whole sign-off of both routed revisions, then the own checks and the pin
+# comparison; fails if any of them does. SIGNOFF_ARGS=--record writes
+# runs/signoff.csv from the runs.
+signoff:
+	$(MAKE) -j2 final final-narrow
+	signoff run $(CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
+	  echo $$? > build/signoff_full.exit & \
+	signoff run $(NARROW_CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff_narrow > build/signoff_narrow.log 2>&1; \
+	  echo $$? > build/signoff_narrow.exit & \
+	wait
+	cat build/signoff_full.log build/signoff_narrow.log
+	$(MAKE) own-checks; echo $$? > build/own_checks.exit
+	$(MAKE) compare-pins; echo $$? > build/compare_pins.exit
+	@for step in signoff_full signoff_narrow own_checks compare_pins; do \
+	  echo "signoff: $$step exit $$(cat build/$$step.exit)"; done
+	@for step in signoff_full signoff_narrow own_checks compare_pins; do \
+	  test "$$(cat build/$$step.exit)" = 0 || exit 1; done
+
+own-checks: $(FINAL_GDS) $(FINAL_NARROW_GDS)
+	flow/own_checks.sh base $(HSU_RESULTS)/base $(HSU_OBJECTS)/base/vars.tcl $(HSU_WORK)/sram/lib build/own_checks/base
+	flow/own_checks.sh narrow $(HSU_RESULTS)/narrow $(HSU_OBJECTS)/narrow/vars.tcl $(HSU_WORK)/sram/lib build/own_checks/narrow
 
 # both revisions placed side by side from the one scan-inserted netlist
 layouts: $(HSU_SCAN_V)
 	$(MAKE) -j2 place place-narrow
 
 # continuous integration
-ci-function:
-	$(MAKE) model-test
-	$(MAKE) fourstate-bad
-	$(MAKE) signoff-function
+# Each step runs in its own make, prints its start, end and elapsed time,
+# and adds a line to build/ci_steps.txt for the summary at the end.
+CI_FUNCTION := signoff-function model-test fourstate-bad
+CI_LAYOUT   := synth scan place place-narrow early check-floorplan fourstate scan-sim scan-sim-bad
+CI_STEPS    := $(addprefix ci-step-,$(CI_LAYOUT) $(CI_FUNCTION))
+.PHONY: $(CI_STEPS)
 
-ci-layout:
-	$(MAKE) scan
-	$(MAKE) scan-sim
-	$(MAKE) scan-sim-bad
-	$(MAKE) fourstate
-	$(MAKE) layouts
-	$(MAKE) check-floorplan
-	$(MAKE) early
+# Run the steps that the layout does not wait for at a lower priority, so
+# that on a shared machine the placements get the cores first.
+CI_NICE := $(CI_FUNCTION) fourstate scan-sim scan-sim-bad
 
+# order of the layout steps
+ci-step-scan ci-step-fourstate: ci-step-synth
+ci-step-place ci-step-place-narrow ci-step-scan-sim ci-step-scan-sim-bad: ci-step-scan
+ci-step-early: ci-step-place
+ci-step-check-floorplan: ci-step-place ci-step-place-narrow
+
+$(CI_STEPS): ci-step-%:
+	@mkdir -p build; start=$$(date +%s); echo "ci: $* started at $$(date +%T)"; \
+	$(if $(filter $*,$(CI_NICE)),nice -n 10) $(MAKE) $* && result=passed || result=failed; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	took=$$(printf '%d min %02d s' $$((elapsed / 60)) $$((elapsed % 60))); \
+	echo "ci: $* $$result at $$(date +%T) after $$took"; \
+	printf '%s  %s  %10s  %-16s  %s\n' "$$(date -d @$$start +%T)" "$$(date +%T)" "$$took" $* $$result \
+	  >> build/ci_steps.txt; \
+	test $$result = passed
+
+ci-function: $(addprefix ci-step-,$(CI_FUNCTION))
+
+ci-layout: $(addprefix ci-step-,$(CI_LAYOUT))
+
+# Keep going after a failed step, so that one run reports every failing check.
 ci:
-	$(MAKE) -j2 --output-sync=line ci-function ci-layout
+	@mkdir -p build; rm -f build/ci_steps.txt; start=$$(date +%s); \
+	$(MAKE) -j8 --keep-going --output-sync=line ci-layout ci-function && result=passed || result=failed; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	echo "ci: steps (start, end, elapsed, step, result)"; \
+	sort build/ci_steps.txt; \
+	printf 'ci: make ci %s after %d min %02d s\n' $$result $$((elapsed / 60)) $$((elapsed % 60)); \
+	test $$result = passed

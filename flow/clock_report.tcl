@@ -63,6 +63,7 @@ proc clock_latency {pin clock} {
 
 # Measure every register's clock pin, and each macro's
 set registers {}
+set register_pins {}
 set macros {}
 foreach pin [all_registers -clock_pins] {
   set inst [get_full_name [$pin instance]]
@@ -71,6 +72,7 @@ foreach pin [all_registers -clock_pins] {
     if {$latency eq ""} { continue }
     if {[string match *sky130_sram* [[[$pin instance] cell] name]]} { continue }
     dict set registers $inst [list $clock $latency]
+    dict set register_pins $inst [sta::sta_to_db_pin $pin]
   }
 }
 foreach pin [get_pins u_mem_*.u_macro/clk0] {
@@ -158,6 +160,70 @@ dict for {name entry} $macros {
 if {[dict size $macros] != 8} {
   say "clock_report: FAIL [dict size $macros] macro clock pins have a clock arrival, not 8"
   incr failures
+}
+
+# Break the clk_pix insertion delay down
+# The trunk ends at the net whose loads hold no trunk buffer. Below it, each
+# register's levels are the clock buffers and gates up to that net.
+set block [ord::get_db_block]
+set trunk {}
+foreach inst [$block getInsts] {
+  if {[string match clk_pix_trunk_* [$inst getName]]} { lappend trunk $inst }
+}
+set tap ""
+foreach inst $trunk {
+  set net [[$inst findITerm X] getNet]
+  set more 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [string match clk_pix_trunk_* [[$load getInst] getName]]} { set more 1 }
+  }
+  if {!$more} { set tap $net }
+}
+if {$tap eq ""} {
+  say "clock_report: FAIL no clk_pix trunk found"
+  incr failures
+} else {
+  set tap_times {}
+  foreach load [$tap getITerms] {
+    if {![$load isInputSignal]} { continue }
+    set latency [clock_latency [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] clk_pix]
+    if {$latency ne ""} { lappend tap_times $latency }
+  }
+  set tap_mean [expr {[tcl::mathop::+ {*}$tap_times] / [llength $tap_times]}]
+  set levels {}
+  dict for {name entry} $registers {
+    lassign $entry clock latency
+    if {$clock ne "clk_pix"} { continue }
+    set net [[dict get $register_pins $name] getNet]
+    set depth 0
+    while {$net ne "NULL" && [$net getName] ne [$tap getName] && $depth < 64} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { break }
+      incr depth
+      set input ""
+      foreach term [[$driver getInst] getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+          set input $term
+        }
+      }
+      if {$input eq ""} { foreach term [[$driver getInst] getITerms] { if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set input $term; break } } }
+      if {$input eq ""} { break }
+      set net [$input getNet]
+    }
+    dict incr levels $depth
+  }
+  set count 0
+  set sum 0
+  dict for {depth number} $levels { incr count $number; incr sum [expr {$depth * $number}] }
+  set mean_levels [expr {double($sum) / $count}]
+  set tree_ns [expr {[dict get $means clk_pix] - $tap_mean}]
+  say [format "depth      clk_pix  trunk of %d buffers: %.3f ns from the clock pin to its last net's loads" \
+    [llength $trunk] $tap_mean]
+  say [format "depth      clk_pix  tree below the trunk: %.3f ns to the register mean, %.1f levels on average (%.3f ns a level)" \
+    $tree_ns $mean_levels [expr {$tree_ns / $mean_levels}]]
+  set histogram {}
+  foreach depth [lsort -integer [dict keys $levels]] { lappend histogram "$depth:[dict get $levels $depth]" }
+  say "depth      clk_pix  registers by levels below the trunk: [join $histogram { }]"
 }
 
 say [expr {$failures ? "CLOCK REPORT FAIL ($failures)" : "CLOCK REPORT PASS"}]

@@ -38,6 +38,12 @@ PLACED_ODB        := $(HSU_RESULTS)/base/3_place.odb
 PLACED_NARROW_ODB := $(HSU_RESULTS)/narrow/3_place.odb
 FINAL_ODB         := $(HSU_RESULTS)/base/6_final.odb
 FINAL_GDS         := $(HSU_RESULTS)/base/6_final.gds
+FINAL_NARROW_ODB  := $(HSU_RESULTS)/narrow/6_final.odb
+FINAL_NARROW_GDS  := $(HSU_RESULTS)/narrow/6_final.gds
+
+# Threads of the tree, routing and finishing runs, fixed so that runs repeat
+# exactly. Two revisions run side by side on 15 cores.
+HSU_ROUTE_CORES := 7
 
 HSU_ORFS = $(MAKE) -j1 --no-print-directory -C $(HSU_FLOW_HOME) \
   DESIGN_CONFIG=$(HSU_FLOW_DIR)/config.mk WORK_HOME=$(HSU_WORK) NUM_CORES=6 \
@@ -54,7 +60,7 @@ HSU_ROUTE_HOOKS := $(addprefix $(HSU_FLOW_DIR)/,route_pre.tcl route_antenna.tcl)
 
 .PHONY: sram-views synth scan floorplan place floorplan-narrow place-narrow \
         report-place report-place-narrow check-floorplan check-floorplan-selftest flow-clean \
-        cts route final pictures
+        cts route final pictures cts-narrow route-narrow final-narrow
 
 sram-views: $(HSU_SRAM_VIEWS)
 $(HSU_SRAM_VIEWS): $(HSU_FLOW_DIR)/sram_views.py
@@ -63,7 +69,8 @@ $(HSU_SRAM_VIEWS): $(HSU_FLOW_DIR)/sram_views.py
 
 # ---- synthesis (redone whenever the RTL, the SDC or the settings change)
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(HSU_SRAM_VIEWS) $(HSU_RTL) $(HSU_SDC) $(HSU_FLOW_DIR)/config.mk
+$(SYNTH_NETLIST): $(HSU_SRAM_VIEWS) $(HSU_RTL) $(HSU_SDC) $(HSU_FLOW_DIR)/config.mk \
+                  $(HSU_FLOW_DIR)/synth_memory.tcl
 	$(HSU_ORFS) FLOW_VARIANT=scan do-yosys-canonicalize do-yosys do-1_synth
 	python3 $(HSU_FLOW_DIR)/synth_report.py $(HSU_WORK)/reports/sky130hd/garrya_hsu/scan/synth_stat.txt
 
@@ -93,27 +100,42 @@ place-narrow: $(PLACED_NARROW_ODB) $(HSU_WORK)/narrow_place.png
 $(HSU_RESULTS)/%/3_place.odb: $(HSU_RESULTS)/%/2_floorplan.odb $(HSU_PLACE_HOOKS) $(HSU_FLOW_DIR)/channels.tcl
 	$(HSU_ORFS) FLOW_VARIANT=$* do-place vars
 
-# ---- clock tree, routing, fill and GDS of the base
+# ---- clock tree, routing, repair on the routed layout, fill and GDS
 cts: $(HSU_RESULTS)/base/4_cts.odb
+cts-narrow: $(HSU_RESULTS)/narrow/4_cts.odb
 $(HSU_RESULTS)/%/4_cts.odb: $(HSU_RESULTS)/%/3_place.odb $(HSU_CTS_HOOKS) $(HSU_SDC)
-	$(HSU_ORFS) NUM_CORES=8 FLOW_VARIANT=$* do-cts
+	$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$* do-cts
 
-route: $(HSU_RESULTS)/base/5_route.odb
-$(HSU_RESULTS)/%/5_route.odb: $(HSU_RESULTS)/%/4_cts.odb $(HSU_ROUTE_HOOKS)
-	$(HSU_ORFS) NUM_CORES=8 FLOW_VARIANT=$* do-route
+route: $(HSU_RESULTS)/base/5_4_eco.odb
+route-narrow: $(HSU_RESULTS)/narrow/5_4_eco.odb
+$(HSU_RESULTS)/%/5_3_fillcell.odb: $(HSU_RESULTS)/%/4_cts.odb $(HSU_ROUTE_HOOKS)
+	$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$* do-route
+
+# The repair reads the routed layout before ORFS's copy (5_route.odb) and
+# writes its result over that copy, which the finishing steps read.
+$(HSU_RESULTS)/%/5_4_eco.odb: $(HSU_RESULTS)/%/5_3_fillcell.odb $(HSU_FLOW_DIR)/eco.tcl
+	rm -f $@
+	$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$* run \
+	  RUN_SCRIPT=$(HSU_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@test -s $@ || { echo "eco: $@ was not written"; exit 1; }
 
 final: $(FINAL_GDS)
-$(HSU_RESULTS)/%/6_final.gds: $(HSU_RESULTS)/%/5_route.odb
-	$(HSU_ORFS) NUM_CORES=8 FLOW_VARIANT=$* do-finish
+final-narrow: $(FINAL_NARROW_GDS)
+$(HSU_RESULTS)/%/6_final.gds: $(HSU_RESULTS)/%/5_4_eco.odb
+	$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$* do-finish
 	$(HSU_ORFS) FLOW_VARIANT=$* do-gds
 	@test -s $(HSU_RESULTS)/$*/6_final.odb || { echo "final: 6_final.odb was not written"; exit 1; }
 
-# Congestion map and routed layout of the base, from the pictures that the
+# Congestion map and routed layout of both revisions, from the pictures that the
 # final report stage draws, scaled down for runs/pictures
 HSU_REPORTS := $(HSU_WORK)/reports/sky130hd/garrya_hsu
-pictures: $(FINAL_GDS)
-	convert $(HSU_REPORTS)/base/final_routing.webp.png -resize 900x -colors 64 PNG8:$(HSU_ROOT_DIR)/runs/pictures/base_route_small.png
-	convert $(HSU_REPORTS)/base/final_congestion.webp.png -resize 900x -colors 64 PNG8:$(HSU_ROOT_DIR)/runs/pictures/base_congestion_small.png
+pictures: $(FINAL_GDS) $(FINAL_NARROW_GDS)
+	for rev in base narrow; do \
+	  convert $(HSU_REPORTS)/$$rev/final_routing.webp.png -resize 900x -colors 64 \
+	    PNG8:$(HSU_ROOT_DIR)/runs/pictures/$${rev}_route_small.png && \
+	  convert $(HSU_REPORTS)/$$rev/final_congestion.webp.png -resize 900x -colors 64 \
+	    PNG8:$(HSU_ROOT_DIR)/runs/pictures/$${rev}_congestion_small.png || exit 1; \
+	done
 
 # Placed timing at the slow corner, top paths and utilization
 # (reports/sky130hd/garrya_hsu/<revision>/hsu_place.rpt), and the picture.

@@ -1,11 +1,17 @@
 #!/usr/bin/env bash
-# Own checks of the final base layout
+# Own checks of a final layout
 set -uo pipefail
 
-results=${1:?usage: own_checks.sh RESULTS_DIR VARS_TCL SRAM_LIB_DIR OUT_DIR}
-vars=${2:?}
-sram_libs=${3:?}
-out=${4:?}
+revision=${1:?usage: own_checks.sh base|narrow RESULTS_DIR VARS_TCL SRAM_LIB_DIR OUT_DIR}
+results=${2:?}
+vars=${3:?}
+sram_libs=${4:?}
+out=${5:?}
+case $revision in
+    base) same=() ;;
+    narrow) same=(--same-as "$(dirname "$results")/base/6_final.odb") ;;
+    *) echo "own_checks: unknown revision $revision"; exit 2 ;;
+esac
 mkdir -p "$out"
 odb=$results/6_final.odb
 netlist=$results/6_final.v
@@ -41,8 +47,10 @@ for file in "$odb" "$netlist" "$spef" "$vars"; do
 done
 
 # Floorplan, keep-out, pins, scan structure and utilization
-check floorplan pass "${openroad_python[@]}" flow/check_floorplan.py base "$odb" "$vars"
-check floorplan_selftest pass python3 flow/tests/selftest.py "$odb" "$vars" "$out/floorplan_selftest"
+check floorplan pass "${openroad_python[@]}" flow/check_floorplan.py "$revision" "$odb" "$vars" "${same[@]}"
+if [[ $revision == base ]]; then
+    check floorplan_selftest pass python3 flow/tests/selftest.py "$odb" "$vars" "$out/floorplan_selftest"
+fi
 
 # Skew and insertion delay at each corner
 for corner in slow fast; do
@@ -61,14 +69,16 @@ check scan_sim_bad pass tests/scan/run_bad.sh "$netlist" "$out/scan_sim_bad"
 
 # Four-state reset on the final netlist
 check fourstate pass tests/fourstate/run.sh "$netlist" "$out/fourstate"
-check fourstate_bad fail tests/fourstate/run.sh tests/cases/fourstate_bad.v "$out/fourstate_bad"
+if [[ $revision == base ]]; then
+    check fourstate_bad fail tests/fourstate/run.sh tests/cases/fourstate_bad.v "$out/fourstate_bad"
+fi
 
 # Report
 echo
-echo "own_checks: summary"
+echo "own_checks: $revision summary"
 printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"
 if (( ${#failed[@]} )); then
-    echo "OWN CHECKS FAIL: ${failed[*]}"
+    echo "OWN CHECKS FAIL ($revision): ${failed[*]}"
     exit 1
 fi
-echo "OWN CHECKS PASS"
+echo "OWN CHECKS PASS ($revision)"

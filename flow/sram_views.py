@@ -5,7 +5,8 @@ The kit's sky130_sram_* views have two faults for this flow
 (signoff help closing, "sky130hd"):
   * Liberty: a 0.04 ns max_transition on the address and mask pins that no
     cell meets; repair_design stops on it at the slow corner (RSZ-0090).
-    The copy drops those pin limits (the SDC sets the block's own limit).
+    The copy sets those pins to 0.30 ns, which a buffer beside the macro
+    meets at the slow corner, so that repair drives them from there.
   * LEF: no antenna gate area on the input pins, so nets into the macros can
     break the antenna rule while check_antennas passes. The copy gives every
     input pin 'ANTENNAGATEAREA 0.06 ;'.
@@ -33,13 +34,16 @@ def lef_copy(text):
     return "\n".join(out) + "\n", count
 
 
+PIN_SLEW_NS = 0.30
+
+
 def lib_copy(text):
-    """Drop the pin-level 0.04 ns max_transition; keep everything else."""
+    """Raise the pin-level 0.04 ns max_transition; keep everything else."""
     out, count = [], 0
     for line in text.splitlines():
         if re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line):
             count += 1
-            continue
+            line = line.replace("0.04", f"{PIN_SLEW_NS:.2f}")
         out.append(line)
     return "\n".join(out) + "\n", count
 
@@ -65,7 +69,7 @@ def main():
                 f.write(re.sub(r"^library\s*\(\s*\S+?\s*\)", f"library ({name}_lib)", lib, count=1))
         if pins == 0 or limits == 0:
             sys.exit(f"sram_views: {macro}: nothing changed (input pins {pins}, limits {limits})")
-        print(f"sram_views: {macro}: antenna area on {pins} input pins, {limits} pin slew limits dropped")
+        print(f"sram_views: {macro}: antenna area on {pins} input pins, {limits} pin slew limits set to {PIN_SLEW_NS} ns")
 
 
 if __name__ == "__main__":

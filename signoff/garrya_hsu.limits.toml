@@ -94,3 +94,8 @@ max = 10
 [[goal]]
 figure = "bench_update_clocks"
 max = 24750
+
+# outline set at RTL freeze: 42% utilization of the scan-inserted netlist
+[[goal]]
+figure = "die_area_um2"
+max = 5974000

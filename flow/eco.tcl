@@ -1,0 +1,159 @@
+# Repair on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set eco_dir $::env(RESULTS_DIR)/eco
+file mkdir $eco_dir
+
+# Extract both corners from the routed wires
+# The kit's rule decks give no via resistance, so the cuts get the kit's
+# figures per cut here.
+proc hsu_extract {tag} {
+  global block tech rules_dir eco_dir
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $eco_dir/$tag.$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $eco_dir/$tag.$corner.spef
+  }
+}
+
+# Count slew, capacitance and timing misses
+proc hsu_tally {tag} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  set hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts "eco: $tag: $slew slew and $cap capacitance misses, worst setup $setup ns, worst hold $hold ns"
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $::eco_dir/$tag.violators.rpt
+}
+
+# Place and route again what the repair changed
+# Cells that were there before are locked, so only new and resized cells
+# move. Every net on a changed cell loses its wires and is routed again.
+proc hsu_reroute {before} {
+  global block
+  set touched {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $master} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend touched $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [llength $touched] new or resized cells, [dict size $nets] nets routed again"
+  return [dict size $nets]
+}
+
+# Record each cell's master
+proc hsu_masters {} {
+  global block
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc hsu_detailed_route {round} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1
+}
+
+define_process_corner -ext_model_index 0 X
+hsu_extract routed
+hsu_tally routed
+
+remove_fillers
+global_route -start_incremental
+
+set before [hsu_masters]
+
+# Split off register clock pins with slow edges
+# Sign-off holds clock pin slew to 150 ps at the typical corner. Routed pins
+# reach about 1.55 times their typical slew at the slow corner, so pins over
+# 0.21 ns here get a clkbuf_8 of their own, for about 135 ps at typical.
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match *sky130_sram* [[[$pin instance] cell] name]]} { continue }
+  if {[get_property $pin slew_max] > 0.21} {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+dict for {net pins} $slow_pins {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -load_pins $pins \
+    -buffer_name clksplit_eco -net_name clksplit_eco
+  puts "eco: [llength $pins] clock pins of $net split off for slew"
+}
+
+# Repair slew and capacitance with margin
+# The margin leaves room for the diodes that antenna repair may add later.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
+hsu_reroute $before
+global_route -end_incremental
+hsu_detailed_route 1
+
+# Repair antennas with margin, then the slew that the diodes cost
+for {set round 2} {$round <= 3} {incr round} {
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log]
+  hsu_extract round$round
+  hsu_tally round$round
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  if {$antennas == 0 && $slew == 0 && $cap == 0} { break }
+
+  global_route -start_incremental
+  set before [hsu_masters]
+  if {$antennas > 0} {
+    repair_antennas -iterations 3 -ratio_margin 20
+  }
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  hsu_reroute $before
+  global_route -end_incremental
+  hsu_detailed_route $round
+}
+
+# Fill, connect the supplies and save
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+hsu_extract final
+hsu_tally final
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
