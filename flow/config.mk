@@ -1,11 +1,4 @@
-# Garrya-HSU: ORFS design configuration (DESIGN_CONFIG), one file for every
-# revision. flow/flow.mk calls ORFS with FLOW_VARIANT set to
-#   scan    synthesis, then the scan stage: flops swapped to scan flops,
-#           base floorplan, global placement, chains stitched by location,
-#           and the scan-inserted netlist written (before any buffering)
-#   base    the 42% outline, built from the scan-inserted netlist
-#   narrow  the 48% outline (east edge moved in), from the same netlist
-# Everything designed lives in the hook scripts beside this file.
+# Garrya-HSU ORFS design configuration
 
 export DESIGN_NAME     = garrya_hsu
 export DESIGN_NICKNAME = garrya_hsu
@@ -34,8 +27,9 @@ export SDC_FILE = $(HSU_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 
 # ---------------------------------------------------------------- synthesis
-# sky130hd at size (signoff help closing): flat synthesis, the area script
-# (which maps for delay), no adder map, and no generic abc inside 'synth'.
+# Synthesize flat with the area script
+# The area script still maps for delay. There is no adder map and no
+# generic abc pass inside 'synth'.
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA           = 1
 export ADDER_MAP_FILE    :=
@@ -84,6 +78,10 @@ export PRE_GLOBAL_PLACE_TCL = $(HSU_FLOW)/capture.tcl
 # Port buffers: the default pick is a delay cell (clkdlybuf4s15_1).
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export HOLD_SLACK_MARGIN = 0.15
+# Repair slew and capacitance 20% inside the limits, leaving room for the
+# antenna diodes that routing adds.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # ---------------------------------------------------------------- clock tree
 # clk_pix gets a designed trunk; the tree builder clusters the leaves. The
@@ -91,15 +89,17 @@ export HOLD_SLACK_MARGIN = 0.15
 export PRE_CTS_TCL  = $(HSU_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL = $(HSU_FLOW)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Buffers every 100 um keep the tree's slews short. At the stock spacing the
-# register tree spread 0.9 ns at the slow corner; at 100 um, 0.6 ns.
-export CTS_BUF_DISTANCE = 100
+# Buffer the tree every 200 um. At 100 um it had 20 levels below the trunk
+# and 7.7 ns of insertion delay at the slow corner; at 200 um, 12 levels and
+# 6.2 ns, with the same spread at the port registers.
+export CTS_BUF_DISTANCE = 200
 export HSU_SDC_FILE = $(HSU_SDC)
 
 # ---------------------------------------------------------------- routing
 export PRE_GLOBAL_ROUTE_TCL  = $(HSU_FLOW)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HSU_FLOW)/route_antenna.tcl
 
+# Scan stage (FLOW_VARIANT scan) or a revision (base, narrow)
 ifeq ($(FLOW_VARIANT),scan)
   # Placement here only serves the stitch: no port buffers, no virtual repair.
   export DONT_BUFFER_PORTS     = 1
