@@ -1,37 +1,33 @@
-# Garrya-HSU floorplan plan: the numbers behind the designed floorplan, in
-# one place. Sourced by the hook scripts (which ORFS sources inside a proc,
-# so everything here lives in the ::hsu namespace). Lengths in microns.
-#
-# Data flow, west to east: pixels enter on the west edge above the PLL
-# keep-out, cross the upper channel (between the north and middle macro rows)
-# and leave on the east edge. The map pipeline works in the channels: stats,
-# detector and dilation above the south row, distance and zone around the
-# middle row. APB and scan sit south-east of the south row, the cap stream
-# at the north edge east of the north row.
+# Floorplan numbers
 
+# Keep everything in the ::hsu namespace
+# ORFS sources the hook scripts inside a proc. Lengths are in microns.
 namespace eval hsu {
-  # ---- outline (specification, "Outline")
+  # ---- outline
   variable keepout_frac  0.2    ;# keep-out side = die height / 5, at the south-west corner
   variable margin_x      10.12  ;# die to core, west and east (22 sites)
+  variable row_height    2.72
 
-  # ---- macro rows (specification, "Macro placement"); R0 keeps port 0
-  # (bottom and west edges of the LEF) facing south, R180 turns it north.
+  # ---- macro rows
+  # R0 keeps port 0 (bottom and west edges of the LEF) facing south, and
+  # R180 turns it north. MX would face it north too, but pdngen then drops
+  # every met4-met5 via on the 1 kbyte macros' rails (PDN-0195).
   variable rows {
     north  {u_mem_dist0 u_mem_dist1 u_mem_dist2}  R0
     middle {u_mem_dist3 u_mem_zone}               R0
     south  {u_mem_acc u_mem_dil0 u_mem_dil1}      R180
   }
-  variable macro_gap     60.0   ;# between macros in a row (closing notes)
+  variable macro_gap     60.0   ;# between macros in a row, room to reach the tied port 1
   variable north_x0      200.0  ;# north row's west edge, from the die's west edge
   variable south_gap     60.0   ;# keep-out to the south row (u_mem_acc's tied port-1 side pins face it)
   variable middle_x0     441.0  ;# middle row's west edge: in line with the south row
   variable upper_channel 250.0  ;# north row to middle row (the pixel path)
-  # SRAM top edges about 0.8 um above a multiple of 6.9 um (one global-route
-  # cell) routed, and 1.5 um did too; 2.5 and 3.6 overflowed (closing notes).
+  # Put SRAM top edges 0.8 um above a multiple of 6.9 um (one global-route
+  # cell). Offsets of 0.8 and 1.5 um routed, and 2.5 and 3.6 um overflowed.
   variable gcell         6.9
   variable gcell_offset  0.8
 
-  # ---- pins (specification, "Regions and pins")
+  # ---- pins
   variable side_pitch    6.9    ;# west and east pins, one per global-route cell
   variable side_start    4.0    ;# clk_pix this far above the keep-out
   variable edge_pitch    2.76   ;# north and south pins (six met2 tracks)
@@ -51,7 +47,7 @@ proc hsu::snap {v pitch offset dir} {
   return [expr {round(($offset + $k * $pitch) * 1000) / 1000.0}]
 }
 
-# The outline of a revision, frozen with the RTL (specification, "Outline")
+# The outline of a revision, frozen with the RTL
 # It was sized once from the scan-inserted netlist at 42% (base) and 48%
 # (narrow), and stays put when the netlist changes, so that the narrow
 # revision keeps the base's north, south and west pins. The floorplan check
