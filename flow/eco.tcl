@@ -38,43 +38,52 @@ proc hsu_tally {tag} {
   report_check_types -max_slew -max_capacitance -violators -digits 3 > $::eco_dir/$tag.violators.rpt
 }
 
-# Place and route again what the repair changed
-# Cells that were there before are locked, so only new and resized cells
-# move. Every net on a changed cell loses its wires and is routed again.
-proc hsu_reroute {before} {
+# Record every net's pins: cell, pin, master, place and orientation
+proc hsu_net_pins {} {
   global block
-  set touched {}
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] { lappend terms [$bterm getName] }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# Place and route again what the repair changed
+# Cells that were there before keep their place, so only new and resized
+# cells move. Every net whose pins changed in any way loses its wires and is
+# routed again.
+proc hsu_reroute {masters pins} {
+  global block
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $master} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      lappend touched $inst
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
 
-  set nets {}
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} { continue }
-      dict set nets [$net getName] $net
-    }
-  }
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
+  set changed 0
+  dict for {name terms} [hsu_net_pins] {
+    if {[dict exists $pins $name] && [dict get $pins $name] eq $terms} { continue }
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
   }
-  puts "eco: [llength $touched] new or resized cells, [dict size $nets] nets routed again"
-  return [dict size $nets]
+  puts "eco: [llength $locked] unchanged cells locked for placement, $changed nets routed again"
+  return $changed
 }
 
 # Record each cell's master
@@ -87,8 +96,33 @@ proc hsu_masters {} {
   return $masters
 }
 
+# Route in detail, dropping wires that the router can't read
+# The router refuses some routed wires as non-orthogonal (DRT-1010), mostly
+# short jogs at macro pins, and stops. Those nets lose their wires and are
+# routed again from their guides.
 proc hsu_detailed_route {round} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1
+  global block
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} { return }
+    set refused {}
+    foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log] {
+      dict set refused $name 1
+    }
+    if {![dict size $refused]} { error $message }
+    foreach name [dict keys $refused] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco: the router names net $name, which is not in the block" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $refused] nets whose wires the router refused are routed again"
+  }
+  error "eco: detailed routing failed three times"
 }
 
 define_process_corner -ext_model_index 0 X
@@ -98,7 +132,8 @@ hsu_tally routed
 remove_fillers
 global_route -start_incremental
 
-set before [hsu_masters]
+set masters [hsu_masters]
+set pins [hsu_net_pins]
 
 # Split off register clock pins with slow edges
 # Sign-off holds clock pin slew to 150 ps at the typical corner. Routed pins
@@ -111,17 +146,17 @@ foreach pin [all_registers -clock_pins] {
     dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
-dict for {net pins} $slow_pins {
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -load_pins $pins \
+dict for {net loads} $slow_pins {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -load_pins $loads \
     -buffer_name clksplit_eco -net_name clksplit_eco
-  puts "eco: [llength $pins] clock pins of $net split off for slew"
+  puts "eco: [llength $loads] clock pins of $net split off for slew"
 }
 
 # Repair slew and capacitance with margin
 # The margin leaves room for the diodes that antenna repair may add later.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
-hsu_reroute $before
+hsu_reroute $masters $pins
 global_route -end_incremental
 hsu_detailed_route 1
 
@@ -135,12 +170,13 @@ for {set round 2} {$round <= 3} {incr round} {
   if {$antennas == 0 && $slew == 0 && $cap == 0} { break }
 
   global_route -start_incremental
-  set before [hsu_masters]
+  set masters [hsu_masters]
+  set pins [hsu_net_pins]
   if {$antennas > 0} {
     repair_antennas -iterations 3 -ratio_margin 20
   }
   repair_design -slew_margin 20 -cap_margin 20 -verbose
-  hsu_reroute $before
+  hsu_reroute $masters $pins
   global_route -end_incremental
   hsu_detailed_route $round
 }
