@@ -63,6 +63,12 @@ check clock_late pass env HSU_DB="$odb" HSU_SPEF="$spef" HSU_SRAM_LIB_DIR="$sram
     HSU_OUT="$out/clock_late" PLATFORM_DIR="${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd" \
     flow/tests/clock_late.sh
 
+# SRAM address and mask pin slew at the slow corner, and a limit below every pin
+check sram_pins pass env HSU_DB="$odb" HSU_SDC=constraints/func.sdc HSU_SPEF="$spef" \
+    HSU_SRAM_LIB_DIR="$sram_libs" openroad -no_init -no_splash -exit flow/sram_pins.tcl
+check sram_pins_bad fail env HSU_DB="$odb" HSU_SDC=constraints/func.sdc HSU_SPEF="$spef" \
+    HSU_SRAM_LIB_DIR="$sram_libs" HSU_LIMIT_NS=0.01 openroad -no_init -no_splash -exit flow/sram_pins.tcl
+
 # Scan shift through every chain of the final netlist
 check scan_sim pass tests/scan/run.sh "$netlist" "$out/scan_sim"
 check scan_sim_bad pass tests/scan/run_bad.sh "$netlist" "$out/scan_sim_bad"
