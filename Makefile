@@ -11,6 +11,7 @@ SIGNOFF_CORES ?= 4
         signoff own-checks early-narrow
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # model and its replay cases
 model-test:
@@ -54,9 +55,9 @@ early: $(PLACED_ODB)
 early-narrow: $(PLACED_NARROW_ODB)
 	signoff run $(NARROW_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_NARROW_ODB) --out build/signoff_early_narrow
 
-# Whole sign-off of both routed revisions, then the own checks and the pin
-# comparison; fails if any of them does. SIGNOFF_ARGS=--record writes
-# runs/signoff.csv from the runs.
+# Sign off both routed revisions, then run the own checks, the pin
+# comparison and the hand-off views; fail if any of them does.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the runs.
 signoff:
 	$(MAKE) -j2 final final-narrow
 	signoff run $(CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
@@ -66,10 +67,12 @@ signoff:
 	wait
 	cat build/signoff_full.log build/signoff_narrow.log
 	$(MAKE) own-checks; echo $$? > build/own_checks.exit
-	$(MAKE) compare-pins; echo $$? > build/compare_pins.exit
-	@for step in signoff_full signoff_narrow own_checks compare_pins; do \
+	$(MAKE) compare-pins compare-pins-selftest SELFTEST_BASE=$(FINAL_ODB) SELFTEST_NARROW=$(FINAL_NARROW_ODB); \
+	  echo $$? > build/compare_pins.exit
+	$(MAKE) -j4 handoff; echo $$? > build/handoff.exit
+	@for step in signoff_full signoff_narrow own_checks compare_pins handoff; do \
 	  echo "signoff: $$step exit $$(cat build/$$step.exit)"; done
-	@for step in signoff_full signoff_narrow own_checks compare_pins; do \
+	@for step in signoff_full signoff_narrow own_checks compare_pins handoff; do \
 	  test "$$(cat build/$$step.exit)" = 0 || exit 1; done
 
 own-checks: $(FINAL_GDS) $(FINAL_NARROW_GDS)

@@ -80,3 +80,142 @@ Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Shift at 25 MHz or
 slower with ``scan_en`` and ``test_mode`` both high. ``test_mode`` bypasses the
 reset synchronizers, so the test controller drives ``rst_pix_n`` and
 ``rst_apb_n`` directly during test.
+
+Views
+-----
+
+``make handoff`` writes the views of both revisions from their routed
+databases, one folder for each revision under ``build/handoff/``, and then
+checks them. ``make handoff-base`` or ``make handoff-narrow`` writes one
+revision. Each revision needs about a minute with ``make -j4``, one thread
+for each OpenROAD session. A revision that is not yet routed is built first.
+
+================================  ======================================================================
+File                              Contents
+================================  ======================================================================
+``garrya_hsu.gds``                layout, a copy of ``6_final.gds``
+``garrya_hsu.lef``                abstract, with signal pins, met5 supply pins and obstructions
+``garrya_hsu.v``                  final netlist, a copy of ``6_final.v``
+``garrya_hsu_ss_100C_1v60.lib``   timing model at the slow corner, functional mode
+``garrya_hsu_ff_n40C_1v95.lib``   timing model at the fast corner, functional mode
+``garrya_hsu_CORNER.spef``        parasitics at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``
+``func.sdc``, ``shift.sdc``       the constraints of each mode, as the block is signed off
+``garrya_hsu_pins.csv``           pin order for the neighbours
+================================  ======================================================================
+
+Both constraint files source the sign-off command's SDC helper for
+``at_mean_arrival`` ('signoff help timing'), so read them where that command
+is installed.
+
+Pins
+~~~~
+
+The pin order file has one row for each signal pin with its edge, its place
+in order along that edge, its name and layer, and the x and y of its centre
+in um from the die's lower-left corner. The order runs south to north on the
+west and east edges and west to east on the north and south edges.
+
+The two revisions must keep this rule. Every west, north and south pin has
+the same name, layer, shape and position in both. Every east pin has the same
+name, layer, shape and order, at its base position moved by the change of
+die width (373.06 um westwards), so that its spacing is unchanged. The met5
+supply straps follow the east edge in the same way. A strap that reaches past
+the narrow outline's east edge keeps its layer, its south and north edges and
+its west end, and ends as far from the east edge as in the base. Any other
+supply shape is the same in both.
+
+``flow/compare_pins.py`` holds two databases or two abstracts to this rule.
+It prints the pins on each edge and every mismatch, and fails on any
+mismatch or on a pin that either side lacks. ``make handoff`` runs it on the
+final databases and on the abstracts, and holds each abstract's pins to its
+own database. ``make compare-pins`` compares the routed databases alone.
+``make compare-pins-selftest`` shows it failing on copies of the narrow
+database with ``pix_in_data[0]`` moved by one met3 track, with
+``pix_out_data[0]`` and ``pix_out_data[1]`` swapped, and with one VDD strap
+left at its base length.
+
+Abstract
+~~~~~~~~
+
+Apart from the keep-out, the abstract blocks the whole die on li1 and met1 to
+met4. The keep-out is free on every layer, so that you can place the PLL in
+it. met5 has the supply pins and no obstruction, so the chip's straps can run
+over the block and join the pins. The stock ``write_abstract_lef
+-bloat_occupied_layers`` blocks met5 and the keep-out as well, so its
+obstructions are drawn again.
+
+Parasitics
+~~~~~~~~~~
+
+The parasitics are extracted from the routed database with OpenROAD's
+``extract_parasitics``, using the kit's OpenRCX rules for each corner (max at
+ss, nom at tt, min at ff) and the kit's contact resistances. These are the
+rules and resistances that sign-off uses. The platform's own rules file holds
+one corner only. On the base of run signoff 2, each of the three SPEF files
+was identical to sign-off's apart from its date.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of its
+own, with one corner's libraries, that corner's SPEF and propagated clocks,
+because with several corners loaded the fast model gets slow delays. The SRAMs
+are read from the flow's run-time Liberty copies. The mode is the functional
+one as sign-off reads it, with ``scan_en`` and ``test_mode`` held at 0. The
+SDC is ``func.sdc`` without ``set_driving_cell``. With the driving cells kept,
+each data input's setup and hold took in the driver's own delay (about 50 ps
+at ss, 275 ps on ``cap_ready``), which the top counts again, and the clock
+driver went into every insertion delay. Each clock pin of the model gives
+the earliest and latest clock arrival at the registers as its clock tree path.
+
+Note that the models hold no on-chip variation. ``write_timing_model`` sets
+the SDC's derates aside, and the block's 5% derates move its port figures by
+up to 0.54 ns at ss, mostly over its 7 to 8 ns clock tree. Keep that margin
+at the top, or time the port paths flat.
+
+An output's capacitance in the model is the block's own net on that pin. The
+clock-to-output tables are right only where the timer adds that capacitance
+to the load, as OpenSTA does. They come out up to 58 ps later than flat
+timing, because the model loads the output driver with the whole net as one
+capacitance.
+
+The SRAMs have a typical-corner view only, derated in the SDC. A figure whose
+path runs through an SRAM is an estimate. Among the figures below that is the
+latest ``clk_pix`` arrival, which is at an SRAM's clock pin.
+
+Model check
+~~~~~~~~~~~
+
+``make handoff`` places each model in a one-instance top, times it in OpenSTA
+at its corner with the same SDC, and compares the figures with flat timing of
+the routed database and its SPEF. It fails where a setup, hold or clock
+arrival differs from flat timing without derates by more than 5 ps, or where
+a clock-to-output comes out more than 5 ps earlier or 100 ps later.
+
+The figures below come from the routed base of run signoff 2 (layout of
+commit 74d242f) with the parasitics that ``make handoff`` extracted from it.
+Setup and hold are the requirements at the pin, in ns from the clock's edge at
+the block's clock pin. The clock-to-output is at the SDC's load (10 fF, and
+20 fF on ``cap_valid``). Each corner has three columns: the model, flat
+timing without derates, and flat timing with the SDC's derates.
+
+======================================  ======  ======  =======  ======  ======  =======
+Figure (ns)                             ss      ss      ss       ff      ff      ff
+                                        model   flat    derated  model   flat    derated
+======================================  ======  ======  =======  ======  ======  =======
+``pix_in_data[0]`` setup, ``clk_pix``   -5.236  -5.236  -4.781   -2.151  -2.151  -1.981
+``pix_in_data[0]`` hold, ``clk_pix``     5.755   5.755   6.207    2.252   2.252   2.424
+``cap_ready`` setup, ``clk_pix``        -3.765  -3.765  -3.224   -1.667  -1.667  -1.469
+``cap_ready`` hold, ``clk_pix``          5.868   5.868   6.311    2.295   2.295   2.463
+``apb_pwdata[0]`` setup, ``clk_apb``     0.643   0.643   0.867    0.066   0.066   0.145
+``apb_pwdata[0]`` hold, ``clk_apb``      1.163   1.163   1.329    0.489   0.489   0.549
+``clk_pix`` to ``pix_out_data[0]``       8.475   8.448   8.870    3.197   3.183   3.342
+``clk_pix`` to ``cap_valid``             9.084   9.026   9.477    3.366   3.342   3.509
+``clk_apb`` to ``apb_prdata[0]``         3.675   3.657   3.840    1.257   1.249   1.311
+``clk_pix`` arrival, earliest            7.156   7.156   6.799    2.714   2.714   2.578
+``clk_pix`` arrival, latest (estimate)   8.067   8.067   8.470    3.065   3.065   3.218
+``clk_apb`` arrival, earliest            2.047   2.047   1.945    0.769   0.769   0.731
+``clk_apb`` arrival, latest              2.342   2.342   2.460    0.880   0.879   0.923
+======================================  ======  ======  =======  ======  ======  =======
+
+So far the views have been written and checked for the base revision only.
