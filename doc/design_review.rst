@@ -1,15 +1,21 @@
 Design review record
 ====================
 
-The plan was reviewed before design work by engineers who had no part in it
-and who worked concrete cases through it. A second set of cases came from a
-later reading of the plan and the requirements. Each finding below gives the
-failing case, its severity, the fix that the specification now carries (or
-the reason for none) and the testbench run or flow run that covers it. Runs
-are named by their plusargs (``test=NAME``) in the testbench guide.
+The plan was checked against the requirements before design work by working
+concrete cases through it. A second set of cases was worked through the plan
+and the requirements later. The findings on the landed design follow in a
+third table. Each finding gives the failing case, its severity, the fix (or
+the reason for none) and the testbench run or flow run that covers it.
+Testbench runs are named by their plusargs (``test=NAME``) in the testbench
+guide.
 
-First review
-------------
+Each finding has an ID whose letter names its table (R for the first cases
+on the plan, S for the second, C for the landed design). Run records and
+other documents can cite a finding by this ID, and a finding that extends an
+earlier one names it in its fix.
+
+First cases on the plan
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +95,8 @@ First review
        first synthesis to come nearest it.
      - cell count of every synthesis in the run table
 
-Second review
--------------
+Second cases on the plan
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +139,97 @@ Second review
        sent when the open one has been taken, and ``COMMIT`` reads 1 until
        then.
      - ``test=commit``
+
+
+Findings on the landed design
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan computed die and core from the netlist's cell area at
+       every build, so the outline moved with the netlist.
+     - serious
+     - The base and narrow outlines are typed in the flow, frozen with the
+       RTL (base die 3,081.54 x 1,938.48 um, narrow 2,708.48 x
+       1,938.48 um). The floorplan check holds die and core to them,
+       reports the netlist's utilization and fails when it is more than one
+       point from 42% (base) or 48% (narrow).
+     - floorplan check and its selftest cases ``netlist_grown`` (a netlist
+       3% larger passes with the outline unchanged and its utilization
+       reported) and ``outline_wide`` (a widened die fails)
+   * - C2
+     - The ``rtl`` check paired 46 registers of the zone unit's ring buffers
+       wrongly, because synthesis widened the two 32-word ring buffers into
+       two 160-bit words.
+     - serious
+     - ``memory -nowiden`` in the synthesis canonicalize hook
+       (``flow/synth_memory.tcl``) keeps the flop names of each word.
+     - ``rtl`` in the whole sign-off run, with ``equiv`` and ``gatesim``
+   * - C3
+     - A frame start within 64 clocks after an update ended was not
+       detected.
+     - moderate
+     - The 64 preparation clocks count as part of the update. A frame that
+       starts on the update's last clock or in the 64 after it abandons
+       the update, sets ``LATE`` and passes unchanged. The cap stream starts
+       when the 64 clocks end. The specification, the model and the RTL
+       (``prepare_count`` in ``hsu_frame_ctrl``) carry the change. Extends
+       R5.
+     - model tests (frame starts 0, 1, 32, 64 and 65 clocks after the
+       update) and a directed testbench run (frame starts 1, 32, 64 and 65
+       clocks after)
+   * - C4
+     - After routing, 1,414 pins were over the 0.75 ns slew limit at ss,
+       the worst at 1.851 ns at antenna diodes. Nets of 1 to 2 mm behind
+       one buf_4 took up to 27 antenna diodes in routing. Of the pins,
+       1,222 sat on nets with three or more diodes, 82 at SRAM pins and 31
+       on other long nets.
+     - serious
+     - Nets over 600 um are buffered before routing
+       (``flow/clock_post.tcl``). A scripted repair stage on the routed
+       layout with extracted parasitics (``flow/eco.tcl``) repeats antenna
+       and slew repair.
+     - ``electrical`` at ss, tt and ff in the whole sign-off run
+   * - C5
+     - Five clock pins behind the ``take_clk`` gate reached 150.66 ps at tt
+       against a limit of 150 ps.
+     - moderate
+     - Clock pins over 0.19 ns at the placement estimate, and over 0.21 ns
+       on the extracted layout at ss (about 135 ps at tt), get their own
+       clkbuf_8.
+     - ``clocks``
+   * - C6
+     - The SRAM address and mask pins were timed at slews up to 0.75 ns,
+       outside their view, which is characterized only to 0.04 ns.
+     - moderate
+     - The flow's run-time SRAM view sets 0.30 ns on these pins, so repair
+       drives them from beside the macro. OpenSTA takes no
+       ``set_max_transition`` on pins (STA-0100), so the sign-off command
+       still holds them to the SDC's 0.75 ns and the project's own check
+       holds them to 0.30 ns. Every SRAM timing figure in the documents is
+       marked as an estimate from a typical-only view.
+     - own SRAM pin check and ``electrical``
+   * - C7
+     - The clk_pix tree is 7.65 ns deep at ss, 57% of the period.
+     - moderate
+     - The tree is buffered every 200 um instead of 100 um. On the placed
+       base the tree then had 12.3 levels below the trunk instead of 20.3,
+       and 6.20 ns of mean insertion delay at ss instead of 7.68 ns, with
+       the same spread at the port registers. The trunk of seven buf_16
+       takes 2.04 ns (signoff 2 layout, ss). The clock report breaks the
+       depth down into trunk and tree levels.
+     - clock report at both corners (the depth lines)
+   * - C8
+     - Seven mutants survived.
+     - moderate
+     - Each survivor is given a better test, as the mutant run record
+       (Mutant runs) lists.
+     - mutant run in CI

@@ -17,7 +17,7 @@ Package
 
 ``rtl/hsu_pkg.sv`` holds:
 
-* ``localparam int GAIN_FRAC_BITS = 10;`` and ``localparam int LIFT_BITS =
+* ``localparam int GAIN_FRAC_BITS = 8;`` and ``localparam int LIFT_BITS =
   GAIN_FRAC_BITS + 2;``
 * ``typedef struct packed {...} hsu_config_t;`` with, in this order from the
   most significant field: ``enable`` (1), ``width_cells`` (7),
@@ -162,7 +162,9 @@ bits) have ``clk``, ``cs``, ``we``, ``wmask`` (4), ``addr``, ``wdata`` (32)
 and ``rdata`` (32). The macro registers its inputs on the rising edge. A read
 requested in cycle ``n`` (``cs`` high, ``we`` low) returns its word on
 ``rdata`` in cycle ``n+2`` and holds it until the next read returns. The
-macro is instance ``u_macro`` and the capture register ``rdata_q``.
+macro is instance ``u_macro`` and the capture register ``rdata_q``. The
+macro has a typical-corner Liberty view only, which the SDC derates by 10%,
+so its timing figures are estimates.
 
 Memory ports belong to one unit each. Other users reach them through that
 unit:

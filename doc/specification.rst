@@ -12,7 +12,8 @@ backlight driver. Software sets thresholds, weights and curves over APB.
 The block is closed flat in the sky130 high-density library at 75 MHz with
 eight SRAM macros. This document is the specification. The ports and
 registers are listed in the interface description (Garrya-HSU interface),
-and the results of the plan's review are in the design review record.
+and the findings on the plan and on the landed design are in the design
+review record.
 
 
 Frame and pixel format
@@ -185,7 +186,7 @@ For each zone of the grid:
 Cap and lift
 ~~~~~~~~~~~~
 
-Let ``F`` be ``GAIN_FRAC_BITS`` (10 in this design; see sizing). A lift is an
+Let ``F`` be ``GAIN_FRAC_BITS`` (8 in this design, see sizing). A lift is an
 unsigned fixed-point number with two integer bits and ``F`` fraction bits, so
 1.0 is ``2^F``. The lift limit of a zone is
 ``lim = max(2^F, LIFT_LIMIT[dmin] >> (12 - F))``.
@@ -409,6 +410,8 @@ Every memory is a kit macro behind a wrapper whose flop captures the read
 data on the rising edge after the macro's falling-edge output, so each read
 has half a cycle and a read returns data two clocks after its request. Only
 port 0 is used. Port 1 is tied off (``csb1`` high, ``clk1`` and ``addr1`` low).
+The macros have a typical-corner Liberty view only, which the SDC derates by
+10%, so every SRAM timing figure is an estimate from that view.
 
 =================  ==================================  ==============================================
 Instance           Macro                               Contents
@@ -461,6 +464,12 @@ interpolation weights. It moves the size of the lanes most. It is a constant
 of the RTL package, set once at the first synthesis (the accepted range is 8
 to 12) to bring the cell count nearest 36,000, and throughput does not depend
 on it.
+
+The requirements estimate the block at 36,000 cells. No accepted width
+reaches that, so ``GAIN_FRAC_BITS`` is 8, the smallest. Synthesis at 8 gives
+39,709 cells in run synthesis 2 and 39,732 in run signoff 2. The RTL with the
+preparation clocks counted as part of the update gives 39,773 cells
+(synthesis in the build of commit 2e92024).
 
 
 Floorplan

@@ -1,37 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed or routed Garrya-HSU database and its flow settings to the plan.
-
-usage (OpenROAD's Python):
-  openroad -python -no_init -no_splash -exit flow/check_floorplan.py \\
-      REVISION DATABASE.odb VARS.tcl [--same-as OTHER.odb]
-
-REVISION is base or narrow; VARS.tcl is the flow's settings as ORFS wrote
-them (make vars: objects/.../vars.tcl). --same-as compares the macros and
-the north and south pins with another revision's database (they must match:
-the late change moves only standard cells and east pins).
-
-Checks (specification "Floorplan" and "Scan"):
-  settings     signals on met1 to met4 (MIN/MAX_ROUTING_LAYER), in the
-               settings and in the database
-  outline      die and core exactly as frozen for the revision
-  utilization  standard-cell area of the scan-inserted netlist plus macro
-               area, over the core less the keep-out: 42% base, 48% narrow,
-               within +-1 point
-  keep-out     a die-height/5 square at the south-west corner with no cell,
-               macro, row, strap or wire in it, and blocked for placement and
-               on met1-met5
-  macros       the eight plan macros, placed, none turned by 90 degrees,
-               rows as planned, all west of the narrow outline's east edge;
-               each wrapper's capture flops at its macro's dout0 pins
-  pins         every port on its edge; west pins above the keep-out with
-               clk_pix nearest it; east pins in the west inputs' order and
-               spacing; north and south pins west of the narrow edge
-  scan         eight chains scan_in[i] -> scan_out[i] through every scan flop
-               once, each in one clock domain (0-6 clk_pix, 7 clk_apb, as the
-               SDC times them), none ending on a synchronizer's first stage,
-               SCE on scan_en
-Prints each check; exits 1 if any fails and 2 if something can't be read.
-"""
+"""Floorplan check"""
 import os
 import re
 import sys
@@ -57,8 +25,12 @@ SOUTH = ["clk_apb", "rst_apb_n", "apb_psel", "apb_penable", "apb_pwrite", "apb_p
          "apb_pwdata", "apb_prdata", "apb_pready", "apb_pslverr", "scan_en", "test_mode",
          "scan_in", "scan_out"]
 CHAINS = 8
-# constraints/func.sdc times scan_in/scan_out[0..6] on clk_pix and [7] on clk_apb
+# the SDC times scan_in/scan_out[0..6] on clk_pix and [7] on clk_apb
 CHAIN_DOMAIN = ["clk_pix"] * 7 + ["clk_apb"]
+
+USAGE = """usage: openroad -python -no_init -no_splash -exit flow/check_floorplan.py \\
+    base|narrow DATABASE.odb VARS.tcl [--same-as OTHER.odb]
+VARS.tcl is the vars.tcl that ORFS's vars target writes for the revision."""
 
 failures = []
 
@@ -485,6 +457,8 @@ def check_scan(block):
 
 
 # ------------------------------------------------------------------ compare
+# The narrow revision moves only standard cells and east pins, so macros and
+# north and south pins must match the other revision's.
 def check_same(block, boxes, other_path):
     _, other = read_block(other_path)
     mine = {i.getName(): (box_um(block, i.getBBox()), i.getOrient()) for i in block.getInsts() if i.getMaster().isBlock()}
@@ -508,7 +482,7 @@ def main(argv):
         same = args[at + 1] if at + 1 < len(args) else None
         args = args[:at] + args[at + 2:]
     if len(args) != 3 or args[0] not in UTIL_TARGET or (same is None and "--same-as" in argv):
-        print(__doc__)
+        print(USAGE)
         return 2
     revision, odb_path, vars_path = args
     print(f"check_floorplan: {revision}: {odb_path}")

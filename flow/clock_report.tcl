@@ -1,12 +1,10 @@
 # Clock skew and insertion delay at the port registers
 
-# Run with OpenROAD, one corner a session:
-#   openroad -exit flow/clock_report.tcl with HSU_DB, HSU_CORNER (slow or fast),
-#   HSU_SDC, HSU_SPEF (optional) and HSU_REPORT set in the environment.
-# Exits 1 where a port register lies more than 300 ps from its clock's mean
-# arrival, and 2 where something can't be read.
-
 set limit_ns 0.300
+
+# Take one corner a session from the environment
+# The inputs are HSU_DB, HSU_CORNER (slow or fast), HSU_SDC, HSU_SPEF
+# (optional), HSU_SRAM_LIB_DIR and HSU_REPORT.
 set corner $::env(HSU_CORNER)
 set libs [dict create \
   slow [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib slow] \

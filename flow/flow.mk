@@ -1,24 +1,4 @@
-# Garrya-HSU physical design, RTL to placement (ORFS, sky130hd).
-# Included by the project's Makefile. Every OpenROAD run uses 6 cores, and
-# the stages run one after another.
-#
-#   make synth             flat synthesis of design.json's files; prints the cell count
-#   make scan              scan stage: flops swapped to scan flops, base floorplan,
-#                          global placement, chains stitched by location, and the
-#                          scan-inserted netlist written (build/flow/scan/)
-#   make floorplan         base outline (42%) floorplan, from that netlist
-#   make place             base outline placed; timing report and picture
-#   make floorplan-narrow  narrow outline (48%) floorplan, from the same netlist
-#   make place-narrow      narrow outline placed; timing report and picture
-#   make check-floorplan   both placed databases held to the plan, and the check
-#                          seen to fail on bad inputs (CI)
-#
-# Files: SYNTH_NETLIST (synthesis), HSU_SCAN_V (scan-inserted netlist),
-# PLACED_ODB and PLACED_NARROW_ODB (placed databases), build/flow/<rev>_place.png,
-# and reports/sky130hd/garrya_hsu/<rev>/hsu_place.rpt (placed timing).
-# HSU_RTL_FILES=... replaces design.json's file list; HSU_SDC=... the SDC;
-# HSU_KEEP_SCAN=1 builds a revision from the scan-inserted netlist already
-# there, without resynthesizing edited RTL.
+# Garrya-HSU physical design flow
 
 HSU_FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 HSU_ROOT_DIR  := $(abspath $(HSU_FLOW_DIR)/..)

@@ -1,17 +1,12 @@
 #!/usr/bin/env python3
-"""Cell count and area of a synthesis, from Yosys's stat report (synth_stat.txt).
-
-usage: synth_report.py synth_stat.txt
-Prints cells (all instances, macros included), standard cells, flops, and
-areas; fails if the report can't be read.
-"""
+"""Synthesis cell count and area"""
 import re
 import sys
 
 
 def main():
     if len(sys.argv) != 2:
-        sys.exit(__doc__)
+        sys.exit("usage: synth_report.py synth_stat.txt")
     counts = {}
     total = None
     with open(sys.argv[1]) as f:

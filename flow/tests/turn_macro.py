@@ -1,7 +1,4 @@
-"""Write a copy of a placed database with one macro turned by 90 degrees.
-
-usage: openroad -python -no_init -no_splash -exit turn_macro.py IN.odb OUT.odb
-"""
+"""Macro turned by 90 degrees"""
 import sys
 
 import odb
