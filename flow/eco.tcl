@@ -97,12 +97,13 @@ proc hsu_masters {} {
 }
 
 # Route in detail, dropping wires that the router can't read
-# The router refuses some routed wires as non-orthogonal (DRT-1010), mostly
-# short jogs at macro pins, and stops. Those nets lose their wires and are
-# routed again from their guides.
+# The router refuses some of its own routed wires as non-orthogonal
+# (DRT-1010) and stops after each batch of nets that it reads, so the
+# refused nets of each batch lose their wires and the routing starts again.
+# On the base 113 nets were refused, in batches of 35 to 77.
 proc hsu_detailed_route {round} {
   global block
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1
@@ -122,7 +123,7 @@ proc hsu_detailed_route {round} {
     }
     puts "eco: [dict size $refused] nets whose wires the router refused are routed again"
   }
-  error "eco: detailed routing failed three times"
+  error "eco: detailed routing still refused wires after 12 attempts"
 }
 
 define_process_corner -ext_model_index 0 X

@@ -76,3 +76,44 @@ Setup after the tree and repair is +0.003 ns at the slow corner, on
 ``cap_ready`` into the cap stream's zone counter, and hold is +0.150 ns (the
 repair margin). The figures after routing and extraction are in the sign-off
 record.
+
+Insertion delay
+---------------
+
+The clock report (``flow/clock_report.tcl``) breaks the ``clk_pix``
+insertion delay into the trunk and the tree below it, and counts each
+register's buffer levels up to the trunk's last net. On the layout of
+signoff 2 at ss the trunk of seven ``buf_16`` took 2.04 ns and the tree
+5.53 ns over 20.3 levels on average (0.27 ns a level). The depth came from
+the spacing: with a buffer every 100 um the tree builder strings wire
+repeaters from the corridor's centre out to the far registers.
+
+A tree trial on the placed base (clean build of commit 74d242f, estimated
+parasitics, after ``clock_post.tcl``) compared the two spacings. Port leaves
+are delayed and slow pins split in both, so the port registers stay within
+the same distance of the mean.
+
+==========================================  ============  ============
+Figure (ss, placement estimate)             100 um        200 um
+==========================================  ============  ============
+clk_pix mean arrival at the registers       7.68 ns       6.20 ns
+Trunk                                       2.12 ns       2.12 ns
+Tree below the trunk                        5.56 ns       4.08 ns
+Levels below the trunk, mean (range)        20.3 (20-23)  12.3 (12-15)
+Spread over all clk_pix registers           0.891 ns      0.869 ns
+Worst port register from the mean           +0.242 ns     +0.247 ns
+Setup after repair                          +0.042 ns     +0.228 ns
+==========================================  ============  ============
+
+The flow now buffers the tree every 200 um (``CTS_BUF_DISTANCE``). The
+routed figures are in the closure record.
+
+Clock pin slew target
+---------------------
+
+Sign-off holds every register clock pin to 150 ps at tt. The tree is built
+to 135 ps there, a 10% margin. On the layout of signoff 2 the routed pins
+reached 1.55 times their tt slew at ss (0.234 ns against 150.66 ps), so
+the flow splits a register clock pin off onto its own ``clkbuf_8`` where it
+exceeds 0.19 ns at ss on the placement estimate (``clock_post.tcl``) and
+0.21 ns on the extracted routed layout (``eco.tcl``).
