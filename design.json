@@ -67,6 +67,7 @@
       "+test=resets",
       "+test=stream",
       "+test=blanking",
+      "+test=late",
       "+test=midreset",
       "+test=geometry",
       "+test=extremes",

@@ -184,8 +184,8 @@ Findings on the landed design
        (``prepare_count`` in ``hsu_frame_ctrl``) carry the change. Extends
        R5.
      - model tests (frame starts 0, 1, 32, 64 and 65 clocks after the
-       update) and a directed testbench run (frame starts 1, 32, 64 and 65
-       clocks after)
+       update) and ``test=late`` (frame starts 0, 1, 32, 64 and 65 clocks
+       after the update's last clock, line 0 holding a star)
    * - C4
      - After routing, 1,414 pins were over the 0.75 ns slew limit at ss,
        the worst at 1.851 ns at antenna diodes. Nets of 1 to 2 mm behind
@@ -230,6 +230,10 @@ Findings on the landed design
    * - C8
      - Seven mutants survived.
      - moderate
-     - Each survivor is given a better test, as the mutant run record
-       (Mutant runs) lists.
-     - mutant run in CI
+     - Two survivors are now caught: ``test=blanking`` sends VS pulses of
+       one and two clocks and VS rising on and after a frame's last pixel
+       (``vs_q`` inverted), and the new ``test=late`` sweeps a frame start
+       across the flush's last cell write (``~frame_take`` stuck at 1). The
+       other five are argued in the mutant run record to change no output;
+       no test can catch them, and they still count against the scores.
+     - mutant run in CI (all 28 of 30, control 17 of 20)

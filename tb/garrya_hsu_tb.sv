@@ -269,10 +269,6 @@ module garrya_hsu_tb;
     if (since_release < 99) since_release++;
 
     step_worlds(t);
-    if (worlds[0].close_start) begin
-      fail("stimulus: a frame started within 64 clocks of the end of its update");
-      foreach (worlds[i]) worlds[i].close_start = 0;
-    end
 
     // output of the input nine clocks ago
     o.de = pix_out_de;
@@ -578,15 +574,31 @@ module garrya_hsu_tb;
     endtask
 
     // VS pulse, back porch, lines, front porch
-    task automatic frame();
+    task automatic frame(bit pulse = 1);
       int n = lines + extra_lines;
-      blank(vs_len, 1);
+      if (pulse) blank(vs_len, 1);
       blank(back);
       for (int y = 0; y < n; y++) begin
         if (vs_early && y == early_at) break;
         drive_line(y, (len_of[y] != 0) ? len_of[y] : act, y == 0);
       end
       blank(front);
+      sync();
+    endtask
+
+    // A frame whose next VS pulse rises `at` clocks after the last pixel of its
+    // last line (0 is that pixel). Send the next frame with frame(0).
+    task automatic frame_vs_at(int at);
+      int y = lines - 1;
+      blank(vs_len, 1);
+      blank(back);
+      for (int k = 0; k < y; k++) drive_line(k, act, k == 0);
+      for (int t = 0; t < act + hblank + front; t++) begin
+        bit de = t < act;
+        bit hs = t >= act + 8 && t < act + 16;
+        bit vs = t >= act - 1 + at && t < act - 1 + at + vs_len;
+        drive(de, hs, vs, de ? img[y][t] : (junk ? rand160() : '0), y, de ? t : -1);
+      end
       sync();
     endtask
 
@@ -1408,6 +1420,7 @@ module garrya_hsu_tb;
     task automatic test_blanking();
       hsu_config_t s = base_set(128, 64);
       int vb;
+      int n_used, n_updates;
       watchdog_us = 4000.0;
       junk = 1;
       ready_mode = 2;
@@ -1455,9 +1468,117 @@ module garrya_hsu_tb;
       rd(12'h004);
       clear_status();
       frame();
+
+      // send VS pulses of one and two clocks and a line that starts as VS falls
+      n_used = worlds[0].n_frames_used;
+      vs_len = 1;
+      frame();
+      frame();
+      vs_len = 2;
+      back = 0;
+      frame();
+      back = 40;
+      vs_len = 8;
+      frame();
+      expect_count("frames that used a map after short VS pulses", worlds[0].n_frames_used - n_used, 4);
+      note("VS pulses of one and two clocks");
+
+      // cut a frame with VS on its last pixel, keep one with VS a clock later
+      n_updates = worlds[0].n_updates;
+      frame_vs_at(0);
+      frame(0);
+      expect_count("updates of the cut frame and the one after it", worlds[0].n_updates - n_updates, 1);
+      frame_vs_at(1);
+      frame(0);
+      expect_count("updates of the next two frames as well", worlds[0].n_updates - n_updates, 3);
+      note("VS rising on the last pixel and one clock after it");
+      rd(12'h004);
       settle(vb);
       note($sformatf("late %0d, empty %0d, used a map %0d", worlds[0].n_late, worlds[0].n_empty,
                      worlds[0].n_frames_used));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // frame starts late in the update
+
+    // Two stars at the left end in odd images, at the right end in even ones.
+    // Even images also light line 0 at the left, away from the last cell row,
+    // so that lanes left with the last line's values would show it.
+    function automatic void late_image(int n);
+      background(128, 80, 6, 30, 12, 200, 900, 90 + n);
+      star((n % 2) ? 8 : 120, 10 + n % 3, 1023, 0);
+      star((n % 2) ? 24 : 100, 22, 700, 1);
+      if (n % 2 == 0) star(20, 0, 900, 2);
+    endfunction
+
+    task automatic test_late();
+      hsu_config_t s = base_set(128, 80);
+      int vb;
+      int last_cell;
+      int n_late, n_used;
+      int update_clocks, work;
+      int after [5] = '{0, 1, 32, 64, 65};
+      string outcome;
+      watchdog_us = 4000.0;
+      ready_mode = 0;
+      s = with_grid(s, 32, 40, 4, 2);
+      for (int i = 0; i < 16; i++) s.cap_curve[i] = 10'(300 + 40 * i);
+      vb = vblank_for(s);
+      raster(128, 80, vb);
+      late_image(0);
+      bring_up(s);
+      frame();
+      clear_status();
+
+      // Start the next frame on the clock where the dilation writes the last cell
+      // of the flush, 16C + 104 clocks after the last line, and two clocks either
+      // side. A cell still in flight there must be dropped, or it reaches the next
+      // frame's distance pass.
+      last_cell = 4 * (4 * int'(s.width_cells) + 16) + 40;
+      n_late = worlds[0].n_late;
+      for (int k = -2; k <= 2; k++) begin
+        late_image(1);
+        front = last_cell + k - hblank - vs_len - back;
+        frame();
+        late_image(2);
+        raster(128, 80, vb);
+        frame();
+      end
+      expect_count("late updates across the end of the flush", worlds[0].n_late - n_late, 5);
+      note("frame starts across the last cell of the flush");
+      rd(12'h004);
+
+      // Time two identical updates. Their work ends PREPARE + 1 + STREAM_START
+      // clocks before their first beat.
+      late_image(2);
+      frame();
+      update_clocks = worlds[0].last_update_clocks;
+      frame();
+      expect_count("clocks of a second identical update", worlds[0].last_update_clocks, update_clocks);
+      work = update_clocks - PREPARE - 1 - STREAM_START;
+      note($sformatf("identical updates take %0d clocks to the first beat, their work %0d", update_clocks, work));
+
+      // Start the next frame on the last clock of the work and 1, 32, 64 and 65
+      // clocks after it. Only the last start is after the preparation.
+      foreach (after[i]) begin
+        n_late = worlds[0].n_late;
+        n_used = worlds[0].n_frames_used;
+        clear_status();
+        foreach (worlds[w]) worlds[w].work_clocks = work;
+        front = work + after[i] - hblank - vs_len - back;
+        frame();
+        raster(128, 80, vb);
+        frame();
+        rd(12'h004);
+        expect_count($sformatf("late updates with a frame start %0d clocks after the work", after[i]),
+                     worlds[0].n_late - n_late, (after[i] <= PREPARE) ? 1 : 0);
+        expect_count($sformatf("maps used with a frame start %0d clocks after the work", after[i]),
+                     worlds[0].n_frames_used - n_used, (after[i] <= PREPARE) ? 1 : 2);
+        outcome = (worlds[0].n_late > n_late) ? "late" : "map used";
+        note($sformatf("frame start %0d clocks after the work: %s", after[i], outcome));
+      end
+      frame();
+      settle(vb);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1862,6 +1983,7 @@ module garrya_hsu_tb;
         "resets": test_resets();
         "stream": test_stream();
         "blanking": test_blanking();
+        "late": test_late();
         "midreset": test_midreset();
         "geometry": test_geometry();
         "extremes": test_extremes();

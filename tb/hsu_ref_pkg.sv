@@ -32,6 +32,16 @@ package hsu_ref_pkg;
   // clocks between a stream becoming due and its first beat
   localparam int STREAM_DUE = 100;
 
+  // clocks in which the lanes prepare line 0, the last part of an update
+  localparam int PREPARE = 64;
+
+  // Clocks from the end of the preparation to the first cap_valid, with the port
+  // and the zone memory idle. The ports do not show where an update's work ends,
+  // so a directed test places it PREPARE + 1 + STREAM_START clocks before the
+  // first beat of an identical update. This is the block's own start-up time,
+  // which the specification does not give.
+  localparam int STREAM_START = 6;
+
   typedef struct packed {
     logic         de;
     logic         hs;
@@ -69,9 +79,10 @@ package hsu_ref_pkg;
     return (int'(c.height_units) + 1) / 2;
   endfunction
 
-  // Shortest update the flush allows, halved so that a faster update is still accepted.
+  // Shortest update the flush allows, halved so that a faster update is still
+  // accepted, and the preparation.
   function automatic int update_floor(hsu_config_t c);
-    return 2 * (4 * frame_cols(c) + 16);
+    return 2 * (4 * frame_cols(c) + 16) + PREPARE + 1;
   endfunction
 
   // Longest update accepted before an unfinished one is an error. The full-size bound
@@ -80,7 +91,7 @@ package hsu_ref_pkg;
     int cols = frame_cols(c);
     int rows = frame_rows(c);
     int zones = imax(1, int'(c.zone_cols)) * imax(1, int'(c.zone_rows));
-    return imin(13500, 2 * (4 * (4 * cols + 16) + rows * (cols + 8)) + 40 * zones + 300);
+    return imin(13500, 2 * (4 * (4 * cols + 16) + rows * (cols + 8)) + 40 * zones + PREPARE + 301);
   endfunction
 
   // register word of a settings set
@@ -410,9 +421,10 @@ package hsu_ref_pkg;
     bit upd_busy;
     hsu_map upd_map;
     longint upd_clk;
-    longint done_clk;
+    // end of the running update's work and length of the next one, where a test knows them
+    longint work_end;
+    int work_clocks;
     int upd_limit;
-    bit close_start;
     logic [31:0] stream [$];
     logic [31:0] grace [$];
     longint grace_until;
@@ -516,8 +528,8 @@ package hsu_ref_pkg;
       w.upd_busy = upd_busy;
       w.upd_map = upd_map;
       w.upd_clk = upd_clk;
-      w.done_clk = done_clk;
-      w.close_start = close_start;
+      w.work_end = work_end;
+      w.work_clocks = work_clocks;
       w.upd_limit = upd_limit;
       w.stream = stream;
       w.grace = grace;
@@ -590,8 +602,8 @@ package hsu_ref_pkg;
       map_ready = 0;
       upd_busy = 0;
       upd_map = null;
-      done_clk = -1000000;
-      close_start = 0;
+      work_end = -1;
+      work_clocks = -1;
       stream.delete();
       grace.delete();
       stream_due = 0;
@@ -758,7 +770,7 @@ package hsu_ref_pkg;
       int m = 0;
       if (!frame_start_now(de, vs)) return 0;
       if (offer_state(first_offer(t), t) == 2) m |= 1;
-      if (upd_busy && clk - upd_clk >= update_floor(fset)) m |= 2;
+      if (upd_busy && work_end < 0 && clk - upd_clk >= update_floor(fset)) m |= 2;
       return m;
     endfunction
 
@@ -810,13 +822,13 @@ package hsu_ref_pkg;
         last_built = fset;
       end
 
-      // an update still running ends here
+      // An update still running has ended here or is abandoned. Its preparation
+      // counts as part of it.
       if (upd_busy) begin
-        if (choice[1]) begin
-          done_clk = clk;
+        if ((work_end >= 0) ? (clk - work_end > PREPARE) : choice[1]) begin
           update_done();
           stream_due = 1;
-          due_clk = clk + STREAM_DUE;
+          due_clk = (work_end >= 0) ? work_end + PREPARE + 1 + STREAM_START : clk + STREAM_DUE;
         end else begin
           upd_busy = 0;
           upd_map = null;
@@ -824,9 +836,6 @@ package hsu_ref_pkg;
           post(1, t, t + 4.0 * t_pix, 1);
         end
       end
-
-      // The lanes need 64 clocks after an update to prepare line 0.
-      if (map_ready && clk - done_clk < 64) close_start = 1;
 
       // map use
       uses = map_ready;
@@ -853,6 +862,8 @@ package hsu_ref_pkg;
       upd_busy = 1;
       upd_map = m;
       upd_clk = clk;
+      work_end = (work_clocks >= 0) ? clk + work_clocks : -1;
+      work_clocks = -1;
       upd_limit = update_limit(fset);
       last_map = m;
     endfunction
@@ -960,7 +971,6 @@ package hsu_ref_pkg;
       grace.delete();
       if (stream.size() == 0 && upd_busy) begin
         last_update_clocks = int'(clk - upd_clk);
-        done_clk = clk;
         update_done();
       end
       if (stream.size() == 0) begin
