@@ -87,7 +87,8 @@ layouts: $(HSU_SCAN_V)
 # Each step runs in its own make, prints its start, end and elapsed time,
 # and adds a line to build/ci_steps.txt for the summary at the end.
 CI_FUNCTION := signoff-function model-test fourstate-bad
-CI_LAYOUT   := synth scan place place-narrow early check-floorplan fourstate scan-sim scan-sim-bad
+CI_LAYOUT   := synth scan place place-narrow early early-narrow check-floorplan compare-pins-selftest \
+               fourstate scan-sim scan-sim-bad
 CI_STEPS    := $(addprefix ci-step-,$(CI_LAYOUT) $(CI_FUNCTION))
 .PHONY: $(CI_STEPS)
 
@@ -99,6 +100,8 @@ CI_NICE := $(CI_FUNCTION) fourstate scan-sim scan-sim-bad
 ci-step-scan ci-step-fourstate: ci-step-synth
 ci-step-place ci-step-place-narrow ci-step-scan-sim ci-step-scan-sim-bad: ci-step-scan
 ci-step-early: ci-step-place
+ci-step-early-narrow: ci-step-place-narrow
+ci-step-compare-pins-selftest: ci-step-place ci-step-place-narrow
 ci-step-check-floorplan: ci-step-place ci-step-place-narrow
 
 $(CI_STEPS): ci-step-%:
@@ -107,7 +110,7 @@ $(CI_STEPS): ci-step-%:
 	elapsed=$$(( $$(date +%s) - start )); \
 	took=$$(printf '%d min %02d s' $$((elapsed / 60)) $$((elapsed % 60))); \
 	echo "ci: $* $$result at $$(date +%T) after $$took"; \
-	printf '%s  %s  %10s  %-16s  %s\n' "$$(date -d @$$start +%T)" "$$(date +%T)" "$$took" $* $$result \
+	printf '%s  %s  %11s  %-16s  %s\n' "$$(date -d @$$start +%T)" "$$(date +%T)" "$$took" $* $$result \
 	  >> build/ci_steps.txt; \
 	test $$result = passed
 

@@ -1,0 +1,140 @@
+CI run time
+===========
+
+``make ci`` takes Garrya-HSU in a clean clone from RTL through synthesis,
+the scan stage and placement of both revisions, and it runs every check
+that needs no routed layout. The requirements aim at 20 minutes for it.
+Three earlier clean-clone runs of ``.ci/run`` (commits 1b71c7e, 07a9ef7 and
+6a4c1e2) took 44, 48 and 51 minutes. Their CI logs carry no times, so their
+step times were taken from the ORFS logs and from the times at which each
+step wrote its files. In the run at 1b71c7e the sign-off function subset was
+ended by a signal from outside (exit 143), so that CI run failed. The subset
+ran again separately, and the layout steps of that run are used here.
+
+Cause
+-----
+
+Global placement of the two revisions sets the run time. It is timing
+driven and routability driven, and the base goes through 19 routability
+rounds (the narrow revision through 15). The ORFS log of the base at
+6a4c1e2 ends with::
+
+    [INFO GPL-1001] Global placement finished at iteration 2681
+    [INFO GPL-1003] Routability mode iteration count: 2298
+    Elapsed time: 30:18.39[h:]min:sec. CPU time: user 2810.53 sys 284.25 (170%).
+
+That one stage took 27 to 30 minutes of the 33 to 37 that the base
+placement took from floorplan to picture. The two revisions were already
+placed side by side. The time lost was in the order of the other steps,
+which ran one after another in two lanes. Both placements waited for the
+scan shift simulation, its two bad cases and the four-state check, which
+need nothing from them (5 to 7 minutes after the scan stage). The early
+sign-off run then waited for the floorplan check (1 minute).
+
+Change
+------
+
+Each CI step is now a target of its own (``ci-step-<step>`` in the
+Makefile), and ``make ci`` runs them with ``make -j8 --keep-going``, so that
+every step starts as soon as its inputs exist:
+
+* the four-state check on the synthesized netlist starts after synthesis,
+* both placements, the scan shift simulation and its bad cases start when
+  the scan stage has written its netlist,
+* the early sign-off run starts when the base is placed, beside the
+  floorplan check, which waits for both revisions.
+
+The function checks, the four-state checks and the scan simulations run at
+``nice 10``, so that on a shared machine the placements get the cores first.
+Every step prints its start, end and elapsed time, ``make ci`` ends with a
+table of them, and ``.ci/run`` prints the total. The end of that table in
+the run below shows where you can read the time of your own run::
+
+    05:58:49  06:40:36  41 min 47 s  place-narrow      passed
+    05:58:49  06:45:43  46 min 54 s  place             passed
+    06:45:43  06:46:46  1 min 03 s  check-floorplan   passed
+    06:45:43  06:47:46  2 min 03 s  early             passed
+    ci: make ci passed after 54 min 43 s
+
+No check was dropped, and the placement settings are unchanged. Every
+placement stage wrote the same database as in the earlier runs (for
+example ``8e51c2c07a213bc603fa`` after global placement of the base), so
+the new order does not change the layout.
+
+Three other settings were judged and kept:
+
+* ``NUM_CORES`` stays at 6. With six threads, global placement kept 1.5 to
+  1.8 cores busy on average (CPU 153% to 175% in all eight placement logs),
+  so more threads would gain a few minutes at most, and the two revisions
+  already run twelve threads between them. A different thread count was not
+  tried. The placements have been seen to repeat exactly at 6 threads, and
+  another count may place differently.
+* The sign-off function subset keeps ``-j 4``. It ends 6 to 9 minutes into
+  the run, more than half an hour before the placements do.
+* The early run keeps ``-j 4``. It has four checks, so all of them already
+  run at once, and its time is that of the longest (``placement``, 96 to
+  121 s).
+
+Results
+-------
+
+The new CI was run once from a clean clone of 4ffe34c, with ``.ci/run``
+pinned to six cores (``taskset -c 9-14``) on the 15-core machine. Other
+jobs ran at the same time and were not pinned, so they shared those cores.
+The load average, sampled every minute, was 9.2 to 21.2 (mean 14.6). The
+load during the earlier runs was not recorded. The times are in minutes.
+The start times are counted from the start of ``make ci``, before from the
+run at 6a4c1e2.
+
+=====================================  ============  =======  =====  =======
+Step                                   Before        Started  After  Started
+=====================================  ============  =======  =====  =======
+Synthesis                              0.9 to 1.0    0.0      1.0    0.0
+Scan stage                             2.7 to 4.0    1.0      4.8    1.0
+Four-state check, synthesized netlist  0.1           11.1     0.1    1.0
+Scan shift simulation                  1.5 to 2.1    4.6      3.6    5.8
+Scan bad cases (tied, open)            3.2 to 4.5    6.7      6.3    5.8
+Base placement                         33.4 to 36.6  11.3     46.9   5.8
+Base global placement                  27.3 to 30.3  13.0     39.7   7.7
+Narrow placement                       29.7 to 32.6  11.3     41.8   5.8
+Narrow global placement                24.1 to 26.2  13.0     34.9   7.6
+Floorplan check and its 15 cases       0.9 to 1.0    47.9     1.1    52.7
+Early sign-off run                     1.6 to 1.7    48.8     2.1    52.7
+Model test                             0.1           0.0      0.0    0.0
+Four-state check, bad netlist          0.0           0.1      0.0    0.0
+Sign-off function subset               6.2 to 6.9    0.1      8.9    0.0
+Whole CI                               44.3 to 50.5  -        54.7   -
+=====================================  ============  =======  =====  =======
+
+In the function subset, the mutants took 416 s before and 535 s after, and
+the testbench and coverage 54 s before and 75 s after. The path through the
+base placement is what the change shortens:
+
+==================================  ===================  =====
+Part of the run                     Before (6a4c1e2)     After
+==================================  ===================  =====
+Start to base placement             11.3                 5.8
+Base placement                      36.6                 46.9
+Base placed to end                  2.6                  2.1
+Whole CI                            50.5                 54.7
+==================================  ===================  =====
+
+Most steps ran slower under this load (the base global placement by 9 to
+12 minutes, with a user time of 3,530 s against 2,615 to 2,811 s before),
+so the whole run took longer than before. With the step times of the
+6a4c1e2 run, the new order would take 42.9 minutes (7.6 less). With the
+step times of this run, the old order would have taken about 66 minutes.
+
+Not reached and not checked
+---------------------------
+
+The 20-minute aim is not reached. The base placement alone took 33 to 37
+minutes on this machine, so CI cannot end before about 39 minutes while it
+places both revisions with the present settings. Reaching the aim needs a
+faster global placement or less placement in CI, which is a decision on the
+design or on the CI content.
+
+Only one run of the new CI was measured, and the load of the earlier runs
+is not known, so the saving is estimated from the step times rather than
+measured. The effect of ``nice`` on its own
+was not measured.
