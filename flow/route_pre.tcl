@@ -8,10 +8,14 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# Give the router 100 rounds to clear overflow
+# Give the router 100 rounds to clear overflow, then leave the rest to the
+# detailed router
 # After 30, one cell at a south macro's pin edge still held three nets
-# on two tracks.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 10 -verbose"
+# on two tracks. With the SRAM address pins driven from beside the macros,
+# 49 (base) and 71 (narrow) overflows stayed after 100 rounds, all in the
+# cells at the north macros' pin edge, where the macros leave one track or
+# none.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose"
 
 # Leave the test controls out of timing repair
 # Both are constant in every sign-off mode. The flow times them only so
