@@ -96,34 +96,27 @@ proc hsu_masters {} {
   return $masters
 }
 
-# Route in detail, dropping wires that the router can't read
-# The router refuses some of its own routed wires as non-orthogonal
-# (DRT-1010) and stops after each batch of nets that it reads, so the
-# refused nets of each batch lose their wires and the routing starts again.
-# On the base 113 nets were refused, in batches of 35 to 77.
+# Route in detail
+# The router refuses some of its own wires once they come back from the
+# database (DRT-1010, non-orthogonal wire): on the routed base it stopped on
+# new ones at every attempt, over 200 nets in all. So every signal net loses
+# its wires before the first routing and the router starts from the guides.
+# Later rounds in this session read the wires that it wrote here.
 proc hsu_detailed_route {round} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1
+}
+
+proc hsu_drop_wires {} {
   global block
-  for {set attempt 1} {$attempt <= 12} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} { return }
-    set refused {}
-    foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log] {
-      dict set refused $name 1
-    }
-    if {![dict size $refused]} { error $message }
-    foreach name [dict keys $refused] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { error "eco: the router names net $name, which is not in the block" }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: [dict size $refused] nets whose wires the router refused are routed again"
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    odb::dbWire_destroy $wire
+    incr dropped
   }
-  error "eco: detailed routing still refused wires after 12 attempts"
+  puts "eco: wires of $dropped signal nets dropped"
 }
 
 define_process_corner -ext_model_index 0 X
@@ -159,16 +152,19 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
 hsu_reroute $masters $pins
 global_route -end_incremental
+hsu_drop_wires
 hsu_detailed_route 1
 
-# Repair antennas with margin, then the slew that the diodes cost
+# Repair antennas with margin, then the slew and timing that the diodes cost
 for {set round 2} {$round <= 3} {incr round} {
   set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log]
   hsu_extract round$round
   hsu_tally round$round
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  if {$antennas == 0 && $slew == 0 && $cap == 0} { break }
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$antennas == 0 && $slew == 0 && $cap == 0 && $setup >= 0 && $hold >= 0} { break }
 
   global_route -start_incremental
   set masters [hsu_masters]
@@ -177,6 +173,7 @@ for {set round 2} {$round <= 3} {incr round} {
     repair_antennas -iterations 3 -ratio_margin 20
   }
   repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
   hsu_reroute $masters $pins
   global_route -end_incremental
   hsu_detailed_route $round
