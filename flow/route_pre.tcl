@@ -17,6 +17,11 @@ set_global_routing_layer_adjustment met4 0.1
 # none.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose"
 
+# Leave timing repair to the repair stage after detailed routing
+# The stock repair here reroutes incrementally, which stops on the overflow
+# left above (GRT-0232). The repair stage works on extracted parasitics.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
 # Leave the test controls out of timing repair
 # Both are constant in every sign-off mode. The flow times them only so
 # that repair buffers them, which slew and fanout repair does anyway. Setup
