@@ -65,13 +65,47 @@ domain. Hold each reset low for at least four cycles of its own clock with
 the clock running. Software must commit its settings after an APB reset, and
 the block resends the last committed settings by itself after a pixel reset.
 
+Pins by edge
+------------
+
+Both revisions have the same signal pins on each edge. The pin order file of
+the views gives every pin's place.
+
+=======  ======  =========================================================
+Edge     Pins    Ports
+=======  ======  =========================================================
+West     165     ``clk_pix``, ``rst_pix_n``, ``pix_in_*``
+East     163     ``pix_out_*``
+North    34      ``cap_valid``, ``cap_data``, ``cap_ready``
+South    101     ``clk_apb``, ``rst_apb_n``, ``apb_*``, ``scan_en``,
+                 ``test_mode``, ``scan_in``, ``scan_out``
+=======  ======  =========================================================
+
 Power
 -----
 
-The block's straps are met4 (vertical) and met5 (horizontal), with met5 at the
-pitch of the chip's straps. Connect the chip's met5 straps to the block's
-supply pins on met5. Signals use met1 to met4 only, so met5 above the block is
-free for the chip apart from the block's own straps.
+The block's straps are met4 (vertical) and met5 (horizontal). Signals use
+met1 to met4 only, so met5 above the block is free for the chip apart from
+the block's own straps, which are its supply pins. Connect the chip's met5
+straps to them.
+
+==============================  =============================================
+Item                            Value
+==============================  =============================================
+met5 straps (pins)              1.6 um wide, horizontal, 27.2 um pitch per net
+``VSS`` on met5                 71 straps, centres at y = 13.6 + 27.2 k um
+``VDD`` on met5                 70 straps, centres at y = 27.2 + 27.2 k um
+met5 strap extent               from the core's west edge (10.12 um), or from
+                                389.30 um beside the keep-out, to the core's
+                                east edge (3,071.42 um base, 2,698.36 um narrow)
+met4 straps                     1.6 um wide, vertical, 27.14 um pitch per net,
+                                ``VSS`` at x = 13.57 + 27.14 k um, ``VDD`` at
+                                x = 27.14 + 27.14 k um
+==============================  =============================================
+
+The straps were read from the routed base of run signoff 2. The narrow
+revision has the same straps, cut at its own east edge, which the pin
+comparison holds.
 
 Scan
 ----

@@ -125,6 +125,27 @@ so the whole run took longer than before. With the step times of the
 6a4c1e2 run, the new order would take 42.9 minutes (7.6 less). With the
 step times of this run, the old order would have taken about 66 minutes.
 
+Second measured run
+-------------------
+
+A second run of ``.ci/run`` from a fresh clone of commit 60c7b48, which adds
+the narrow revision's early sign-off and the pin comparison's self-test,
+passed in 37 min 08 s. It ran at ``nice 15`` beside the release build's
+global routing, so its cores were shared, though less than in the first
+run. Its steps::
+
+    07:30:48  07:31:50   1 min 02 s  synth             passed
+    07:30:48  07:37:05   6 min 17 s  signoff-function  passed
+    07:31:50  07:35:08   3 min 18 s  scan              passed
+    07:35:08  08:02:53  27 min 45 s  place-narrow      passed
+    07:35:08  08:06:26  31 min 18 s  place             passed
+    08:02:53  08:03:56   1 min 03 s  early-narrow      passed
+    08:06:26  08:06:36   0 min 10 s  compare-pins-selftest  passed
+    08:06:26  08:07:14   0 min 48 s  check-floorplan   passed
+    08:06:26  08:07:56   1 min 30 s  early             passed
+
+The base placement is still 31 of the 37 minutes.
+
 Not reached and not checked
 ---------------------------
 
