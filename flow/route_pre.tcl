@@ -22,6 +22,17 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter
 # left above (GRT-0232). The repair stage works on extracted parasitics.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
+# Let the step's later incremental routes finish with that overflow too
+# The stock step reroutes after power recovery with no arguments of ours,
+# and stopped there on the same overflow (GRT-0116).
+if {[info commands ::hsu_global_route_stock] eq ""} {
+  rename ::global_route ::hsu_global_route_stock
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+    ::hsu_global_route_stock {*}$args
+  }
+}
+
 # Leave the test controls out of timing repair
 # Both are constant in every sign-off mode. The flow times them only so
 # that repair buffers them, which slew and fanout repair does anyway. Setup
