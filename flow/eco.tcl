@@ -124,7 +124,7 @@ hsu_extract routed
 hsu_tally routed
 
 remove_fillers
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_iterations 5
 
 set masters [hsu_masters]
 set pins [hsu_net_pins]
@@ -151,7 +151,7 @@ dict for {net loads} $slow_pins {
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
 hsu_reroute $masters $pins
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_iterations 5
 hsu_drop_wires
 hsu_detailed_route 1
 
@@ -166,7 +166,7 @@ for {set round 2} {$round <= 3} {incr round} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   if {$antennas == 0 && $slew == 0 && $cap == 0 && $setup >= 0 && $hold >= 0} { break }
 
-  global_route -start_incremental -allow_congestion
+  global_route -start_incremental -allow_congestion -congestion_iterations 5
   set masters [hsu_masters]
   set pins [hsu_net_pins]
   if {$antennas > 0} {
@@ -175,7 +175,7 @@ for {set round 2} {$round <= 3} {incr round} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
   hsu_reroute $masters $pins
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
   hsu_detailed_route $round
 }
 

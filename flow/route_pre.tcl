@@ -17,18 +17,19 @@ set_global_routing_layer_adjustment met4 0.1
 # none.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose"
 
-# Leave timing repair to the repair stage after detailed routing
-# The stock repair here reroutes incrementally, which stops on the overflow
-# left above (GRT-0232). The repair stage works on extracted parasitics.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
-
-# Let the step's later incremental routes finish with that overflow too
-# The stock step reroutes after power recovery with no arguments of ours,
-# and stopped there on the same overflow (GRT-0116).
+# Let every later route of the step finish with that overflow too
+# The stock repair and antenna steps reroute incrementally with no arguments
+# of ours, and stopped on the same overflow (GRT-0232, GRT-0116). With 100
+# rounds each, the reroutes after antenna repair ran for over 25 minutes, so
+# incremental routes get 5.
 if {[info commands ::hsu_global_route_stock] eq ""} {
   rename ::global_route ::hsu_global_route_stock
   proc ::global_route {args} {
     if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+    if {("-start_incremental" in $args || "-end_incremental" in $args)
+        && "-congestion_iterations" ni $args} {
+      lappend args -congestion_iterations 5
+    }
     ::hsu_global_route_stock {*}$args
   }
 }
