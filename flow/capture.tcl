@@ -1,14 +1,4 @@
-# PRE_GLOBAL_PLACE_TCL: each wrapper's capture register at its macro's dout0
-# pins.
-#
-# The read data leaves the macro half a cycle after the falling edge, and
-# dout0 may drive only 0.028 pF: the capture flops (hsu::capture_flops, by
-# connectivity) must sit at the pins. Each goes right outside its pin, in
-# one of the three rows beyond the macro's 2 um halo (bit i in row i mod 3,
-# so that neighbours do not overlap), and stays FIRM while the rest is
-# placed around it. capture_release.tcl, after global placement, hands them
-# to the detailed placer, which legalizes them next to the taps. (A fence
-# per wrapper made the global placer diverge, GPL-0304.)
+# Capture registers at the macro outputs
 
 source [file join $::env(HSU_FLOW) plan.tcl]
 
@@ -25,6 +15,12 @@ foreach row [$block getRows] {
   dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
 
+# Fix each capture flop right outside its dout0 pin
+# The read data leaves the macro half a cycle after the falling edge, and
+# dout0 may drive only 0.028 pF. Bit i goes in row i mod 3 beyond the 2 um
+# halo, so that neighbours do not overlap, and stays FIRM until
+# capture_release.tcl hands it to the detailed placer. A fence per wrapper
+# made the global placer diverge (GPL-0304).
 set captured [hsu::capture_flops]
 foreach entry $captured {
   lassign $entry flop macro bit iterm

@@ -1,9 +1,9 @@
-# POST_GLOBAL_PLACE_TCL (base, narrow; scan_stitch.tcl sources it too):
-# hand the capture flops that capture.tcl held FIRM back to the detailed
-# placer, which legalizes them beside their dout0 pins.
+# Capture registers released
 
 source [file join $::env(HSU_FLOW) plan.tcl]
 
+# Hand the capture flops to the detailed placer
+# It legalizes them beside their dout0 pins.
 set captured [hsu::capture_flops]
 foreach entry $captured {
   [lindex $entry 0] setPlacementStatus PLACED

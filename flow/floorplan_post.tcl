@@ -1,9 +1,4 @@
-# POST_FLOORPLAN_TCL: the PLL keep-out.
-#
-# A square of one fifth of the die height at the south-west corner: no cell,
-# macro, signal wire or block strap enters it. A hard placement blockage
-# keeps cells (and the tapcell step's rows) out; routing obstructions on
-# met1 to met5 keep signal wires and the power grid's straps out.
+# PLL keep-out
 
 source [file join $::env(HSU_FLOW) plan.tcl]
 
@@ -14,6 +9,8 @@ set die_h [expr {[[$block getDieArea] dy] / double($dbu)}]
 set keepout [hsu::keepout $die_h]
 lassign [lmap v $keepout { expr {round($v * $dbu)} }] x0 y0 x1 y1
 
+# Block placement and met1 to met5 over the keep-out
+# The routing obstructions keep the supply straps out as well as signal wires.
 create_blockage -region $keepout
 foreach layer {met1 met2 met3 met4 met5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1

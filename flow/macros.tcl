@@ -1,21 +1,4 @@
-# MACRO_PLACEMENT_TCL: the three macro rows, shared by both revisions.
-#
-#   north   u_mem_dist0-2   R0, flush with the core's north edge
-#   middle  u_mem_dist3, u_mem_zone  R0, about 250 um below the north row
-#   south   u_mem_acc, u_mem_dil0-1  R180, flush with the core's south edge,
-#                           east of the keep-out
-#
-# Port 0 of these SRAMs is on the LEF's bottom edge (din0, dout0, wmask0,
-# addr0) and west edge (addr0, csb0, web0, clk0); port 1 on the top and east
-# edges. R0 faces port 0 south: the north row into the upper channel, the
-# middle row into the lower channel. R180 faces the south row's port 0 north,
-# into the lower channel, with its side pins east. (MX would too, but pdngen
-# then drops every met4-met5 via on the 1 kbyte macros' rails, PDN-0195.)
-# Port 1 (tied off) faces a core edge or the next macro, where the margin
-# and the 60 um gaps keep it reachable. No macro is turned by 90 degrees:
-# its met4 rails must cross the chip's met5 straps.
-# Every macro stays west of the narrow outline's east edge, so the two
-# revisions share this placement.
+# Macro rows
 
 source [file join $::env(HSU_FLOW) plan.tcl]
 
@@ -41,6 +24,10 @@ proc hsu::place_row {names orient x0 y} {
   }
 }
 
+# Place the three rows, shared by both revisions
+# No macro is turned by 90 degrees, because its met4 rails must cross the
+# chip's met5 straps. Every macro stays west of the narrow outline's east
+# edge.
 foreach {row names orient} $hsu::rows {
   lassign [hsu::size [hsu::find_macro [lindex $names 0]]] w h
   switch $row {

@@ -1,13 +1,4 @@
-# PDN_TCL: the block's supply grid (specification, "Power grid").
-#
-#   met1  rails along the rows (the cells' VPWR/VGND)
-#   met4  vertical straps over the standard-cell area
-#   met5  horizontal straps at one regular pitch from the die's origin, as the
-#         chip's own met5 straps would run; they are the block's supply pins
-#   SRAMs joined from met5 down to their met4 rails (vccd1/vssd1)
-#
-# Nothing enters the PLL keep-out: it has no rows (so no rails), and its
-# routing obstructions on met1-met5 (floorplan_post.tcl) cut the straps.
+# Supply grid
 
 source [file join $::env(HSU_FLOW) plan.tcl]
 
@@ -28,6 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---- standard-cell grid
 # met5 offset so that the straps sit on the die's own pitch, whatever the core.
+# The keep-out has no rows, and its routing obstructions cut the straps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_lly [expr {[[$block getCoreArea] yMin] / double($dbu)}]
@@ -42,8 +34,9 @@ add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch -off
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# ---- SRAMs: the core's met5 straps cross them; connect met5 to their met4
-# rails. The masters are found in the design, not listed.
+# ---- SRAMs
+# The core's met5 straps cross them and connect to their met4 rails. The
+# masters are found in the design, not listed.
 set srams {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

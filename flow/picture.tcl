@@ -1,6 +1,4 @@
-# The placed layout as a PNG (sourced inside the GUI by report_place.tcl):
-# macros and standard cells, pins, the keep-out's blockages, no nets and no
-# supply grid. Written to build/flow/<revision>_place.png.
+# Placed layout picture
 
 set block [ord::get_db_block]
 set height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]

@@ -1,15 +1,4 @@
-# FOOTPRINT_TCL: the designed pins (specification, "Regions and pins").
-#
-#   west   clk_pix (just north of the keep-out), rst_pix_n, pix_in_de,
-#          pix_in_hs, pix_in_vs, pix_in_data[0..159], northwards, one per
-#          6.9 um (one global-route cell), on met3
-#   east   pix_out_de, _hs, _vs, pix_out_data[0..159] at the height of their
-#          pix_in_* twins: same order and spacing; they move with the edge
-#   north  cap_valid, cap_data[0..31], cap_ready, east of the north row
-#   south  the APB side, resets, clock and scan ports, east of the south row
-# North and south pins lie west of the narrow outline's east edge too, so
-# the narrow revision moves only the east pins. ORFS's pin placer is off
-# (FOOTPRINT_TCL is set), so these stay where they are put.
+# Designed pins
 
 source [file join $::env(HSU_FLOW) plan.tcl]
 
@@ -48,6 +37,8 @@ foreach port $hsu::east_pins {
 puts "pins east: $east, at their pix_in_* twins' heights"
 
 # North and south: eastwards from just east of their macro row.
+# They lie west of the narrow outline's east edge too, so the narrow
+# revision moves only the east pins.
 foreach {edge ports row y layer} [list \
     north $hsu::north_pins north $die_h met2 \
     south $hsu::south_pins south 0 met2] {

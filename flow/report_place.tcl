@@ -1,11 +1,6 @@
-# Placed figures, timing and a picture of one revision.
-# Run through ORFS's 'run' target (flow.mk: report-place), so the design
-# loads with the flow's corners, SDC and parasitics settings.
-#
-# Timing is at placement (estimated parasitics, ideal clocks), with the SDC's
-# derates and uncertainty. The target (brief): setup WNS at the slow corner
-# no worse than 5% of the clk_pix period (-0.67 ns).
+# Placed figures, timing and picture
 
+# Load through ORFS's run target, with the flow's corners, SDC and parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
@@ -50,7 +45,7 @@ foreach kind {logic flop "clock gate" "buffer/inverter" tap macro} {
 set cells [expr {[tcl::mathop::+ {*}[dict values $count]] - [get0 $count tap] - [get0 $count macro]}]
 say "  standard cells (no taps): $cells"
 
-# ---- utilization: the plan's (netlist) and as placed
+# ---- utilization: the netlist's and as placed
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set side [expr {0.2 * [$die dy] / double($dbu)}]

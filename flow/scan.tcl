@@ -1,13 +1,4 @@
-# Scan insertion helpers (sourced by floorplan_pre.tcl and scan_stitch.tcl).
-#
-# OpenROAD's own scan_replace picks Q_N twins (dfrtp -> sdfrbp, edfxtp ->
-# sedfxbp) and execute_dft_plan has faults (signoff help closing, "Scan"):
-# this is a short odb script instead. Every flop of the library has a scan
-# twin of the same drive with an 's' in front:
-#   sky130_fd_sc_hd__dfxtp_1 -> sky130_fd_sc_hd__sdfxtp_1
-#   sky130_fd_sc_hd__edfxtp_1 -> sky130_fd_sc_hd__sedfxtp_1
-# The twin keeps every pin of the flop and adds SCD (scan data) and SCE
-# (scan enable).
+# Scan insertion procs
 
 namespace eval hsu {}
 
@@ -19,6 +10,10 @@ proc hsu::is_scan_flop {master} {
   return [regexp {^sky130_fd_sc_hd__se?df[a-z]+_\d+$} [$master getName]]
 }
 
+# Take the scan twin of the same drive, with an s in front (dfxtp_1 to sdfxtp_1)
+# The twin keeps every pin of the flop and adds SCD and SCE. OpenROAD's
+# scan_replace picks Q_N twins (dfrtp to sdfrbp, edfxtp to sedfxbp) and its
+# execute_dft_plan has faults, so the swap and the stitch are odb scripts.
 proc hsu::scan_twin {master} {
   regsub {__(e?df)} [$master getName] {__s\1} twin
   set twin_master [[ord::get_db] findMaster $twin]

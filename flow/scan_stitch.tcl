@@ -1,20 +1,4 @@
-# POST_GLOBAL_PLACE_TCL of the scan stage: stitch the scan chains by
-# location, then write the scan-inserted netlist, before any buffering.
-#
-# Rules (specification, "Scan"; signoff help closing, "Scan"):
-#   * eight chains, on the ports scan_in[i] -> ... -> scan_out[i];
-#   * a chain never crosses a clock domain: flops are grouped by the clock
-#     port they trace back to (through buffers, inverters and clock gates);
-#     chains 0-6 take clk_pix's flops and chain 7 clk_apb's, as the SDC
-#     times the scan ports;
-#   * falling-edge flops lead their chain (a rising flop after a falling one
-#     shifts correctly; the other way round it would take the same bit);
-#   * no chain ends on a synchronizer's first stage (meta_q);
-#   * by location: each domain's flops are cut into horizontal bands of equal
-#     count, one chain per band, walked column by column in a serpentine,
-#     starting at the end nearer the chain's scan_in pin.
-# scan_en drives every SCE. The scan_out ports, tied low in the RTL, are
-# taken off their tie cells.
+# Scan chains by location
 
 source [file join $::env(HSU_FLOW) scan.tcl]
 source [file join $::env(HSU_FLOW) capture_release.tcl]
@@ -68,8 +52,8 @@ foreach inst [$block getInsts] {
 if {[llength $unclocked] > 0} {
   utl::error FLW 941 "[llength $unclocked] scan flops trace to no clock port, e.g. [lindex $unclocked 0]"
 }
-# ---- chains per clock domain, by scan port: constraints/func.sdc times
-# scan_in/scan_out[0] to [6] on clk_pix and [7] on clk_apb.
+# ---- chains per clock domain, by scan port
+# The SDC times scan_in/scan_out[0] to [6] on clk_pix and [7] on clk_apb.
 set chain_domain {clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_apb}
 if {[llength $chain_domain] != $chains} { utl::error FLW 942 "chain_domain lists [llength $chain_domain] chains" }
 foreach port [dict keys $domains] {
@@ -107,7 +91,9 @@ foreach port [dict keys $domains] {
     if {abs($bx - $px) + abs($by - $py) < abs($ax - $px) + abs($ay - $py)} {
       set order [lreverse $order]
     }
-    # falling-edge flops first
+    # Put falling-edge flops first
+    # A rising flop after a falling one shifts correctly, and the other way
+    # round both would take the same bit.
     set fall {}
     set rise {}
     foreach inst $order {
@@ -130,6 +116,7 @@ foreach port [dict keys $domains] {
       set prev [hsu::q_net $inst]
     }
     set out [$block findBTerm "scan_out\[$index\]"]
+    # Take scan_out off the tie cell that holds it low in the RTL
     set tie_net [$out getNet]
     if {$tie_net ne "NULL"} {
       $out disconnect

@@ -1,24 +1,13 @@
 #!/usr/bin/env python3
-"""Run-time copies of the kit SRAM views that the flow reads.
-
-The kit's sky130_sram_* views have two faults for this flow
-(signoff help closing, "sky130hd"):
-  * Liberty: a 0.04 ns max_transition on the address and mask pins that no
-    cell meets; repair_design stops on it at the slow corner (RSZ-0090).
-    The copy sets those pins to 0.30 ns, which a buffer beside the macro
-    meets at the slow corner, so that repair drives them from there.
-  * LEF: no antenna gate area on the input pins, so nets into the macros can
-    break the antenna rule while check_antennas passes. The copy gives every
-    input pin 'ANTENNAGATEAREA 0.06 ;'.
-
-usage: sram_views.py OUT_DIR    (writes OUT_DIR/lef/MACRO.lef and OUT_DIR/lib/MACRO_TT_1p8V_25C_{slow,fast}.lib)
-"""
+"""Run-time SRAM views"""
 import os
 import re
 import sys
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_sram_macros")
 MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
+# The kit LEFs give the input pins no antenna gate area, so nets into the
+# macros could break the antenna rule while check_antennas passes.
 ANTENNA = "ANTENNAGATEAREA 0.06 ;"
 
 
@@ -34,6 +23,9 @@ def lef_copy(text):
     return "\n".join(out) + "\n", count
 
 
+# Raise the address and mask pins' 0.04 ns max_transition, which no cell
+# meets. Repair stops on it at the slow corner (RSZ-0090), and at 0.30 ns a
+# buffer beside the macro meets it, so repair drives the pins from there.
 PIN_SLEW_NS = 0.30
 
 
@@ -50,7 +42,7 @@ def lib_copy(text):
 
 def main():
     if len(sys.argv) != 2:
-        sys.exit(__doc__)
+        sys.exit("usage: sram_views.py OUT_DIR")
     out = sys.argv[1]
     os.makedirs(os.path.join(out, "lef"), exist_ok=True)
     os.makedirs(os.path.join(out, "lib"), exist_ok=True)

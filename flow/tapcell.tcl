@@ -1,12 +1,9 @@
-# TAPCELL_TCL: well taps.
-#
-# The kit wants every cell within 15 um of a tap along both of its wells.
-# Taps every 14 um in a checkerboard meet that in full rows. Rows are cut
-# around the macros (2 um halo) and the PLL keep-out's placement blockage;
-# the macros sit flush with the core edges and 60 um apart, so no row
-# segment beside a macro is left short of a tap (closing notes: rows under
-# 14 um beside a macro get none).
+# Well taps
 
+# Place taps every 14 um in a checkerboard
+# The kit wants every cell within 15 um of a tap along both wells. A row
+# segment under 14 um long beside a macro gets no tap, which the macros'
+# flush edges and 60 um gaps avoid.
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
   -halo_width_x 2 -halo_width_y 2
 
