@@ -193,11 +193,15 @@ Findings on the landed design
        1,222 sat on nets with three or more diodes, 82 at SRAM pins and 31
        on other long nets.
      - serious
-     - Nets over 600 um are buffered before routing
-       (``flow/clock_post.tcl``). A scripted repair stage on the routed
-       layout with extracted parasitics (``flow/eco.tcl``) repeats antenna
-       and slew repair.
-     - ``electrical`` at ss, tt and ff in the whole sign-off run
+     - Nets over 600 um are buffered after the clock tree
+       (``flow/clock_post.tcl``), slew and capacitance are repaired 20%
+       inside the limits at every stage, and the SRAM address and mask pins
+       are driven from beside the macros (C6). A scripted repair stage on
+       the routed layout with extracted parasitics (``flow/eco.tcl``)
+       repeats antenna and slew repair. It adds a full detailed route and
+       is off by default (``HSU_ECO=1``), because no release build has run
+       it yet.
+     - ``electrical`` at ss, tt and ff in the whole sign-off run (signoff 3)
    * - C5
      - Five clock pins behind the ``take_clk`` gate reached 150.66 ps at tt
        against a limit of 150 ps.

@@ -2,12 +2,13 @@ Closure of the base and the narrow revision
 ===========================================
 
 This record follows the four checks that failed in signoff 2 (commit
-74d242f) through to the release run "signoff 3", which built both
-revisions from a fresh clone of the project with ``make signoff
-SIGNOFF_ARGS=--record`` and the locked limits beside it. Each class was
-counted in the reports, traced to its cause in the layout and fixed where
-it arose, with a scripted repair stage on the routed layout for what
-remains.
+74d242f) and the build that is to sign both revisions off, "signoff 3":
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the project with
+the locked limits beside it, last restarted at commit 812e4eb after the
+routing fixes below. Each class was counted in the reports, traced to its
+cause in the layout and fixed where it arose. Signoff 3 has not yet reached
+the sign-off command, so no fix below has been judged by it on a routed
+layout.
 
 Register pairing (``rtl``)
 --------------------------
@@ -77,3 +78,54 @@ detailed router then refused some of its own wires read back from the
 database as non-orthogonal (DRT-1010), more at every attempt (over 200 nets
 on the routed base). The stage now drops every signal wire before routing
 and routes from the global-route guides.
+
+The repair stage itself is off by default (``HSU_ECO=1`` runs it), because
+it adds a full detailed route and no release build has been through it.
+
+State of signoff 3
+------------------
+
+=========================================  ================================  ================================
+Step                                       Base                              Narrow
+=========================================  ================================  ================================
+Synthesis (shared)                         39,773 cells, 7,661 flops         same netlist
+Floorplan check, own                       all passed, 41.87%                all passed, 47.85%, macros and
+                                                                             north/south pins as the base
+Setup / hold after the tree (estimated)    +0.283 / +0.150 ns                +0.614 / +0.150 ns
+Pin comparison, tree databases             pass: 463 signal pins, 141 supply shapes
+``frozen`` against the base, tree          pass: ports, logic, pin order (3 of 3)
+Global routing, overflow after 100 rounds  49 (met2 32, met3 10, met4 7)     71 (met1 4, met2 57, met3 10)
+Antenna repair at global route             1,333 diodes, then its reroute    1,544 diodes, then its reroute
+                                           had not ended                     had not ended
+=========================================  ================================  ================================
+
+Every overflow lies in the gcells along the bottom edge of the north macro
+row (u_mem_dist0 and u_mem_dist1), most with no track left there. In the
+15 um below those macros, the tree database of signoff 3 holds 182 cells
+(128 buffers) under u_mem_dist1 against 145 (104) in signoff 2, and the
+narrow one 202 (155). The new buffers drive the SRAM address pins from
+beside the macros (0.30 ns pin limit). Signoff 2 routed with no overflow.
+The next step is to keep those buffers a row or two off the pin edge, or to
+relax the pin limit where the wire to the pin is short.
+
+Clock tree, before and after
+----------------------------
+
+``flow/clock_report.tcl`` at both corners. Before is the routed base of
+signoff 2 (extracted parasitics), after the tree databases of signoff 3
+(estimated parasitics).
+
+==============================  ===============  ===============  ===============
+clk_pix at the registers        signoff 2 base   signoff 3 base   signoff 3 narrow
+==============================  ===============  ===============  ===============
+Mean arrival, ss                7.57 ns          6.23 ns          5.53 ns
+Trunk, ss                       2.04 ns          2.15 ns          1.79 ns
+Tree below the trunk, ss        5.53 ns          4.08 ns          3.74 ns
+Levels below the trunk          20.3             11.5             10.9
+Spread over all registers, ss   0.715 ns         0.496 ns         0.836 ns
+Worst port register, ss         -0.286 ns        +0.218 ns        +0.198 ns
+Mean arrival, ff                3.00 ns          2.50 ns          2.21 ns
+==============================  ===============  ===============  ===============
+
+The narrow trunk has six buffers, since the corridor's centre is nearer the
+west pin.

@@ -22,4 +22,8 @@ place narrow 1           8c28614  placement        +0.490     0.000    +0.166   
 place base 2             fae4ead  placement        +1.053     0.000    -          -         -     -            CI trial (clean clone)
 signoff 1 (trial)        72f3a58  whole sign-off   -0.173     -0.470   -0.044     0         56    509,030      signoff_first.rst
 signoff 2                74d242f  whole sign-off   +0.693     0.000    +0.087     0         56    517,942      signoff.rst
+bench 3, mutants 3       ccde269  RTL simulation   -          -        -          -         -     -            mutants.rst (12 of 12, 28/30, 17/20)
+CI 2                     60c7b48  CI               -          -        -          -         -     -            ci_time.rst (37 min 08 s)
+signoff 3, base          812e4eb  global route     +0.283     -        +0.150     49        -     -            closure.rst (tree, estimated)
+signoff 3, narrow        812e4eb  global route     +0.614     -        +0.150     71        -     -            closure.rst (tree, estimated)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
