@@ -54,8 +54,8 @@ Known misses
   register pairing of the zone unit's ring buffers. Each has a fix in the
   flow that no routed layout has been judged on.
 * Global routing of both revisions ends with overflow in the cells along the
-  north macros' pin edge (49 base, 71 narrow), where the SRAM address pins'
-  buffers now sit. The flow leaves it to the detailed router.
+  middle macros' top edge (49 base, 71 narrow), and the antenna repair's
+  reroutes through it had not ended. The cause is not found yet.
 * SRAM timing rests on the macros' typical-corner view, derated by 10%.
   Every SRAM timing figure is an estimate.
 * CI takes 37 to 55 minutes, against an aim of 20.

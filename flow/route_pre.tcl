@@ -11,10 +11,9 @@ set_global_routing_layer_adjustment met4 0.1
 # Give the router 100 rounds to clear overflow, then leave the rest to the
 # detailed router
 # After 30, one cell at a south macro's pin edge still held three nets
-# on two tracks. With the SRAM address pins driven from beside the macros,
-# 49 (base) and 71 (narrow) overflows stayed after 100 rounds, all in the
-# cells at the north macros' pin edge, where the macros leave one track or
-# none.
+# on two tracks. Since the changes of the release build, 49 (base) and 71
+# (narrow) overflows stay after 100 rounds, all in the cells at the middle
+# macros' top edge, where the macros leave one track or none.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose"
 
 # Let every later route of the step finish with that overflow too

@@ -67,11 +67,12 @@ Routing
 -------
 
 Global routing of the release build left 49 (base) and 71 (narrow)
-overflows after 100 rounds, all in the cells along the bottom edge of the
-north macro row, where the macros leave one track or none. The SRAM address
-pins' buffers now sit there. The rest is left to the detailed router, and
-the stock repair after global routing is skipped, because its incremental
-reroute stopped on that overflow (GRT-0232).
+overflows after 100 rounds, all in the cells along the top edge of the
+middle macro row, where the macros leave one track or none. The rest is
+left to the detailed router. The stock step's incremental reroutes stopped
+on that overflow (GRT-0232, GRT-0116), so a wrapper in ``route_pre.tcl``
+gives every call congestion allowed and incremental calls 5 rounds. The
+antenna repair's reroutes still had not ended after 15 minutes.
 
 The repair stage first routed only the nets whose pins it had changed. The
 detailed router then refused some of its own wires read back from the
@@ -99,14 +100,29 @@ Antenna repair at global route             1,333 diodes, then its reroute    1,5
                                            had not ended                     had not ended
 =========================================  ================================  ================================
 
-Every overflow lies in the gcells along the bottom edge of the north macro
-row (u_mem_dist0 and u_mem_dist1), most with no track left there. In the
-15 um below those macros, the tree database of signoff 3 holds 182 cells
-(128 buffers) under u_mem_dist1 against 145 (104) in signoff 2, and the
-narrow one 202 (155). The new buffers drive the SRAM address pins from
-beside the macros (0.30 ns pin limit). Signoff 2 routed with no overflow.
-The next step is to keep those buffers a row or two off the pin edge, or to
-relax the pin limit where the wire to the pin is short.
+Every overflow lies in the gcells along the top edge of the middle macro
+row (u_mem_dist3 and the west end of u_mem_zone), where the gcell row
+1,248.9 to 1,255.8 um lies inside the macros and has no track left, and
+the row above holds the macros' top 0.8 um. Signoff 2 routed the same
+macros with no overflow after 100 rounds.
+
+Two probes of global routing alone on the base tree database of signoff 3
+(3 threads, 100 rounds, congestion allowed) tested one suspected cause, the
+62 buffers that now drive one SRAM address or mask pin each from beside the
+macros:
+
+==========================================  =========
+Probe                                       Overflow
+==========================================  =========
+Tree database as built                      19
+The 62 SRAM pin buffers removed             28
+==========================================  =========
+
+Removing them did not help, so they are not the cause. The overflow also
+depends on the thread count (49 with 7 threads in the build, 19 with 3).
+The cause is not found yet. Other changes since signoff 2 that move cells
+near those macros are the long-net buffers after the tree, the 20% slew and
+capacitance margins and the RTL change.
 
 Clock tree, before and after
 ----------------------------
