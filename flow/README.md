@@ -13,7 +13,7 @@ side by side.
 | Scan stage | `scan` | swaps every flop to its scan twin, places the base once and stitches eight chains by location, then writes `build/flow/scan/garrya_hsu.scan.v` before any buffering |
 | Placement | `place`, `place-narrow` | each revision's frozen outline, from that netlist, through detailed placement, with a timing report and a picture |
 | Clock tree | `cts`, `cts-narrow` | the designed clk_pix trunk, the tree builder with a buffer every 200 um, macro clocks on the register tree, constraints read again, long nets buffered and repair |
-| Routing | `route`, `route-narrow` | global route, the stock repair, antenna repair with margin, detailed route and filler cells |
+| Routing | `route`, `route-narrow` | global route, the stock repair, detailed route and filler cells; antenna repair is off while global routing leaves overflow (see the closure record) |
 | Repair stage | (part of `route`) | with `HSU_ECO=1`, `eco.tcl` repairs on extracted parasitics and routes again; off by default |
 | Finish | `final`, `final-narrow` | final report, `6_final.odb`, `6_final.v`, `6_final.spef` and the GDS |
 | Pictures | `pictures` | the congestion map and routed layout that the final report draws, scaled into `runs/pictures` with ImageMagick |
@@ -45,7 +45,8 @@ side by side.
   global router end with the overflow left at the north macros' pin edge,
   and snaps the supply shapes and pins to the 5 nm grid.
 - `route_antenna.tcl` (POST_GLOBAL_ROUTE) repairs antennas to 30% below
-  the limit.
+  the limit, unless `SKIP_ANTENNA_REPAIR` is set, as the route stage now
+  does.
 - `eco.tcl` (with `HSU_ECO=1`) extracts both corners, splits slow clock
   pins, repairs slew, capacitance, setup and hold, drops every signal wire
   and routes again from the guides, and repeats antenna and timing repair.
