@@ -224,12 +224,12 @@ Findings on the landed design
    * - C7
      - The clk_pix tree is 7.65 ns deep at ss, 57% of the period.
      - moderate
-     - The tree is buffered every 200 um instead of 100 um. On the placed
-       base the tree then had 12.3 levels below the trunk instead of 20.3,
-       and 6.20 ns of mean insertion delay at ss instead of 7.68 ns, with
-       the same spread at the port registers. The trunk of seven buf_16
-       takes 2.04 ns (signoff 2 layout, ss). The clock report breaks the
-       depth down into trunk and tree levels.
+     - The tree is buffered every 200 um instead of 100 um. On the routed
+       layouts of signoff 3 the mean insertion delay at ss is 6.09 ns
+       (base) and 5.26 ns (narrow) against 7.57 ns, with 11.5 and 10.9
+       levels below the trunk against 20.3. The trunk of seven buf_16
+       takes 2.03 ns. The routed port-register skew grew (0.75 ns on the
+       base), which is open.
      - clock report at both corners (the depth lines)
    * - C8
      - Seven mutants survived.

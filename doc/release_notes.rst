@@ -3,11 +3,12 @@ Release notes
 
 Release 1.0 is not made yet. It needs one ``make signoff`` from a fresh clone
 that gives SIGNOFF PASS on both revisions with the own checks, the pin
-comparison and the views passing. The build for it ("signoff 3", commit
-812e4eb) passed synthesis, placement and the clock tree of both revisions
-but had not finished global routing at the time of writing. This page lists
-what the repository delivers in that state, the known misses and what has
-not been run.
+comparison and the views passing. The build for it ("signoff 3") built both
+revisions through the clock tree with ``make signoff``; its route stage was
+then run by hand with antenna repair off (commit 033aa9a), and the sign-off
+command judged both final layouts with ``--only``. This page lists what the
+repository delivers in that state, the known misses and what has not been
+run.
 
 Delivered
 ---------
@@ -37,9 +38,9 @@ Throughput, latency, update                   4.0 pixels/clock, 9         CI 2 (
                                               clocks, 10,799 clocks
 Cells after synthesis                         39,773                      signoff 3
 Utilization, base / narrow                    41.87% / 47.85%             signoff 3 (floorplan check)
-Setup after the tree, base / narrow (est.)    +0.283 / +0.614 ns          signoff 3
-clk_pix insertion at ss, base / narrow (est.) 6.23 / 5.53 ns              signoff 3 (clock report)
-Setup / hold, routed base                     +0.693 / +0.087 ns          signoff 2
+Setup / hold, routed, narrow                  +0.597 / +0.070 ns          signoff 3 (slack)
+Slew pins over at ss, base / narrow           66 / 40                     signoff 3 (electrical)
+Antenna nets, base / narrow (repair off)      635 / 689                   signoff 3 (antenna)
 Mutants, all / control                        93.3% / 85.0%               CI 2
 Coverage, lines / branches                    98.97% / 98.21%             CI 2
 ============================================  ==========================  ==========================
@@ -47,15 +48,16 @@ Coverage, lines / branches                    98.97% / 98.21%             CI 2
 Known misses
 ------------
 
-* No whole sign-off run since signoff 2. Its four failed checks stay in
-  ``signoff/pending`` with their causes: post-route slew and one
-  capacitance pin (antenna diodes on long nets behind weak buffers), five
-  clock pins at 150.66 ps at tt, 56 off-grid met5 pin vertices, and the
-  register pairing of the zone unit's ring buffers. Each has a fix in the
-  flow that no routed layout has been judged on.
-* Global routing of both revisions ends with overflow in the cells along the
-  middle macros' top edge (49 base, 71 narrow), and the antenna repair's
-  reroutes through it had not ended. The cause is not found yet.
+Each is a row in ``signoff/pending`` with its figure and cause.
+
+* Antennas, 635 (base) and 689 (narrow) nets, with antenna repair off.
+  Global routing ends with overflow along the middle macros' top edge (49
+  and 71), and antenna repair's incremental reroutes through it did not
+  end. The cause of the overflow is not found.
+* Slew, 66 (base) and 40 (narrow) pins at ss, and two SRAM ``dout0`` pins
+  over the macro's capacitance limit in each revision.
+* Clock skew at the base's cap stream port registers (0.70 ns against
+  0.5 ns at ss), and six clock pins at 190 ps at tt in the narrow revision.
 * SRAM timing rests on the macros' typical-corner view, derated by 10%.
   Every SRAM timing figure is an estimate.
 * CI takes 37 to 55 minutes, against an aim of 20.
@@ -63,7 +65,7 @@ Known misses
 Not run
 -------
 
-* The narrow revision has not been routed, signed off or given views.
-* The repair stage on the routed layout (``HSU_ECO=1``) has not run through
-  a whole build.
-* ``make handoff`` has run on the routed base of signoff 2 only.
+* A whole sign-off run of either revision since signoff 2: DRC (on the base
+  only, see the closure record), LVS, IR drop, power, equivalence,
+  gate-level simulation, crossings and the rest were not run on signoff 3.
+* The repair stage on the routed layout (``HSU_ECO=1``) through a build.

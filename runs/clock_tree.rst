@@ -105,8 +105,9 @@ Worst port register from the mean           +0.242 ns     +0.247 ns
 Setup after repair                          +0.042 ns     +0.228 ns
 ==========================================  ============  ============
 
-The flow now buffers the tree every 200 um (``CTS_BUF_DISTANCE``). The
-routed figures are in the closure record.
+The flow now buffers the tree every 200 um (``CTS_BUF_DISTANCE``). On the
+routed layouts of signoff 3 the insertion delay fell as the trial showed,
+but the port registers spread further than the estimate (closure record).
 
 Clock pin slew target
 ---------------------

@@ -2,13 +2,17 @@ Closure of the base and the narrow revision
 ===========================================
 
 This record follows the four checks that failed in signoff 2 (commit
-74d242f) and the build that is to sign both revisions off, "signoff 3":
-``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the project with
-the locked limits beside it, last restarted at commit 812e4eb after the
-routing fixes below. Each class was counted in the reports, traced to its
-cause in the layout and fixed where it arose. Signoff 3 has not yet reached
-the sign-off command, so no fix below has been judged by it on a routed
-layout.
+74d242f) and the build that was to sign both revisions off, "signoff 3".
+It ran ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the
+project with the locked limits beside it, and built synthesis, the scan
+stage, placement and the clock tree of both revisions at commits 2e92024
+to 812e4eb (later commits changed only routing hooks and documents). Global
+routing stalled twice in antenna repair (below), and there was no time left
+in the session for a whole build, so the route stage of commit 033aa9a
+(antenna repair off) was run by hand on both clock-tree databases with
+ORFS's ``do-route``, then ``do-finish`` and ``do-gds``. The sign-off command
+then ran on both final layouts with ``--only``, not in full. Each class was
+counted in the reports, traced to its cause and fixed where it arose.
 
 Register pairing (``rtl``)
 --------------------------
@@ -86,19 +90,20 @@ it adds a full detailed route and no release build has been through it.
 State of signoff 3
 ------------------
 
-=========================================  ================================  ================================
-Step                                       Base                              Narrow
-=========================================  ================================  ================================
-Synthesis (shared)                         39,773 cells, 7,661 flops         same netlist
-Floorplan check, own                       all passed, 41.87%                all passed, 47.85%, macros and
-                                                                             north/south pins as the base
-Setup / hold after the tree (estimated)    +0.283 / +0.150 ns                +0.614 / +0.150 ns
-Pin comparison, tree databases             pass: 463 signal pins, 141 supply shapes
-``frozen`` against the base, tree          pass: ports, logic, pin order (3 of 3)
-Global routing, overflow after 100 rounds  49 (met2 32, met3 10, met4 7)     71 (met1 4, met2 57, met3 10)
-Antenna repair at global route             1,333 diodes, then its reroute    1,544 diodes, then its reroute
-                                           had not ended                     had not ended
-=========================================  ================================  ================================
+==========================================  ================================  ================================
+Step                                        Base                              Narrow
+==========================================  ================================  ================================
+Synthesis (shared)                          39,773 cells, 7,661 flops         same netlist
+Floorplan check, own                        all passed, 41.87%                all passed, 47.85%, macros and
+                                                                              north and south pins as the base
+Setup / hold after the tree (estimated)     +0.283 / +0.150 ns                +0.614 / +0.150 ns
+Pin comparison, tree databases              pass, 463 signal pins and 141     the same comparison
+                                            supply shapes
+``frozen`` against the base, tree           (the reference)                   pass, 3 of 3
+Global routing, overflow after 100 rounds   49 (met2 32, met3 10, met4 7)     71 (met1 4, met2 57, met3 10)
+Antenna repair at global route              1,333 diodes, then its reroute    1,544 diodes, then its reroute
+                                            had not ended after 30 minutes    had not ended after 30 minutes
+==========================================  ================================  ================================
 
 Every overflow lies in the gcells along the top edge of the middle macro
 row (u_mem_dist3 and the west end of u_mem_zone), where the gcell row
@@ -127,21 +132,79 @@ capacitance margins and the RTL change.
 Clock tree, before and after
 ----------------------------
 
-``flow/clock_report.tcl`` at both corners. Before is the routed base of
-signoff 2 (extracted parasitics), after the tree databases of signoff 3
-(estimated parasitics).
+``flow/clock_report.tcl`` at both corners, on routed layouts with the
+final report's parasitics: the base of signoff 2 before, and both final
+layouts of signoff 3 after.
 
-==============================  ===============  ===============  ===============
+==============================  ===============  ===============  ================
 clk_pix at the registers        signoff 2 base   signoff 3 base   signoff 3 narrow
-==============================  ===============  ===============  ===============
-Mean arrival, ss                7.57 ns          6.23 ns          5.53 ns
-Trunk, ss                       2.04 ns          2.15 ns          1.79 ns
-Tree below the trunk, ss        5.53 ns          4.08 ns          3.74 ns
+==============================  ===============  ===============  ================
+Mean arrival, ss                7.57 ns          6.09 ns          5.26 ns
+Trunk, ss                       2.04 ns          2.03 ns          1.59 ns
+Tree below the trunk, ss        5.53 ns          4.06 ns          3.67 ns
 Levels below the trunk          20.3             11.5             10.9
-Spread over all registers, ss   0.715 ns         0.496 ns         0.836 ns
-Worst port register, ss         -0.286 ns        +0.218 ns        +0.198 ns
-Mean arrival, ff                3.00 ns          2.50 ns          2.21 ns
-==============================  ===============  ===============  ===============
+Spread over all registers, ss   0.715 ns         1.177 ns         0.824 ns
+Worst port register, ss         -0.286 ns        +0.750 ns FAIL   +0.426 ns FAIL
+Worst port register, ff         +0.137 ns        +0.329 ns FAIL   within 300 ps
+Mean arrival, ff                3.00 ns          2.44 ns          2.10 ns
+==============================  ===============  ===============  ================
+
+The 200 um spacing cut the insertion delay by 1.5 ns at ss, but the routed
+spread grew. On the base's tree database the worst port register lay
++0.218 ns from the mean (estimated parasitics), and +0.750 ns on the routed
+layout: the port leaves' delay buffers were sized on estimates that the
+200 um tree's longer routed wires no longer match. The own clock report
+fails on both revisions at the slow corner (limit 300 ps), and the command's
+``clocks`` check fails the base (0.701 ns against 0.5 ns). The next step is
+to judge the port leaves on the routed layout, in the repair stage.
 
 The narrow trunk has six buffers, since the corridor's centre is nearer the
 west pin.
+
+Routed results of signoff 3
+---------------------------
+
+Detailed routing ended with no violation in both revisions. The sign-off
+command judged the final layouts with ``--only electrical,clocks,slack,drc,
+antenna,routing`` (base) and ``--only electrical,clocks,slack,frozen,
+antenna,routing`` (narrow)::
+
+    base:   PASS slack 42 of 42, PASS routing 6 of 6
+            electrical: slew/func/ss_100C_1v60: 66 pins over; worst u_mem_zone.u_macro/web0 2.196 ns
+            electrical: capacitance/func/ss_100C_1v60: 2 pins over; worst u_mem_dil0.u_macro/dout0[19] 77.97 fF (at most 27.56)
+            clocks: port_skew/func/ss_100C_1v60/clk_pix: 0.7012 ns (at most 0.5), u_caps.caps_addr[2] at 6.889, mean 6.187; 57 of 396 port registers over
+            clocks: nothing fails under the pending row garrya_hsu:clocks:slew/*
+            antenna: 635 nets break an antenna rule
+    narrow: PASS slack 42 of 42, PASS frozen 3 of 3, PASS routing 6 of 6
+            electrical: slew/func/ss_100C_1v60: 40 pins over; worst clkbuf_0_u_zone.gclk/A 0.939 ns
+            electrical: capacitance: 2 pins over; worst u_mem_dil0.u_macro/dout0[8] 106.1 fF (at most 27.56)
+            clocks: slew/func/tt_025C_1v80: 190.39 ps, u_zone.u_divider.quotient[7]; 6 of 7661 pins over
+            antenna: 689 nets break an antenna rule
+
+==========================================  ================  ================  ================
+Figure                                      signoff 2, base   signoff 3, base   signoff 3, narrow
+==========================================  ================  ================  ================
+Setup slack, worst (ss)                     +0.693 ns         +0.390 ns         +0.597 ns
+Hold slack, worst (ff)                      +0.087 ns         +0.006 ns         +0.070 ns
+Slew pins over 0.75 ns, ss / tt / ff        1,414 / 82 / 14   66 / 1 / 1        40 / 0 / 0
+Capacitance pins over, ss                   1                 2 (SRAM dout0)    2 (SRAM dout0)
+Clock pins over 150 ps at tt                5                 0                 6
+Port registers over the skew limit, ss      0                 57 (0.701 ns)     0 (0.425 ns)
+Nets breaking an antenna rule               0                 635               689
+Detailed route violations                   0                 0                 0
+==========================================  ================  ================  ================
+
+The base's slacks are read from the command's timing tables of that run
+(``timing/*/*/sta.tsv``), since the run's report is written only at its
+end. The base's hold margin at ff is 6 ps.
+
+The slew misses fell from 1,414 to 66 with the long nets buffered after the
+tree and 20% margins, before any repair on the routed layout. The worst
+left are a few SRAM write-enable pins and the zone unit's gated clock root.
+The antenna check fails because antenna repair was off; the diodes that it
+adds were the cause of most of signoff 2's slew misses, so the repair stage
+(``HSU_ECO=1``) is the next step once global routing is clean. The base's
+port skew miss is new: the cap stream's registers sit 0.70 ns after the mean
+at ss on the routed base, against +0.22 ns on its tree database, so the
+routed wires of the 200 um tree added skew that the placement estimate did
+not show. The narrow revision passes it at 0.425 ns.
