@@ -208,3 +208,26 @@ port skew miss is new: the cap stream's registers sit 0.70 ns after the mean
 at ss on the routed base, against +0.22 ns on its tree database, so the
 routed wires of the 200 um tree added skew that the placement estimate did
 not show. The narrow revision passes it at 0.425 ns.
+
+Own checks of signoff 3
+-----------------------
+
+``flow/own_checks.sh`` on both final layouts:
+
+======================  ==============================  ==============================
+Check                   Base                            Narrow
+======================  ==============================  ==============================
+floorplan, selftest     pass, 17 of 17 cases            pass (with the base as reference)
+clock report, ss        FAIL, port registers to +0.750  FAIL, +0.426 ns (west inputs)
+clock report, ff        FAIL, +0.329 ns                 pass
+clock_late (bad case)   fails as it must                fails as it must
+sram_pins, 0.30 ns      FAIL, 4 of 170 over, worst      FAIL, 3 of 170 over, worst
+                        0.331 ns (u_mem_zone addr0[6])  0.412 ns (u_mem_dil1 addr0[3])
+sram_pins_bad           fails as it must                fails as it must
+scan shift, bad cases   pass, bad cases fail            pass, bad cases fail
+four-state reset        pass, bad case fails            pass
+======================  ==============================  ==============================
+
+The SRAM pin check fails on a few pins whose buffer the detailed placement
+or the hold repair moved away from the macro. On signoff 2 it failed on 53
+pins (worst 0.885 ns).
