@@ -228,6 +228,5 @@ scan shift, bad cases   pass, bad cases fail            pass, bad cases fail
 four-state reset        pass, bad case fails            pass
 ======================  ==============================  ==============================
 
-The SRAM pin check fails on a few pins whose buffer the detailed placement
-or the hold repair moved away from the macro. On signoff 2 it failed on 53
-pins (worst 0.885 ns).
+Why these few SRAM pins still exceed 0.30 ns was not traced. On the layout
+of signoff 2 the same check failed on 53 pins (worst 0.885 ns).
