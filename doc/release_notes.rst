@@ -65,7 +65,8 @@ Each is a row in ``signoff/pending`` with its figure and cause.
 Not run
 -------
 
-* A whole sign-off run of either revision since signoff 2: DRC (on the base
-  only, see the closure record), LVS, IR drop, power, equivalence,
-  gate-level simulation, crossings and the rest were not run on signoff 3.
+* A whole sign-off run of either revision since signoff 2: LVS, IR drop,
+  power, equivalence, gate-level simulation, crossings and the rest were
+  not run on signoff 3, nor DRC on the narrow revision (DRC is clean on the
+  base).
 * The repair stage on the routed layout (``HSU_ECO=1``) through a build.

@@ -65,7 +65,12 @@ Off-grid supply pins (``drc``)
 
 The met5 supply pins copied the straps' off-grid ends beside the keep-out
 (56 vertices at x = 389.296 um). ``flow/route_pre.tcl`` snaps the pin
-shapes with the straps.
+shapes with the straps. ``drc`` passed every rule on the base of signoff 3
+in 1,510 s; its only failed item was the pending row, which the command
+asked to remove::
+
+    FAIL  drc          3 of 4 items passed, 1510 s
+            fail pending/rule/m5_OFFGRID: nothing fails under the pending row garrya_hsu:drc:rule/m5_OFFGRID: remove the row
 
 Routing
 -------
@@ -192,6 +197,7 @@ Clock pins over 150 ps at tt                5                 0                 
 Port registers over the skew limit, ss      0                 57 (0.701 ns)     0 (0.425 ns)
 Nets breaking an antenna rule               0                 635               689
 Detailed route violations                   0                 0                 0
+DRC markers                                 56                0                 not run
 ==========================================  ================  ================  ================
 
 The base's slacks are read from the command's timing tables of that run
