@@ -146,6 +146,11 @@ run. Its steps::
 
 The base placement is still 31 of the 37 minutes.
 
+A third run, "CI 3", from a fresh clone of commit beb390b (the flow as it
+landed, later commits change only documents and the pending list) passed
+in 33 min 47 s beside the end of the release build's sign-off checks. The
+base placement took 28 min 42 s of it.
+
 Not reached and not checked
 ---------------------------
 
