@@ -5,7 +5,7 @@ source [file join $::env(HSU_FLOW) plan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_h [expr {round($hsu::row_height * $dbu)}]
-set halo [expr {round(2.0 * $dbu)}]
+set halo [expr {round($hsu::row_halo_y * $dbu)}]
 set rows0 [[$block getCoreArea] yMin]
 set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
 
@@ -17,8 +17,8 @@ foreach row [$block getRows] {
 
 # Fix each capture flop right outside its dout0 pin
 # The read data leaves the macro half a cycle after the falling edge, and
-# dout0 may drive only 0.028 pF. Bit i goes in row i mod 3 beyond the 2 um
-# halo, so that neighbours do not overlap, and stays FIRM until
+# dout0 may drive only 0.028 pF. Bit i goes in row i mod 3 beyond the rows'
+# halo (plan.tcl, row_halo_y), so that neighbours do not overlap, and stays FIRM until
 # capture_release.tcl hands it to the detailed placer. A fence per wrapper
 # made the global placer diverge (GPL-0304).
 set captured [hsu::capture_flops]

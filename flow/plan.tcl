@@ -26,6 +26,13 @@ namespace eval hsu {
   # cell). Offsets of 0.8 and 1.5 um routed, and 2.5 and 3.6 um overflowed.
   variable gcell         6.9
   variable gcell_offset  0.8
+  # No rows within the global-route cell that a macro's top or bottom edge
+  # crosses. The macro blocks every vertical track of that cell, so a cell
+  # placed there has no way out: with tree and repair buffers in the rows
+  # right above the middle macros, 24 to 71 overflows stayed at that edge
+  # after 100 rounds; with those rows empty, none after 15. The edges lie
+  # 4.9 to 6.1 um inside such a cell (top edges 0.8 um above a cell line).
+  variable row_halo_y    [expr {$gcell - $gcell_offset + 0.1}]
 
   # ---- pins
   variable side_pitch    6.9    ;# west and east pins, one per global-route cell

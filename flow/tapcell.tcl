@@ -4,8 +4,11 @@
 # The kit wants every cell within 15 um of a tap along both wells. A row
 # segment under 14 um long beside a macro gets no tap, which the macros'
 # flush edges and 60 um gaps avoid.
+# Rows end 2 um from a macro's sides, and stop short of the global-route
+# cell that its top or bottom edge crosses (plan.tcl, row_halo_y).
+source [file join $::env(HSU_FLOW) plan.tcl]
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x 2 -halo_width_y $hsu::row_halo_y
 
 # Every row segment must hold a tap.
 set block [ord::get_db_block]
