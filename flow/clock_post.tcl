@@ -82,6 +82,114 @@ foreach net [$block getNets] {
 }
 puts "clock_post: non-default rule taken off $ndr_nets nets"
 
+# Share the load of slow tree nets with a clone of their driver
+# The tree's last levels drive up to 26 leaf buffers over up to 2 mm of
+# wire, often from a buffer that the builder had to move off a macro, away
+# from its loads: such nets reached 0.71 ns here and 0.92 ns once routed
+# (limit 0.75 ns at the slow corner). A net over 0.40 ns here keeps the
+# half of its loads nearer its driver, split along the longer side of
+# their box, and a copy of the driver beside it takes the rest. Both halves
+# stay at the same depth, so the tree stays balanced. Copies placed at the
+# far half's centre instead moved the long wire to the level above and left
+# 352 registers 0.8 ns late; beside the driver, the register arrivals at
+# the slow corner spread 0.60 ns (0.52 without copies) and the worst tree
+# net fell from 0.71 to 0.42 ns (placement estimate, signoff 3 placement).
+proc hsu_iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc hsu_worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  }
+  return $worst
+}
+set ::hsu_clones 0
+proc hsu_clone_driver {net} {
+  set block [ord::get_db_block]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] < 2} { return 0 }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} { return 0 }
+  # split along the longer side of the loads' box, at the median
+  set xs {}; set ys {}
+  foreach load $loads { lassign [hsu_iterm_center $load] x y; lappend xs $x; lappend ys $y }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap load $loads { list $load [lindex [hsu_iterm_center $load] $axis] }]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap e [lrange $sorted 0 [expr {$half - 1}]] { lindex $e 0 }]
+  set high [lmap e [lrange $sorted $half end] { lindex $e 0 }]
+  # the half whose centre lies further from the driver moves to the copy
+  lassign [hsu_iterm_center $driver] dx dy
+  set centers {}
+  foreach group [list $low $high] {
+    set sx 0; set sy 0
+    foreach load $group { lassign [hsu_iterm_center $load] x y; incr sx $x; incr sy $y }
+    lappend centers [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+  }
+  set far [expr {[hsu_distance $dx $dy {*}[lindex $centers 0]] > [hsu_distance $dx $dy {*}[lindex $centers 1]] ? 0 : 1}]
+  set moved [expr {$far == 0 ? $low : $high}]
+  lassign [[$inst getBBox] xMin] cx
+  set cy [[$inst getBBox] yMin]
+  incr ::hsu_clones
+  set name clkclone_$::hsu_clones
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  set clone_net [odb::dbNet_create $block ${name}_net]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect $input
+  [$clone findITerm X] connect $clone_net
+  foreach load $moved {
+    $load disconnect
+    $load connect $clone_net
+  }
+  $clone setOrient R0
+  $clone setLocation $cx $cy
+  $clone setPlacementStatus PLACED
+  return 1
+}
+proc hsu_distance {x0 y0 x1 y1} { return [expr {abs($x1 - $x0) + abs($y1 - $y0)}] }
+
+set_propagated_clock [all_clocks]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  estimate_parasitics -placement
+  set slow_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+    }
+    if {[llength $drivers] != 1 || ![string match *clkbuf* [[[lindex $drivers 0] getMaster] getName]]} { continue }
+    set worst [hsu_worst_load_slew $net]
+    if {$worst > 0.40} { lappend slow_nets [list $net $worst] }
+  }
+  if {![llength $slow_nets]} { break }
+  set cloned 0
+  foreach entry $slow_nets {
+    lassign $entry net worst
+    incr cloned [hsu_clone_driver $net]
+  }
+  puts [format "clock_post: pass %d, %d tree nets over 0.40 ns (worst %.3f ns), %d drivers copied" \
+    $pass [llength $slow_nets] [tcl::mathfunc::max {*}[lmap e $slow_nets { lindex $e 1 }]] $cloned]
+  if {$cloned == 0} { break }
+}
+global_connect
+estimate_parasitics -placement
+set worst_tree 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { set worst_tree [expr {max($worst_tree, [hsu_worst_load_slew $net])}] }
+}
+puts [format "clock_post: worst clock net load slew %.3f ns at the slow corner after copying" $worst_tree]
+
 # Return a register's rising clock arrival at the slow corner, in ns
 proc hsu_slow_latency {pin} {
   set vertex [lindex [$pin vertices] 0]

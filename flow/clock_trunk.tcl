@@ -73,6 +73,31 @@ for {set i 0} {$i <= $segments} {incr i} {
 }
 set ::hsu_trunk_tap $net_name
 
+# Drive every clock gate's tree from its strongest size
+# The RTL instantiates sdlclkp_1. Its output runs to the root of its tree,
+# which the tree builder puts at the middle of the gate's registers: the
+# zone unit's gate drove a 250 um wire there at 0.94 ns at the slow corner.
+set gates 0
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_\[12\] [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "clock_trunk: $gates clock gates sized up to sdlclkp_4"
+
+# Buffer clk_apb at its pin
+# The pin on the south edge otherwise drives the wire to its tree's root,
+# 450 um away, and its edge reached 0.84 ns at the slow corner. A plain
+# buffer, so that the tree builder builds below it as for the clk_pix trunk.
+set apb_box [[$block findBTerm clk_apb] getBBox]
+set apb_x [expr {([$apb_box xMin] + [$apb_box xMax]) / 2.0 / $dbu}]
+set apb_y [expr {[$core yMin] / double($dbu) + 4.0}]
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net clk_apb -location [list $apb_x $apb_y] \
+  -buffer_name clk_apb_root -net_name clk_apb_root
+puts [format "clock_trunk: clk_apb buffered at (%.0f, %.0f)" $apb_x $apb_y]
+
 # Keep tie cells off their neighbours
 # A conb_1 abutting some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
