@@ -88,12 +88,8 @@ $(HSU_RESULTS)/%/4_cts.odb: $(HSU_RESULTS)/%/3_place.odb $(HSU_CTS_HOOKS) $(HSU_
 
 route: $(HSU_RESULTS)/base/5_4_eco.odb
 route-narrow: $(HSU_RESULTS)/narrow/5_4_eco.odb
-# Antenna repair is off while global routing leaves overflow at the middle
-# macros' top edge: its incremental reroutes through that region ran for
-# over 30 minutes without ending, at global route and after detailed route.
 $(HSU_RESULTS)/%/5_3_fillcell.odb: $(HSU_RESULTS)/%/4_cts.odb $(HSU_ROUTE_HOOKS)
-	$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$* \
-	  SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 do-route
+	$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$* do-route
 
 # The repair reads the routed layout before ORFS's copy (5_route.odb) and
 # writes its result over that copy, which the finishing steps read.

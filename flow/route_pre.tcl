@@ -11,16 +11,16 @@ set_global_routing_layer_adjustment met4 0.1
 # Give the router 100 rounds to clear overflow, then leave the rest to the
 # detailed router
 # After 30, one cell at a south macro's pin edge still held three nets
-# on two tracks. Since the changes of the release build, 49 (base) and 71
-# (narrow) overflows stay after 100 rounds, all in the cells at the middle
-# macros' top edge, where the macros leave one track or none.
+# on two tracks. With cells in the rows right above the middle macros, 24 to
+# 71 overflows stayed there after 100 rounds; the rows within the global-
+# route cells that the macro edges cross are now left out (plan.tcl).
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose"
 
-# Let every later route of the step finish with that overflow too
+# Let every later route of the step finish with any overflow left
 # The stock repair and antenna steps reroute incrementally with no arguments
-# of ours, and stopped on the same overflow (GRT-0232, GRT-0116). With 100
-# rounds each, the reroutes after antenna repair ran for over 25 minutes, so
-# incremental routes get 5.
+# of ours, and stop on overflow (GRT-0232, GRT-0116). With 100 rounds
+# each, the reroutes after antenna repair ran for over 25 minutes when the
+# middle macros' edge overflowed, so incremental routes get 5.
 if {[info commands ::hsu_global_route_stock] eq ""} {
   rename ::global_route ::hsu_global_route_stock
   proc ::global_route {args} {
