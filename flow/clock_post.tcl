@@ -94,6 +94,7 @@ puts "clock_post: non-default rule taken off $ndr_nets nets"
 # 352 registers 0.8 ns late; beside the driver, the register arrivals at
 # the slow corner spread 0.60 ns (0.52 without copies) and the worst tree
 # net fell from 0.71 to 0.42 ns (placement estimate, signoff 3 placement).
+proc hsu_distance {x0 y0 x1 y1} { return [expr {abs($x1 - $x0) + abs($y1 - $y0)}] }
 proc hsu_iterm_center {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -156,7 +157,81 @@ proc hsu_clone_driver {net} {
   $clone setPlacementStatus PLACED
   return 1
 }
-proc hsu_distance {x0 y0 x1 y1} { return [expr {abs($x1 - $x0) + abs($y1 - $y0)}] }
+
+# Bring tree buffers that sit far from their loads back between
+# The builder moves a branch buffer that falls on a macro to free rows,
+# which can lie far from the buffer's loads: on the narrow revision's
+# placement, level-5 buffers west of the middle row drove leaf buffers
+# 1.4 mm away, at up to 0.87 ns. A buffer whose loads' centre lies over
+# 300 um away moves to the midpoint between its driver and that centre, so
+# that each of the two wires takes about half; a midpoint on a macro moves
+# to the macro's side that is shortest for both wires. Three rounds, so
+# that a moved parent counts for its children. With the copies below, the
+# narrow revision's worst tree net came to 0.55 ns with this step and
+# 0.63 ns without it (placement estimate); the base's stayed at 0.40 ns.
+# Trials that were dropped: a repeater midway on wires over 200 um (port
+# registers up to 1.3 ns late) and port leaves moved one level up (worse).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc hsu_off_macros {x y px py qx qy boxes} {
+  set margin 10000
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} { continue }
+    set best ""
+    foreach c [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+                    [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]] {
+      lassign $c cx cy
+      set cost [expr {[hsu_distance $cx $cy $px $py] + [hsu_distance $cx $cy $qx $qy]}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $cx $cy] }
+    }
+    return [lrange $best 1 2]
+  }
+  return [list $x $y]
+}
+set far_limit [expr {300 * $dbu}]
+for {set round 1} {$round <= 3} {incr round} {
+  set moved_buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match *clkbuf* [[$inst getMaster] getName]]} { continue }
+    set output [$inst findITerm X]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL"} { continue }
+    set out_net [$output getNet]
+    set in_net [$input getNet]
+    if {$out_net eq "NULL" || $in_net eq "NULL" || [$out_net getSigType] ne "CLOCK"} { continue }
+    set sx 0; set sy 0; set n 0
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      lassign [hsu_iterm_center $iterm] x y
+      incr sx $x; incr sy $y; incr n
+    }
+    if {$n == 0} { continue }
+    set lx [expr {$sx / $n}]; set ly [expr {$sy / $n}]
+    lassign [hsu_iterm_center $output] bx by
+    if {[hsu_distance $bx $by $lx $ly] <= $far_limit} { continue }
+    set driver ""
+    foreach iterm [$in_net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver ne ""} {
+      lassign [hsu_iterm_center $driver] dx dy
+    } else {
+      set bterm [lindex [$in_net getBTerms] 0]
+      set box [$bterm getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]; set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign [hsu_off_macros [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}] $dx $dy $lx $ly $macro_boxes] nx ny
+    if {[hsu_distance $bx $by $nx $ny] < 50 * $dbu} { continue }
+    $inst setLocation $nx $ny
+    incr moved_buffers
+  }
+  puts "clock_post: round $round, $moved_buffers tree buffers moved towards their loads"
+  if {$moved_buffers == 0} { break }
+}
 
 set_propagated_clock [all_clocks]
 for {set pass 1} {$pass <= 6} {incr pass} {
@@ -248,6 +323,8 @@ dict for {net offsets} $leaf_offsets {
   puts [format "clock_post: leaf %s delayed, its port registers %.3f ns from the mean" $net $offset]
 }
 puts [format "clock_post: clk_pix mean %.3f ns at the slow corner, %d port leaves delayed" $mean $delayed]
+
+
 
 # Split off register clock pins with slow edges
 # Sign-off holds clock pin slew to 150 ps at the typical corner, about

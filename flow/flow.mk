@@ -93,10 +93,9 @@ $(HSU_RESULTS)/%/5_3_fillcell.odb: $(HSU_RESULTS)/%/4_cts.odb $(HSU_ROUTE_HOOKS)
 
 # The repair reads the routed layout before ORFS's copy (5_route.odb) and
 # writes its result over that copy, which the finishing steps read.
-# HSU_ECO=1 runs it. It adds a full detailed route (about an hour a
-# revision), and no release build has run it yet, so it is off by default
-# and the routed layout passes through unchanged.
-HSU_ECO ?= 0
+# It adds a full detailed route of the revision. HSU_ECO=0 passes the
+# routed layout through unchanged.
+HSU_ECO ?= 1
 $(HSU_RESULTS)/%/5_4_eco.odb: $(HSU_RESULTS)/%/5_3_fillcell.odb $(HSU_FLOW_DIR)/eco.tcl
 	rm -f $@
 ifeq ($(HSU_ECO),1)
