@@ -93,9 +93,13 @@ $(HSU_RESULTS)/%/5_3_fillcell.odb: $(HSU_RESULTS)/%/4_cts.odb $(HSU_ROUTE_HOOKS)
 
 # The repair reads the routed layout before ORFS's copy (5_route.odb) and
 # writes its result over that copy, which the finishing steps read.
-# It adds a full detailed route of the revision. HSU_ECO=0 passes the
-# routed layout through unchanged.
-HSU_ECO ?= 1
+# It adds a full detailed route of the revision, and is off by default
+# (HSU_ECO=1 runs it): on the routed base of signoff 3 its first round
+# routed clean but left 81 slew misses where there had been 71. The
+# buffers that repair_design added on estimated wires drove their routed
+# nets at up to 1.46 ns, among them four SRAM address pins (1.6 to 1.9 ns,
+# from 0.35), and it leaves the clock tree's nets alone.
+HSU_ECO ?= 0
 $(HSU_RESULTS)/%/5_4_eco.odb: $(HSU_RESULTS)/%/5_3_fillcell.odb $(HSU_FLOW_DIR)/eco.tcl
 	rm -f $@
 ifeq ($(HSU_ECO),1)
