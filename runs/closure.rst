@@ -236,3 +236,114 @@ four-state reset        pass, bad case fails            pass
 
 Why these few SRAM pins still exceed 0.30 ns was not traced. On the layout
 of signoff 2 the same check failed on 53 pins (worst 0.885 ns).
+
+Global-route overflow: the cause
+--------------------------------
+
+The signoff 3 base tree database held 189 cells in the standard-cell rows
+between the middle macros' top edge (1,256.60 um) and the next global-route
+cell line (1,262.70 um): 30 ``clkbuf_16`` of the tree, 92 repair and
+long-net buffers, 22 scan flops and some logic. That global-route cell
+(1,255.8 to 1,262.7 um) contains the macros' top 0.8 um, so none of its
+vertical tracks is free, and a cell placed in it has no way out. The
+overflow report named exactly those cells' nets. Two runs of global routing
+alone on that database (7 threads, the flow's layer adjustments, 100 rounds,
+congestion allowed):
+
+==============================================================  =================================
+Probe                                                           Overflow
+==============================================================  =================================
+Database as built                                               24 after 100 rounds
+Hard blockage from each macro edge to the global-route cell     0 after 15 rounds
+line beyond it, cells moved out by the detailed placer
+==============================================================  =================================
+
+The flow now cuts the rows within 6.2 um (``row_halo_y`` in
+``flow/plan.tcl``: one global-route cell less the 0.8 um offset, plus
+0.1 um) of every macro's top and bottom edge at tap insertion, and the
+capture flops start beyond that. On the next placement of both revisions
+(development build, same scan netlist as signoff 3), global routing ended
+with no overflow after 14 (base) and 13 (narrow) rounds, the stage took
+10 minutes instead of 28, and antenna repair at global route ended in about
+a minute (11 and 7 diodes). The floorplan check and its 17 selftest cases
+passed on that placement. Antenna repair is on again in the route stage.
+
+Clock tree slew
+---------------
+
+Of the 66 slew misses of the signoff 3 base, 60 were tree pins: the inputs
+of leaf buffers at 0.77 to 0.92 ns at ss, on nets where one ``clkbuf_16``
+of the tree's last level drives 6 to 26 leaf buffers. The builder had moved
+some of these drivers off a macro to its far side (``clkbuf_5_4__f`` sat at
+the middle macros' top edge, 700 um from its leaf buffers below them). The
+placement estimate put these nets at up to 0.71 ns; routed, they detoured
+round the macros. The other misses were the ``clk_apb`` pin driving its
+root 450 um away (0.84 ns), the zone unit's ``sdlclkp_1`` gate driving its
+root 250 um away (0.91 ns), and a few signal nets.
+
+Tree trials on the signoff 3 base placement (tree stage only, 3 threads,
+placement estimate at ss, after ``clock_post.tcl``):
+
+==================================================  =============  ==============  ==========
+Trial                                               Worst tree     clk_pix at the  Spread
+                                                    net (ns)       registers (ns)  (ns)
+==================================================  =============  ==============  ==========
+As in signoff 3 (200 um)                            0.711          6.255 - 6.776   0.52
+Characterization ``-max_slew 0.35``                 0.711          6.255 - 6.776   0.52
+``-max_slew 0.35 -max_cap 0.20`` (no clustering)    0.433          6.335 - 7.104   0.77
+Copies of the driver at the far half's centre       0.483          6.062 - 7.345   1.28
+Copies of the driver beside it                      0.416          6.062 - 6.663   0.60
+150 um, copies at the far half's centre             0.721 before   6.578 - 7.775   1.20
+100 um, copies at the far half's centre             0.713 before   7.742 - 8.788   1.05
+==================================================  =============  ==============  ==========
+
+The spacing does not change the last level: at 100, 150 and 200 um, 25 or
+26 tree nets were over 0.40 ns before any copy. With copies beside the
+driver, the clock report passed on that placement (worst port register
++0.212 ns). ``clock_post.tcl`` now gives a net over 0.40 ns a copy of its
+driver beside it, which takes the half of the loads further away (up to six
+passes), the clock gates become ``sdlclkp_4`` and ``clk_apb`` gets a
+``buf_16`` at its pin.
+
+On the new placement (rows cut at the macro edges) the narrow revision's
+tree was worse: level-5 buffers west of the middle row drove leaf buffers
+1.4 mm away, at up to 0.87 ns, and the copies piled up on the level above
+(89 nets over 0.40 ns after six passes, worst 0.63 ns). Trials on that
+placement (same conditions; clock report at ss, worst port register from
+the mean, limit 300 ps):
+
+=======================================  =============  =============  ===============================
+Trial                                    Base: worst    Narrow: worst  Clock report, worst port
+                                         tree net (ns)  tree net (ns)  register (base / narrow)
+=======================================  =============  =============  ===============================
+Copies beside the driver                 0.397          0.630          +0.333 / +0.546
+Far buffers moved midway, then copies    0.397          0.548          +0.303 / +0.593
+... and repeaters on wires over 200 um   0.397          0.532          +1.280 / +1.061
+... and late port leaves one level up    0.397          0.548          +0.443 / +0.485
+=======================================  =============  =============  ===============================
+
+The flow takes the second row (commit bdc9d59). The port registers of the
+narrow revision's pixel paths stay up to 0.59 ns late on the estimate, and
+the base's about 0.30 ns; neither added step helped, so both stay open.
+
+Repair stage on the routed layout: trial
+----------------------------------------
+
+``flow/eco.tcl`` ran on the routed base of signoff 3 (``5_3_fillcell.odb``,
+commit bdc9d59, 4 threads). Its first round extracted both corners, split
+no register clock pin (none over 0.21 ns), resized 98 cells and inserted 19
+buffers on 51 nets (``repair_design``, 141 slew and 3 capacitance misses
+found at its margins), found no setup or hold miss, and routed the whole
+layout again from the guides: no violation after 43 minutes. Its own tally
+on the extracted result::
+
+    eco: routed: 71 slew and 2 capacitance misses, worst setup 0.273 ns, worst hold 0.060 ns
+    eco: round2: 81 slew and 2 capacitance misses, worst setup 0.264 ns, worst hold 0.057 ns
+
+Of the 81, 55 are clock tree pins, which ``repair_design`` leaves alone.
+The buffers that it added drove their routed nets at up to 1.46 ns, and
+four SRAM address pins that had been at 0.35 ns came to 1.6 to 1.9 ns
+(``u_mem_zone.u_macro/addr0[2]``: 72.7 fF behind the new ``wire19374``).
+``repair_design`` sizes its new buffers on estimated wires, and the routed
+wires of these nets were longer. The trial was stopped in its second round.
+The stage stays in the flow, off by default (``HSU_ECO=1``).

@@ -12,9 +12,9 @@ side by side.
 | Synthesis | `synth` | flat, `ABC_AREA=1`, no adder map, `SYNTH_ARGS=-noabc`, slang front end, register arrays mapped word by word (`synth_memory.tcl`), and prints the cell count |
 | Scan stage | `scan` | swaps every flop to its scan twin, places the base once and stitches eight chains by location, then writes `build/flow/scan/garrya_hsu.scan.v` before any buffering |
 | Placement | `place`, `place-narrow` | each revision's frozen outline, from that netlist, through detailed placement, with a timing report and a picture |
-| Clock tree | `cts`, `cts-narrow` | the designed clk_pix trunk, the tree builder with a buffer every 200 um, macro clocks on the register tree, constraints read again, long nets buffered and repair |
-| Routing | `route`, `route-narrow` | global route, the stock repair, detailed route and filler cells; antenna repair is off while global routing leaves overflow (see the closure record) |
-| Repair stage | (part of `route`) | with `HSU_ECO=1`, `eco.tcl` repairs on extracted parasitics and routes again; off by default |
+| Clock tree | `cts`, `cts-narrow` | the designed clk_pix trunk, clock gates sized up and clk_apb buffered at its pin, the tree builder with a buffer every 200 um, far tree buffers moved back and slow tree nets shared with copies of their drivers, macro clocks on the register tree, constraints read again, long nets buffered and repair |
+| Routing | `route`, `route-narrow` | global route, the stock repair, antenna repair, detailed route, antenna repair again and filler cells |
+| Repair stage | (part of `route`) | with `HSU_ECO=1`, `eco.tcl` repairs on extracted parasitics and routes again; off by default, since its trial made slew worse (closure record) |
 | Finish | `final`, `final-narrow` | final report, `6_final.odb`, `6_final.v`, `6_final.spef` and the GDS |
 | Pictures | `pictures` | the congestion map and routed layout that the final report draws, scaled into `runs/pictures` with ImageMagick |
 | Checks | `check-floorplan`, `own-checks`, `compare-pins` | the floorplan check on both placed databases, the own checks of each routed revision (below), the pin comparison of the two |
@@ -31,22 +31,26 @@ side by side.
 - `floorplan_post.tcl` (POST_FLOORPLAN) makes the PLL keep-out.
 - `macros.tcl` (MACRO_PLACEMENT_TCL) places the three macro rows.
 - `tapcell.tcl` and `pdn.tcl` give taps every 14 um, met1 rails and met4 and
-  met5 straps, with the SRAMs joined from met5 to met4.
+  met5 straps, with the SRAMs joined from met5 to met4. Rows stop 2 um from
+  a macro's sides and 6.2 um from its top and bottom edges, outside the
+  global-route cell that the edge crosses, which has no vertical track.
 - `channels.tcl` (PRE_GLOBAL_PLACE, both revisions) puts soft blockages over
   the gaps between macros and places the capture flops at their macros'
   `dout0` pins. `capture.tcl` alone serves the scan stage.
-- `clock_trunk.tcl` (PRE_CTS) takes the macros' clock pins off clk_pix and
-  builds the trunk from the west pin to the corridor's centre.
+- `clock_trunk.tcl` (PRE_CTS) takes the macros' clock pins off clk_pix,
+  builds the trunk from the west pin to the corridor's centre, sizes the
+  clock gates up to `sdlclkp_4` and buffers clk_apb at its pin.
 - `clock_post.tcl` (POST_CTS) hangs each macro's clock pin on the nearest
-  leaf of the register tree, delays early port leaves, splits slow clock
-  pins, reads the SDC again with the tree built, buffers nets over 600 um
-  and repairs setup and hold.
+  leaf of the register tree, moves tree buffers over 300 um from their
+  loads midway back, gives tree nets over 0.40 ns at ss a copy of their
+  driver for the further half of their loads, delays early port leaves,
+  splits slow clock pins, reads the SDC again with the tree built, buffers
+  nets over 600 um and repairs setup and hold.
 - `route_pre.tcl` (PRE_GLOBAL_ROUTE) sets the layer adjustments, lets the
-  global router end with the overflow left at the north macros' pin edge,
-  and snaps the supply shapes and pins to the 5 nm grid.
+  global router end with any overflow left (incremental reroutes get 5
+  rounds), and snaps the supply shapes and pins to the 5 nm grid.
 - `route_antenna.tcl` (POST_GLOBAL_ROUTE) repairs antennas to 30% below
-  the limit, unless `SKIP_ANTENNA_REPAIR` is set, as the route stage now
-  does.
+  the limit, unless `SKIP_ANTENNA_REPAIR` is set.
 - `eco.tcl` (with `HSU_ECO=1`) extracts both corners, splits slow clock
   pins, repairs slew, capacitance, setup and hold, drops every signal wire
   and routes again from the guides, and repeats antenna and timing repair.
