@@ -328,16 +328,17 @@ puts [format "clock_post: clk_pix mean %.3f ns at the slow corner, %d port leave
 
 # Split off register clock pins with slow edges
 # Sign-off holds clock pin slew to 150 ps at the typical corner, about
-# 0.25 ns at the slow one. Pins over 0.19 ns here get a clkbuf_8 of their
+# 0.25 ns at the slow one. Pins over 0.17 ns here get a clkbuf_8 of their
 # own on their net, which leaves room for the routed wires (pins at 0.22 ns
-# here reached 150.66 ps at the typical corner after routing). The extra
-# delay is repaired with the rest.
+# here reached 150.66 ps at the typical corner after routing; with 0.19 ns
+# here, 11 pins of a routed development build reached up to 174 ps). The
+# extra delay is repaired with the rest.
 estimate_parasitics -placement
 report_worst_slack -max
 set slow_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[string match *sky130_sram* [[[$pin instance] cell] name]]} { continue }
-  if {[get_property $pin slew_max] > 0.19} {
+  if {[get_property $pin slew_max] > 0.17} {
     dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
@@ -359,7 +360,7 @@ estimate_parasitics -placement
 # Buffer long nets before routing
 # Nets of 1 to 2 mm behind one buf_4 took up to 27 antenna diodes in
 # routing, and their slew reached 1.85 ns at the slow corner.
-repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length 600 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Repair setup and hold on the built tree
 repair_timing_helper

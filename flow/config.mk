@@ -78,9 +78,12 @@ export PRE_GLOBAL_PLACE_TCL = $(HSU_FLOW)/capture.tcl
 # Port buffers: the default pick is a delay cell (clkdlybuf4s15_1).
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export HOLD_SLACK_MARGIN = 0.15
-# Repair slew and capacitance 20% inside the limits, leaving room for the
-# antenna diodes that routing adds.
-export SLEW_MARGIN = 20
+# Repair slew 50% and capacitance 20% inside the limits, leaving room for
+# the antenna diodes that routing adds and for the detours round the
+# macros. At 20%, a routed development build of the base had 122 slew
+# misses at ss (0.80 to 0.93 ns), 106 of them antenna diode pins, on nets
+# that cross the middle macro row or hang 300 um on a buf_2.
+export SLEW_MARGIN = 50
 export CAP_MARGIN  = 20
 
 # ---------------------------------------------------------------- clock tree
