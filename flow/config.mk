@@ -78,12 +78,11 @@ export PRE_GLOBAL_PLACE_TCL = $(HSU_FLOW)/capture.tcl
 # Port buffers: the default pick is a delay cell (clkdlybuf4s15_1).
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export HOLD_SLACK_MARGIN = 0.15
-# Repair slew 50% and capacitance 20% inside the limits, leaving room for
-# the antenna diodes that routing adds and for the detours round the
-# macros. At 20%, a routed development build of the base had 122 slew
-# misses at ss (0.80 to 0.93 ns), 106 of them antenna diode pins, on nets
-# that cross the middle macro row or hang 300 um on a buf_2.
-export SLEW_MARGIN = 50
+# Repair slew and capacitance 20% inside the limits, leaving room for the
+# antenna diodes that routing adds. A margin of 50% for slew stopped the
+# resizer after global placement with a segmentation fault (signal 11, at
+# 21,000 of 39,564 nets), so it stays at 20%.
+export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
 # ---------------------------------------------------------------- clock tree
@@ -101,6 +100,11 @@ export HSU_SDC_FILE = $(HSU_SDC)
 # ---------------------------------------------------------------- routing
 export PRE_GLOBAL_ROUTE_TCL  = $(HSU_FLOW)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HSU_FLOW)/route_antenna.tcl
+# Antennas are repaired at global route by route_antenna.tcl alone. The
+# stock repair before it (five rounds, no margin) once left the global
+# routes unusable, and the step stopped at its next command (EST-0005, run
+# global_route before estimating parasitics).
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Scan stage (FLOW_VARIANT scan) or a revision (base, narrow)
 ifeq ($(FLOW_VARIANT),scan)
