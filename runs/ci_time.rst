@@ -151,6 +151,23 @@ landed, later commits change only documents and the pending list) passed
 in 33 min 47 s beside the end of the release build's sign-off checks. The
 base placement took 28 min 42 s of it.
 
+A fourth run, "CI 4", from a fresh clone of commit 72e3363 (rows cut at
+the macro edges, the new clock tree steps; later commits change only the
+route stage's hook and documents, which CI does not run) passed in
+37 min 07 s, beside the base's route stage of the release build on 7
+threads. The base placement took 31 min 37 s of it, the narrow's
+30 min 25 s::
+
+    15:52:31  15:53:35   1 min 04 s  synth             passed
+    15:52:31  15:58:56   6 min 25 s  signoff-function  passed
+    15:53:35  15:56:33   2 min 58 s  scan              passed
+    15:56:33  16:26:58  30 min 25 s  place-narrow      passed
+    15:56:33  16:28:10  31 min 37 s  place             passed
+    16:26:58  16:28:14   1 min 16 s  early-narrow      passed
+    16:28:10  16:28:20   0 min 10 s  compare-pins-selftest  passed
+    16:28:10  16:29:09   0 min 59 s  check-floorplan   passed
+    16:28:10  16:29:38   1 min 28 s  early             passed
+
 Not reached and not checked
 ---------------------------
 

@@ -347,3 +347,30 @@ four SRAM address pins that had been at 0.35 ns came to 1.6 to 1.9 ns
 ``repair_design`` sizes its new buffers on estimated wires, and the routed
 wires of these nets were longer. The trial was stopped in its second round.
 The stage stays in the flow, off by default (``HSU_ECO=1``).
+
+Signoff 4: the release build
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+908a2a8 beside the locked limits, with the pending list emptied as in
+commit 782c5f8 (only ``signoff/pending`` differs), so that every check is
+judged. It built synthesis, the scan stage, placement, the clock tree and
+global routing of both revisions, and routed the narrow revision through
+detailed routing, antenna repair and fill. The base stopped twice in its
+route stage, and each stop was fixed in the flow and the stage run again by
+hand in the same clone:
+
+#. After the stock antenna repair at global route (five rounds, no margin),
+   ``estimate_parasitics -global_routing`` stopped the step (EST-0005: run
+   global_route first). The repair had left no global routes. Commit
+   72e3363 turns the stock repair off (``MAX_REPAIR_ANTENNAS_ITER_GRT``
+   empty); the stage was run again with that setting on the command line.
+#. Then ``route_antenna.tcl`` (five rounds, 30% margin, 4,373 diodes) left
+   no global routes, and detailed routing stopped at once ("Global routing
+   failed"). Commit 16dc9cb routes globally again when that happens; the
+   stage was run again with that hook.
+
+The narrow revision's route stage ran with the stock repair and the old
+hook, and lost no routes. A build of commit 4720bc7, started beside it with
+a 50% slew margin, stopped earlier: ``repair_design`` crashed after global
+placement (signal 11), and the margin went back to 20% (commit 72e3363).
