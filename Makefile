@@ -75,9 +75,12 @@ signoff:
 	@for step in signoff_full signoff_narrow own_checks compare_pins handoff; do \
 	  test "$$(cat build/$$step.exit)" = 0 || exit 1; done
 
+# Both revisions are checked even when the first fails.
 own-checks: $(FINAL_GDS) $(FINAL_NARROW_GDS)
-	flow/own_checks.sh base $(HSU_RESULTS)/base $(HSU_OBJECTS)/base/vars.tcl $(HSU_WORK)/sram/lib build/own_checks/base
-	flow/own_checks.sh narrow $(HSU_RESULTS)/narrow $(HSU_OBJECTS)/narrow/vars.tcl $(HSU_WORK)/sram/lib build/own_checks/narrow
+	status=0; \
+	flow/own_checks.sh base $(HSU_RESULTS)/base $(HSU_OBJECTS)/base/vars.tcl $(HSU_WORK)/sram/lib build/own_checks/base || status=1; \
+	flow/own_checks.sh narrow $(HSU_RESULTS)/narrow $(HSU_OBJECTS)/narrow/vars.tcl $(HSU_WORK)/sram/lib build/own_checks/narrow || status=1; \
+	exit $$status
 
 # both revisions placed side by side from the one scan-inserted netlist
 layouts: $(HSU_SCAN_V)
