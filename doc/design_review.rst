@@ -172,7 +172,8 @@ Findings on the landed design
      - serious
      - ``memory -nowiden`` in the synthesis canonicalize hook
        (``flow/synth_memory.tcl``) keeps the flop names of each word.
-     - ``rtl`` in the whole sign-off run, with ``equiv`` and ``gatesim``
+     - ``rtl`` in the whole sign-off run, with ``equiv`` and ``gatesim``:
+       all three pass on both final netlists of signoff 4
    * - C3
      - A frame start within 64 clocks after an update ended was not
        detected.
@@ -196,19 +197,30 @@ Findings on the landed design
      - Nets over 600 um are buffered after the clock tree
        (``flow/clock_post.tcl``), slew and capacitance are repaired 20%
        inside the limits at every stage, and the SRAM address and mask pins
-       are driven from beside the macros (C6). A scripted repair stage on
-       the routed layout with extracted parasitics (``flow/eco.tcl``)
-       repeats antenna and slew repair. It adds a full detailed route and
-       is off by default (``HSU_ECO=1``), because no release build has run
-       it yet.
-     - ``electrical`` at ss, tt and ff in the whole sign-off run (signoff 3)
+       are driven from beside the macros (C6). Rows are left out of the
+       global-route cells that the macro edges cross, so global routing
+       ends without overflow and antenna repair runs again; the capture
+       flops leave those rows too (SRAM ``dout0`` capacitance passes). Slow
+       clock tree nets share their loads with copies of their drivers, the
+       clock gates are ``sdlclkp_4`` and ``clk_apb`` is buffered at its pin
+       (no tree pin is left among the misses). Three attempts at the rest
+       did not close it: a scripted repair stage on the routed layout
+       (``flow/eco.tcl``) made slew worse in its trial (71 to 81 misses)
+       and is off by default; a 50% slew margin crashed the resizer; and
+       the misses of signoff 4 are 191 (base) and 121 (narrow) pins,
+       worst 2.095 and 0.811 ns, 159 and 97 of them antenna diode
+       pins on long nets. Open, a row in ``signoff/pending``.
+     - ``electrical`` at ss, tt and ff in the whole sign-off run (signoff 4)
    * - C5
      - Five clock pins behind the ``take_clk`` gate reached 150.66 ps at tt
        against a limit of 150 ps.
      - moderate
-     - Clock pins over 0.19 ns at the placement estimate, and over 0.21 ns
-       on the extracted layout at ss (about 135 ps at tt), get their own
-       clkbuf_8.
+     - Clock pins over 0.19 ns at the placement estimate get their own
+       clkbuf_8, and slow tree nets share their loads (C4). In signoff 4,
+       the base passes and 5 of the narrow revision's register clock pins
+       are still over 150 ps at tt, worst 202.67 ps. A split at 0.17 ns was
+       in the build that crashed (C4) and was not judged. Open on the
+       narrow revision.
      - ``clocks``
    * - C6
      - The SRAM address and mask pins were timed at slews up to 0.75 ns,
@@ -225,12 +237,14 @@ Findings on the landed design
      - The clk_pix tree is 7.65 ns deep at ss, 57% of the period.
      - moderate
      - The tree is buffered every 200 um instead of 100 um. On the routed
-       layouts of signoff 3 the mean insertion delay at ss is 6.09 ns
-       (base) and 5.26 ns (narrow) against 7.57 ns, with 11.5 and 10.9
-       levels below the trunk against 20.3. The trunk of seven buf_16
-       takes 2.03 ns. The routed port-register skew grew (0.75 ns on the
-       base), which is open.
-     - clock report at both corners (the depth lines)
+       base of signoff 4 the mean insertion delay at ss is 6.04 ns (trunk
+       2.05 ns, 12.8 levels below it) against 7.57 ns and 20.3 levels in
+       signoff 2; the narrow revision's is 5.41 (trunk of six buffers 1.78 ns, 11.2 levels) ns. The port registers
+       pass the sign-off limit of 500 ps in both revisions, but the own clock
+       report's 300 ps is missed at ss: on the base west inputs +0.477 ns,
+       east outputs -0.352 ns and cap inputs +0.331 ns, on the narrow
+       revision west inputs +0.390 ns; at ff both pass. Open.
+     - clock report at both corners (the depth lines), ``clocks``
    * - C8
      - Seven mutants survived.
      - moderate

@@ -252,23 +252,22 @@ Figure (ns)                             ss      ss      ss       ff      ff     
 ``clk_apb`` arrival, latest              2.342   2.342   2.460    0.880   0.879   0.923
 ======================================  ======  ======  =======  ======  ======  =======
 
-On the final layouts of signoff 3 (both revisions, routed with antenna
-repair off, not signed off), ``make handoff`` wrote every view of both
-revisions and passed all its checks: 26 figures of each revision's models
-within tolerance of flat timing, each abstract's pins against its database,
-and the pin comparison of the two final databases and of the two abstracts
-(463 signal pins and 141 supply shapes). The clock arrivals at the
-registers that the models give, as the clock pins' insertion delay:
+On the final layouts of signoff 4 (both revisions, not signed off),
+``make handoff`` wrote every view of both revisions and passed all its
+checks: 26 figures of each revision's models within tolerance of flat
+timing, each abstract's pins against its database, and the pin comparison
+of the two final databases and of the two abstracts (463 signal pins and
+141 supply shapes). The clock insertion delay that the models give:
 
-==============================  =======================  =======================
-Clock arrival (ns), signoff 3   Base                     Narrow
-==============================  =======================  =======================
-``clk_pix``, ss, min to max     5.653 to 7.039 (est.)    4.792 to 5.891 (est.)
-``clk_pix``, ff, min to max     2.109 to 2.659 (est.)    1.844 to 2.228 (est.)
-``clk_apb``, ss, min to max     1.874 to 2.096           1.932 to 2.135
-``clk_apb``, ff, min to max     0.715 to 0.786           0.723 to 0.797
-==============================  =======================  =======================
+================================  =======================  =======================
+Clock insertion (ns), signoff 4   Base                     Narrow
+================================  =======================  =======================
+``clk_pix``, ss, min to max       5.636 to 6.821           5.092 to 5.822
+``clk_pix``, ff, min to max       2.172 to 2.611           1.905 to 2.228
+``clk_apb``, ss, min to max       2.305 to 2.706           2.565 to 2.712
+``clk_apb``, ff, min to max       0.852 to 1.009           0.943 to 1.009
+================================  =======================  =======================
 
-The latest ``clk_pix`` arrival is at an SRAM clock pin, so it is an
-estimate. These views come from a layout that is not signed off (see the
-release notes), so use them for planning only.
+The SRAM clock pins lie inside these ranges; every figure that rests on the
+SRAMs' typical-only view is an estimate. These views come from layouts that
+are not signed off (see the release notes), so use them for planning only.

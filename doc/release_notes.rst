@@ -3,10 +3,12 @@ Release notes
 
 Release 1.0 is not made yet. It needs one ``make signoff`` from a fresh clone
 that gives SIGNOFF PASS on both revisions with the own checks, the pin
-comparison and the views passing. The build for it ("signoff 3") built both
-revisions through the clock tree with ``make signoff``; its route stage was
-then run by hand with antenna repair off (commit 033aa9a), and the sign-off
-command judged both final layouts with ``--only``. This page lists what the
+comparison and the views passing. The release build "signoff 4" (commit
+908a2a8, ``runs/closure.rst``) judged both revisions in whole sign-off runs:
+28 checks pass on the base and 27 on the narrow revision, and
+``electrical`` fails on both, ``antenna`` and ``clocks`` on the narrow
+revision. The base's route stage was run again by hand after two tool stops
+in antenna repair, fixed in the flow since. This page lists what the
 repository delivers in that state, the known misses and what has not been
 run.
 
@@ -34,15 +36,19 @@ Figures
 Figure                                        Value                       Run
 ============================================  ==========================  ==========================
 Bench runs passing                            12 of 12                    CI 2
-Throughput, latency, update                   4.0 pixels/clock, 9         CI 2 (workload)
+Throughput, latency, update                   4.0 pixels/clock, 9         signoff 4 (bench)
                                               clocks, 10,799 clocks
-Cells after synthesis                         39,773                      signoff 3
-Utilization, base / narrow                    41.87% / 47.85%             signoff 3 (floorplan check)
-Setup / hold, routed, narrow                  +0.597 / +0.070 ns          signoff 3 (slack)
-Slew pins over at ss, base / narrow           66 / 40                     signoff 3 (electrical)
-Antenna nets, base / narrow (repair off)      635 / 689                   signoff 3 (antenna)
+Cells after synthesis                         39,765                      signoff 4 (size)
+Utilization, base / narrow                    41.87% / 47.85%             signoff 4 (floorplan check)
+Setup / hold, routed, base                    +0.509 / +0.054 ns          signoff 4 (slack)
+Setup / hold, routed, narrow                  +0.361 / +0.032 ns          signoff 4 (slack)
+Port skew at ss, base / narrow                0.488 / 0.390 ns            signoff 4 (clocks)
+Slew pins over at ss, base / narrow           191 / 121                   signoff 4 (electrical)
+IR drop, DRC, LVS                             0.035%, clean, clean        signoff 4 (both revisions)
+Power, base / narrow                          94.19 / 93.90 mW            signoff 4 (power)
 Mutants, all / control                        93.3% / 85.0%               CI 2
 Coverage, lines / branches                    98.97% / 98.21%             CI 2
+CI time                                       37 min 07 s                 CI 4
 ============================================  ==========================  ==========================
 
 Known misses
@@ -50,23 +56,26 @@ Known misses
 
 Each is a row in ``signoff/pending`` with its figure and cause.
 
-* Antennas, 635 (base) and 689 (narrow) nets, with antenna repair off.
-  Global routing ends with overflow along the middle macros' top edge (49
-  and 71), and antenna repair's incremental reroutes through it did not
-  end. The cause of the overflow is not found.
-* Slew, 66 (base) and 40 (narrow) pins at ss, and two SRAM ``dout0`` pins
-  over the macro's capacitance limit in each revision.
-* Clock skew at the base's cap stream port registers (0.70 ns against
-  0.5 ns at ss), and six clock pins at 190 ps at tt in the narrow revision.
+* Slew at ss: 191 (base) and 121 (narrow) pins over 0.75 ns, most of them
+  antenna diode pins on long nets (159 and 97). The repair stage on the
+  routed layout made slew worse in its trial and is off by default; a 50%
+  slew margin crashed the resizer.
+* Capacitance: one flop output on the base, 375.1 fF against 350.7 fF, not
+  traced.
+* Narrow revision: five register clock pins at up to 202.67 ps at tt, and
+  one net over the antenna ratio (839 against 400).
+* The own clock report (300 ps from the mean) fails at ss on both
+  revisions' port registers, which pass the sign-off limit of 500 ps; the
+  own SRAM pin check (0.30 ns) finds 7 and 5 pins over, worst 0.450 ns.
 * SRAM timing rests on the macros' typical-corner view, derated by 10%.
   Every SRAM timing figure is an estimate.
-* CI takes 37 to 55 minutes, against an aim of 20.
+* CI takes about 37 minutes, against an aim of 20.
 
 Not run
 -------
 
-* A whole sign-off run of either revision since signoff 2: LVS, IR drop,
-  power, equivalence, gate-level simulation, crossings and the rest were
-  not run on signoff 3, nor DRC on the narrow revision (DRC is clean on the
-  base).
-* The repair stage on the routed layout (``HSU_ECO=1``) through a build.
+* ``make signoff`` of the final commit from start to end. Signoff 4 ran it
+  at commit 908a2a8; the base's route stage was run again by hand with the
+  two antenna-repair fixes, and the rest of the recipe as separate commands.
+* The repair stage on the routed layout (``HSU_ECO=1``) through a build; it
+  ran once as a trial on signoff 3's base (``runs/closure.rst``).

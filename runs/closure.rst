@@ -374,3 +374,82 @@ The narrow revision's route stage ran with the stock repair and the old
 hook, and lost no routes. A build of commit 4720bc7, started beside it with
 a 50% slew margin, stopped earlier: ``repair_design`` crashed after global
 placement (signal 11), and the margin went back to 20% (commit 72e3363).
+
+The base's route stage was then finished by hand, and the rest of the
+recipe of ``make signoff`` ran as separate commands in the same clone
+(``make final``, both ``signoff run`` in full with ``--record`` side by
+side, ``make own-checks``, the pin comparison with its self-test, ``make
+handoff``; the narrow revision's own checks by hand, since ``make
+own-checks`` stopped after the base's failed, fixed in commit a36f2f8).
+``runs/signoff.csv`` and the pictures in ``runs/pictures`` are this run's.
+
+Verdicts of the command::
+
+    SIGNOFF FAIL garrya_hsu (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL garrya_hsu_narrow (not signed off): 27 passed; failed: antenna, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+The failing lines::
+
+    base   electrical: slew/func/ss_100C_1v60: 191 pins over; worst wire17715/A 2.095 ns (at most 0.75), place15816/A 1.581 ns
+           electrical: capacitance/func/ss_100C_1v60: 1 pins over; worst u_mem_dist3.rdata[26]$_DFFE_PP_/Q 375.1 fF (at most 350.7)
+           electrical: slew/func/tt_025C_1v80: 19 pins over; slew/func/ff_n40C_1v95: 1 pins over (the same in mode shift)
+    narrow electrical: slew/func/ss_100C_1v60: 121 pins over; worst ANTENNA_1330/DIODE 0.8111 ns (at most 0.75)
+           antenna: nets: 1 nets break an antenna rule: net15294 on met1 at place15169/A (ratio 839.27, at most 400.00)
+           clocks: slew/func/tt_025C_1v80: 202.67 ps (at most 150), u_zone.gather_col[2]$_DFFE_PP_/CLK; 5 of 7661 pins over
+
+==========================================  ================  ================  ================
+Figure                                      signoff 3, base   signoff 4, base   signoff 4, narrow
+==========================================  ================  ================  ================
+Setup slack, worst (ss)                     +0.390 ns         +0.509 ns         +0.361 ns
+Hold slack, worst (ff)                      +0.006 ns         +0.054 ns         +0.032 ns
+Global-route overflow                       49                0                 0
+Slew pins over 0.75 ns, ss / tt / ff        66 / 1 / 1        191 / 19 / 1      121 / 0 / 0
+... of them antenna diode pins, ss          0 (repair off)    159               97
+... of them clock tree pins, ss             60                0                 0
+Capacitance pins over, ss                   2 (SRAM dout0)    1 (a flop)        0
+Clock pins over 150 ps at tt                0                 0                 5
+Port skew, clk_pix, ss (limit 0.5 ns)       0.701 ns          0.488 ns          0.390 ns
+Nets breaking an antenna rule               635 (repair off)  0                 1
+DRC, LVS, IR drop (limit 3%)                DRC clean         clean, clean,     clean, clean,
+                                                              0.035%            0.035%
+rtl, equiv, gatesim, crossings              rtl only, on the  pass              pass
+                                            synth netlist
+Power (signoff's default corner)            not run           94.19 mW          93.90 mW
+==========================================  ================  ================  ================
+
+Every other check of both runs passed, among them ``frozen`` on the narrow
+revision (3 of 3), ``mutants``, ``coverage``, ``bench``, ``goals`` and
+``placement``. The global-route and clock tree fixes closed what they
+aimed at: no overflow, antennas repaired (one net left on the narrow
+revision), no tree pin among the slew misses, the SRAM ``dout0`` pins within
+their limit, and port skew within 0.5 ns. What is left of slew sits on
+antenna diodes: the repair at global route with its 30% margin placed about
+4,000 diodes on the base, most on long nets, and the detailed route after
+its routes were lost and made again went round the macros on some nets
+(``wire17715`` at 2.10 ns).
+
+Own checks of signoff 4:
+
+======================  ================================  ================================
+Check                   Base                              Narrow
+======================  ================================  ================================
+floorplan, selftest     pass, 17 of 17 cases              pass (with the base as reference)
+clock report, ss        FAIL: west inputs +0.477 ns,      FAIL: west inputs +0.390 ns
+                        east outputs -0.352, caps +0.331
+clock report, ff        pass                              pass
+clock_late (bad case)   fails as it must                  fails as it must
+sram_pins, 0.30 ns      FAIL, 7 of 170 over, worst        FAIL, 5 of 170 over, worst
+                        0.450 ns (u_mem_zone addr0[6])    0.395 ns (u_mem_dil1 addr0[2])
+sram_pins_bad           fails as it must                  fails as it must
+scan shift, bad cases   pass, bad cases fail              pass, bad cases fail
+four-state reset        pass, bad case fails              pass
+======================  ================================  ================================
+
+The pin comparison of the two final databases passed (463 signal pins and
+141 supply shapes), and its self-test failed each bad copy as it must.
+``make handoff`` wrote every view of both revisions, with 26 model figures
+of each within tolerance of flat timing.
+
+clk_pix at ss on the routed layouts: base mean 6.04 ns (trunk of seven
+buffers 2.05 ns, 12.8 levels below it, spread 1.19 ns), narrow 5.41 ns
+(trunk of six 1.78 ns, 11.2 levels, spread 0.61 ns).

@@ -26,4 +26,7 @@ bench 3, mutants 3       ccde269  RTL simulation   -          -        -        
 CI 2                     60c7b48  CI               -          -        -          -         -     -            ci_time.rst (37 min 08 s)
 signoff 3, base          812e4eb  global route     +0.283     -        +0.150     49        -     -            closure.rst (tree, estimated)
 signoff 3, narrow        812e4eb  global route     +0.614     -        +0.150     71        -     -            closure.rst (tree, estimated)
+CI 4                     72e3363  CI               -          -        -          -         -     -            ci_time.rst (37 min 07 s)
+signoff 4, base          908a2a8  whole sign-off   +0.509     0.000    +0.054     0         0     523,920      closure.rst (28 pass, 1 fail)
+signoff 4, narrow        908a2a8  whole sign-off   +0.361     0.000    +0.032     0         0     520,210      closure.rst (27 pass, 3 fail)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
