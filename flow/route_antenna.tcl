@@ -1,7 +1,8 @@
 # Antenna repair with margin
 
-# Repair to 30% below the limit
-# The macros' run-time LEFs carry only a nominal gate area, and each later
+# Repair what the step's route left to 30% below the limit
+# Most diodes are in place before the step's route (route_pre.tcl). The
+# macros' run-time LEFs carry only a nominal gate area, and each later
 # repair costs a detailed route.
 if {$::env(SKIP_ANTENNA_REPAIR)} {
   puts "route_antenna: antenna repair skipped (SKIP_ANTENNA_REPAIR)"
@@ -21,3 +22,18 @@ if {![grt::have_routes]} {
 }
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+
+# Repair the slew that the diodes added here cost
+# The step's slew repair came before them.
+estimate_parasitics -global_routing
+set slew [sta::max_slew_violation_count]
+set cap [sta::max_capacitance_violation_count]
+puts "route_antenna: $slew slew and $cap capacitance misses at global route after antenna repair"
+if {$slew > 0 || $cap > 0} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "route_antenna: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after repair"
+}

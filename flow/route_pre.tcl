@@ -101,3 +101,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "route_pre: $pins supply pins drawn again on the grid"
+
+# Repair antennas on a first global route, before the step's own route
+# Diodes added after the step's route are routed again incrementally, with
+# every other net fixed. On signoff 4's base that sent nets across the middle
+# macro row round the west end of u_mem_dist3 on met1 and met2: net19074's
+# guides held 1,297 um of met1 where its first route had crossed the
+# channel on met3 and met4, and 15 diodes on its one gate. Such nets made
+# most of the slew misses at ss. Here the diodes are placed before the
+# step's full route, which then negotiates them with every other net, and
+# the step's slew repair at global route sees them.
+if {!$::env(SKIP_ANTENNA_REPAIR)} {
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  repair_antennas -iterations 3 -ratio_margin 30
+  check_placement -verbose
+  puts "route_pre: antennas repaired on a first global route"
+}
