@@ -341,13 +341,36 @@ foreach pin [all_registers -clock_pins] {
     dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
-set split 0
-dict for {net pins} $slow_pins {
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -load_pins $pins \
-    -buffer_name clksplit -net_name clksplit
-  incr split [llength $pins]
+# Pins more than 100 um apart get buffers of their own: the buffer stands
+# at its loads' centre, and in signoff 4's narrow revision one clkbuf_8 at
+# the centre of four pins and a fifth 440 um away drove that fifth at
+# 202.67 ps at the typical corner.
+proc hsu_pin_groups {pins reach} {
+  set groups {}
+  while {[llength $pins] > 0} {
+    lassign [hsu_iterm_center [sta::sta_to_db_pin [lindex $pins 0]]] x0 y0
+    set group {}
+    set rest {}
+    foreach pin $pins {
+      lassign [hsu_iterm_center [sta::sta_to_db_pin $pin]] x y
+      if {[hsu_distance $x0 $y0 $x $y] <= $reach} { lappend group $pin } else { lappend rest $pin }
+    }
+    lappend groups $group
+    set pins $rest
+  }
+  return $groups
 }
-puts "clock_post: $split clock pins on [dict size $slow_pins] nets split off for slew"
+set split 0
+set buffers 0
+dict for {net pins} $slow_pins {
+  foreach group [hsu_pin_groups $pins [expr {100 * $dbu}]] {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -load_pins $group \
+      -buffer_name clksplit -net_name clksplit
+    incr split [llength $group]
+    incr buffers
+  }
+}
+puts "clock_post: $split clock pins on [dict size $slow_pins] nets split off for slew by $buffers buffers"
 
 # Read the constraints again on the built tree
 # Port budgets now count from the mean arrival at the registers.
