@@ -24,16 +24,26 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
 
 # Repair the slew that the diodes added here cost
-# The step's slew repair came before them.
+# The step's slew repair came before them. After the repair above had lost
+# the routes and they were made again, repair_design once stopped at its
+# start on the parasitics' state (EST-0104, base of a trial build); the
+# step then goes on without this repair and says so.
 estimate_parasitics -global_routing
 set slew [sta::max_slew_violation_count]
 set cap [sta::max_capacitance_violation_count]
 puts "route_antenna: $slew slew and $cap capacitance misses at global route after antenna repair"
 if {$slew > 0 || $cap > 0} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  puts "route_antenna: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after repair"
+  if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
+    puts "route_antenna: slew repair after antenna repair not done: $message"
+  } else {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts "route_antenna: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after repair"
+  }
 }
+if {![grt::have_routes]} {
+  error "route_antenna: no global routes at the end of the step"
+}
+check_placement -verbose
