@@ -27,7 +27,11 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
 # The step's slew repair came before them. After the repair above had lost
 # the routes and they were made again, repair_design once stopped at its
 # start on the parasitics' state (EST-0104, base of a trial build); the
-# step then goes on without this repair and says so.
+# step then goes on without this repair and says so. The estimate from
+# global routes leaves the nets that the diodes changed marked as stale,
+# which is what that check reads; the estimate from placement clears the
+# marks first.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 set slew [sta::max_slew_violation_count]
 set cap [sta::max_capacitance_violation_count]
