@@ -60,10 +60,10 @@ early-narrow: $(PLACED_NARROW_ODB)
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the runs.
 signoff:
 	$(MAKE) -j2 final final-narrow
-	signoff run $(CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
-	  echo $$? > build/signoff_full.exit & \
-	signoff run $(NARROW_CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff_narrow > build/signoff_narrow.log 2>&1; \
-	  echo $$? > build/signoff_narrow.exit & \
+	( signoff run $(CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
+	  echo $$? > build/signoff_full.exit ) & \
+	( signoff run $(NARROW_CONFIG) -j 7 $(SIGNOFF_ARGS) --out build/signoff_narrow > build/signoff_narrow.log 2>&1; \
+	  echo $$? > build/signoff_narrow.exit ) & \
 	wait
 	cat build/signoff_full.log build/signoff_narrow.log
 	$(MAKE) own-checks; echo $$? > build/own_checks.exit
