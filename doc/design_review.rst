@@ -203,25 +203,31 @@ Findings on the landed design
        flops leave those rows too (SRAM ``dout0`` capacitance passes). Slow
        clock tree nets share their loads with copies of their drivers, the
        clock gates are ``sdlclkp_4`` and ``clk_apb`` is buffered at its pin
-       (no tree pin is left among the misses). Three attempts at the rest
-       did not close it: a scripted repair stage on the routed layout
-       (``flow/eco.tcl``) made slew worse in its trial (71 to 81 misses)
-       and is off by default; a 50% slew margin crashed the resizer; and
-       the misses of signoff 4 are 191 (base) and 121 (narrow) pins,
-       worst 2.095 and 0.811 ns, 159 and 97 of them antenna diode
-       pins on long nets. Open, a row in ``signoff/pending``.
-     - ``electrical`` at ss, tt and ff in the whole sign-off run (signoff 4)
+       (no tree pin is left among the misses). Antenna repair now runs on a
+       first global route before the step's own route, so that the step's
+       slew repair sees the diodes, and slew is repaired again after the
+       repair of what that route left (``flow/route_pre.tcl``,
+       ``flow/route_antenna.tcl``). In signoff 5 the misses are 5 pins on 2
+       nets (base, worst 0.783 ns) and 40 pins on 6 nets (narrow, worst
+       0.823 ns), from 191 and 121 in signoff 4, all on nets across the
+       middle macro row, which the global-route estimate reads 1.3 to 1.6
+       times below the extraction. No capacitance pin is over. Earlier
+       attempts: a scripted repair stage on the routed layout
+       (``flow/eco.tcl``, 71 to 81 misses in its trial, off by default) and
+       a 50% slew margin (the resizer crashed). Open, a row in
+       ``signoff/pending``.
+     - ``electrical`` at ss, tt and ff in the whole sign-off run (signoff 5)
    * - C5
      - Five clock pins behind the ``take_clk`` gate reached 150.66 ps at tt
        against a limit of 150 ps.
      - moderate
      - Clock pins over 0.19 ns at the placement estimate get their own
-       clkbuf_8, and slow tree nets share their loads (C4). In signoff 4,
-       the base passes and 5 of the narrow revision's register clock pins
-       are still over 150 ps at tt, worst 202.67 ps. A split at 0.17 ns was
-       in the build that crashed (C4) and was not judged. Open on the
-       narrow revision.
-     - ``clocks``
+       clkbuf_8, one for each group of such pins within 100 um of each
+       other, and slow tree nets share their loads (C4). Signoff 4's five
+       narrow pins (202.67 ps) were on one split buffer at the centre of
+       four near pins and a fifth 440 um away. In signoff 5 both revisions
+       pass: worst 115.05 ps (base) and 127.59 ps (narrow) at tt.
+     - ``clocks`` (signoff 5)
    * - C6
      - The SRAM address and mask pins were timed at slews up to 0.75 ns,
        outside their view, which is characterized only to 0.04 ns.
@@ -237,14 +243,16 @@ Findings on the landed design
      - The clk_pix tree is 7.65 ns deep at ss, 57% of the period.
      - moderate
      - The tree is buffered every 200 um instead of 100 um. On the routed
-       base of signoff 4 the mean insertion delay at ss is 6.04 ns (trunk
+       base of signoff 5 the mean insertion delay at ss is 6.10 ns (trunk
        2.05 ns, 12.8 levels below it) against 7.57 ns and 20.3 levels in
-       signoff 2; the narrow revision's is 5.41 (trunk of six buffers 1.78 ns, 11.2 levels) ns. The port registers
-       pass the sign-off limit of 500 ps in both revisions, but the own clock
-       report's 300 ps is missed at ss: on the base west inputs +0.477 ns,
-       east outputs -0.352 ns and cap inputs +0.331 ns, on the narrow
-       revision west inputs +0.390 ns; at ff both pass. Open.
-     - clock report at both corners (the depth lines), ``clocks``
+       signoff 2; the narrow revision's is 5.39 ns (trunk of six buffers
+       1.77 ns, 11.2 levels). The narrow revision's port registers pass the
+       sign-off limit of 500 ps (0.335 ns); the base's fail it in signoff 5
+       (0.796 ns, one tree net across the middle macro row routed round
+       through lower metal, C4), after 0.488 ns in signoff 4. The own clock
+       report's 300 ps is missed at ss on both (base west inputs +0.761 ns,
+       narrow +0.332 ns) and at ff on the base (+0.367 ns). Open.
+     - clock report at both corners (the depth lines), ``clocks`` (signoff 5)
    * - C8
      - Seven mutants survived.
      - moderate

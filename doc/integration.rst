@@ -252,7 +252,7 @@ Figure (ns)                             ss      ss      ss       ff      ff     
 ``clk_apb`` arrival, latest              2.342   2.342   2.460    0.880   0.879   0.923
 ======================================  ======  ======  =======  ======  ======  =======
 
-On the final layouts of signoff 4 (both revisions, not signed off),
+On the final layouts of signoff 5 (both revisions, not signed off),
 ``make handoff`` wrote every view of both revisions and passed all its
 checks: 26 figures of each revision's models within tolerance of flat
 timing, each abstract's pins against its database, and the pin comparison
@@ -260,14 +260,15 @@ of the two final databases and of the two abstracts (463 signal pins and
 141 supply shapes). The clock insertion delay that the models give:
 
 ================================  =======================  =======================
-Clock insertion (ns), signoff 4   Base                     Narrow
+Clock insertion (ns), signoff 5   Base                     Narrow
 ================================  =======================  =======================
-``clk_pix``, ss, min to max       5.636 to 6.821           5.092 to 5.822
-``clk_pix``, ff, min to max       2.172 to 2.611           1.905 to 2.228
-``clk_apb``, ss, min to max       2.305 to 2.706           2.565 to 2.712
-``clk_apb``, ff, min to max       0.852 to 1.009           0.943 to 1.009
+``clk_pix``, ss, min to max       5.636 to 7.197           5.059 to 5.794
+``clk_pix``, ff, min to max       2.162 to 2.740           1.912 to 2.216
+``clk_apb``, ss, min to max       2.314 to 2.690           2.563 to 2.736
+``clk_apb``, ff, min to max       0.855 to 1.014           0.942 to 1.017
 ================================  =======================  =======================
 
-The SRAM clock pins lie inside these ranges; every figure that rests on the
+The base's ``clk_pix`` maximum is an SRAM clock pin (``u_mem_dist1``), the
+narrow revision's too (``u_mem_acc``); both are estimates. Every figure that rests on the
 SRAMs' typical-only view is an estimate. These views come from layouts that
 are not signed off (see the release notes), so use them for planning only.

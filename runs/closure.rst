@@ -453,3 +453,195 @@ of each within tolerance of flat timing.
 clk_pix at ss on the routed layouts: base mean 6.04 ns (trunk of seven
 buffers 2.05 ns, 12.8 levels below it, spread 1.19 ns), narrow 5.41 ns
 (trunk of six 1.78 ns, 11.2 levels, spread 0.61 ns).
+
+Slew at antenna diodes: the cause
+---------------------------------
+
+The 191 slew pins of signoff 4's base lie on 19 nets: most of the pins are
+diodes on the same few nets (``net19074``: one ``buf_2`` input and 15
+diodes). Read from the final database and signoff's extraction at ss
+(``max_slew.rpt``, the nets' pins, and for two nets their routes and the
+guides of ``5_1_grt.odb``):
+
+=====================================  =====  ==============================================
+Kind                                   Nets   Example
+=====================================  =====  ==============================================
+across the middle macro row            8      ``net19074``: ``buf_16`` at (1130, 1219) to a
+                                              ``buf_2`` at (830, 753); guides before the
+                                              antenna repair crossed the channel between
+                                              ``u_mem_dist3`` and ``u_mem_zone`` on met3 and
+                                              met4 (about 770 um); the final guides went
+                                              round the west end of ``u_mem_dist3`` with
+                                              1,297 um of met1 and 586 of met2; extracted
+                                              3,140 ohm and 317 fF, 1.11 ns at ss.
+                                              ``net14541``'s final guides also go round the
+                                              west end; the other six were not read
+``buf_2`` on 200 to 420 um with up     9      ``u_lane1.data1_q[20]``: 0.78 ns; one of the
+to 16 diodes                                  nine drives an SRAM data pin
+``o21ai_2`` into an SRAM data pin      1      ``acc_wdata[13]``: 0.91 ns
+a flop output into the channel         1      ``u_mem_dist3.rdata[26]``: 2.10 ns, 375 fF
+                                              (the capacitance pin)
+=====================================  =====  ==============================================
+
+The hook's antenna repair at global route (five rounds, 4,373 diodes) had
+lost the global routes, and the routes were made again in full with the
+diodes in place. Nothing repaired slew after that: the stock repair at
+global route runs before the hook. On that database the estimate from the
+global routes already showed 483 slew pins over 0.75 ns (``place11203/A``
+0.666 ns against signoff's 1.110, ``wire17715/A`` 1.607 against 2.095).
+
+Fix (commits 1f0b958, b81d8b4, a7ffff1): ``route_pre.tcl`` routes globally
+once and repairs antennas (three rounds, 30% margin) before the step's own
+route, so that the step's full route places the diodes with every other
+net and the stock slew repair after it sees them; ``route_antenna.tcl``
+repairs what that route left, then repairs slew and capacitance again on the
+global-route estimate. The first trial of the second repair stopped the
+step (EST-0104, inconsistent parasitics state): the estimate from global
+routes left the nets that the diodes had changed marked as stale, and
+``repair_design`` refuses to start on such marks. An estimate from placement
+just before it clears them. The repair is in a ``catch``, and the step goes
+on, saying so, if it cannot start.
+
+Trials and the release build, at global route (estimate from the global
+routes, slew pins over 0.75 ns at ss, as the flow counts them):
+
+============================================  ==========  ==========  ==========
+Run                                           stock       after the   after the
+                                              repair      hook's      hook's
+                                              found       antennas    repair
+============================================  ==========  ==========  ==========
+signoff 4, base (old hooks)                   (before     483         none
+                                              diodes)
+trial, base, signoff 4's tree, 1f0b958        472         75          stopped
+                                                                      (EST-0104)
+trial, narrow, signoff 4's placement,         451         45          7
+a7ffff1 and the split by location
+signoff 5, base                               462         78          7
+signoff 5, narrow                             451         45          7
+============================================  ==========  ==========  ==========
+
+The diodes are more than before: 5,654 on signoff 5's base (4,655 before the
+step's route, 999 after), against 4,373.
+
+Clock pin slew: the five narrow pins of signoff 4
+--------------------------------------------------
+
+All five pins at tt (worst 202.67 ps at ``u_zone.gather_col[2]``) sat on
+one net, ``clksplit17510``: the split in ``clock_post.tcl`` had put one
+``clkbuf_8`` at the centre of its five loads, four of them within 15 um of
+each other and the fifth 440 um away. The split now groups a net's slow
+pins within 100 um of each other and gives each group its own buffer
+(commit fac64d1). On signoff 4's narrow placement it split 6 pins on 2 nets
+with 3 buffers, and ``gather_col[2]`` got its ``clkbuf_8`` 3 um from it.
+
+Signoff 5: the release build
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from start to end in a fresh
+clone of commit a7ffff1 beside the locked limits, with nothing run by hand
+(the pending list was empty in that commit, so that every check is judged).
+It took from 19:36 to 23:22 (UTC, 26 December 2026); the two sign-off runs
+ran one after the other, since the recipe's background operator bound only
+to each ``echo`` (fixed in commit c9f329e). ``runs/signoff.csv`` and the
+pictures in ``runs/pictures`` are this run's.
+
+Verdicts of the command::
+
+    SIGNOFF FAIL garrya_hsu (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL garrya_hsu_narrow (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+The failing lines::
+
+    base   slack: hold/func/tt_025C_1v80: -0.059321 ns (at least 0), pix_in_data[109] to u_pixin.p0_data[109]$_DFF_PN0_/D; 8 of 18589 endpoints miss
+           slack: hold/func/ff_n40C_1v95: -0.044155 ns, pix_in_vs to u_pixin.p0_vs$_DFF_PN0_/D; 8 of 18589 endpoints miss (the same in mode shift)
+           clocks: port_skew/func/ss_100C_1v60/clk_pix: 0.79632 ns (at most 0.5), u_pixin.p0_data[120]$_DFF_PN0_/CLK at 6.992, mean 6.196; 81 of 397 port registers over
+           electrical: slew/func/ss_100C_1v60: 5 pins over; worst wire17938/A 0.7831 ns (at most 0.75) (the same in mode shift)
+    narrow electrical: slew/func/ss_100C_1v60: 40 pins over; worst ANTENNA_5894/DIODE 0.8226 ns (at most 0.75) (the same in mode shift)
+
+==========================================  ================  ================  ================  ================
+Figure                                      signoff 4, base   signoff 4,        signoff 5, base   signoff 5,
+                                                              narrow                              narrow
+==========================================  ================  ================  ================  ================
+Setup slack, worst (ss)                     +0.509 ns         +0.361 ns         +0.634 ns         +0.322 ns
+Hold slack, worst                           +0.054 ns (ff)    +0.032 ns (ff)    -0.059 ns (tt),   +0.037 ns (ff)
+                                                                                8 endpoints
+Slew pins over 0.75 ns, ss (nets)           191 (19)          121               5 (2)             40 (6)
+Capacitance pins over, ss                   1                 0                 0                 0
+Clock pins over 150 ps at tt (worst)        0                 5 (202.67 ps)     0 (115.05 ps)     0 (127.59 ps)
+Port skew, clk_pix, ss (limit 0.5 ns)       0.488 ns          0.390 ns          0.796 ns          0.335 ns
+Nets breaking an antenna rule               0                 1                 0                 0
+DRC, LVS                                    clean             clean             clean             clean
+IR drop (limit 3%)                          0.035%            0.035%            0.035%            0.035%
+Power (signoff's default corner)            94.19 mW          93.90 mW          94.38 mW          94.04 mW
+Checks passed / failed                      28 / 1            27 / 3            26 / 3            29 / 1
+==========================================  ================  ================  ================  ================
+
+Every other check of both runs passed, among them ``frozen`` on the narrow
+revision (3 of 3), ``rtl``, ``equiv``, ``gatesim``, ``crossings``,
+``mutants``, ``coverage``, ``bench``, ``goals`` and ``placement``.
+
+What changed against signoff 4, read from the two final databases and
+their extractions at ss:
+
+* Slew: the repair after antenna repair works. The base's misses fell from
+  191 pins on 19 nets to 5 pins on 2 nets (``net17842`` behind a
+  ``buf_16``, 0.783 ns, and ``net14513`` behind a ``buf_4``, 0.780 ns),
+  the narrow revision's from 121 to 40 pins on 6 nets (the
+  ``u_distance.near_next`` and ``f_next`` inputs, two flops on each net,
+  up to 0.823 ns). No capacitance pin is over in either revision. The
+  estimate from global routes read these nets at 0.49 to 0.60 ns (base)
+  and 0.52 to 0.58 ns (narrow), 1.3 to 1.6 times below the extraction, so
+  a repair that aims 20% inside the limit on that estimate leaves them.
+* Clocks and hold on the base: one tree net across the middle macro row,
+  ``clknet_1_0_1_clk_pix_trunk_017869_regs`` (a ``clkbuf_16`` at (1356,
+  1268) to one at (1339, 830), above ``u_mem_zone``), was routed over the
+  macro on met4 and met3 in signoff 4 (433 and 345 um, 0.179 pF) and
+  through met3, met2 and met1 in signoff 5 (973, 437 and 77 um, 0.304 pF).
+  Its stage and the next now take 1.048 ns at ss against 0.759, and the 81
+  port registers below it (the pixel input registers ``u_pixin.p0_*``)
+  arrive up to 0.80 ns after the mean: port skew fails, and eight input
+  paths to them miss hold at tt and ff by up to 0.059 ns. The other stages
+  of the clock path to ``u_pixin.p0_data[120]`` add 0.045 ns between them
+  against signoff 4.
+  The narrow revision's tree passes (its clocks check and hold pass).
+* Clock pin slew on the narrow revision: the five pins of signoff 4 are on
+  their own buffers, and ``clocks`` passes.
+* Antenna: both revisions pass (signoff 4: one net on the narrow revision).
+
+Own checks of signoff 5 (``make own-checks`` in the same recipe):
+
+======================  ================================  ================================
+Check                   Base                              Narrow
+======================  ================================  ================================
+floorplan, selftest     pass, 17 of 17 cases              pass (with the base as reference)
+clock report, ss        FAIL: west inputs +0.761 ns,      FAIL: west inputs +0.332 ns
+                        east outputs -0.384, north
+                        inputs +0.565, north outputs
+                        +0.471
+clock report, ff        FAIL: west inputs +0.367 ns       pass
+clock_late (bad case)   fails as it must                  fails as it must
+sram_pins, 0.30 ns      FAIL, 2 of 170 over, worst        FAIL, 2 of 170 over, worst
+                        0.326 ns (u_mem_dil1 addr0[4])    0.344 ns (u_mem_dil1 addr0[6])
+sram_pins_bad           fails as it must                  fails as it must
+scan shift, bad cases   pass, bad cases fail              pass, bad cases fail
+four-state reset        pass, bad case fails              pass
+======================  ================================  ================================
+
+The pin comparison of the two final databases passed (463 signal pins and
+141 supply shapes, east edge moved by -373.060 um), and its self-test failed
+each bad copy as it must. ``make handoff`` wrote every view of both
+revisions, with 26 model figures of each within tolerance of flat timing.
+
+clk_pix at ss on the routed layouts (own clock report): base trunk of seven
+buffers 2.053 ns and 4.043 ns below it to the register mean (12.8 levels),
+6.10 ns in all; narrow trunk of six 1.768 ns and 3.621 ns below it (11.2
+levels), 5.39 ns. The base's port registers are the late branch described
+above.
+
+Next steps that these runs point to, not tried here: keep the tree nets
+and the long data nets across the middle macro row on met4 over the macros
+(as ``clknet_1_0_1`` ran in signoff 4), where global routing uses 2.5% of
+met4 against 21.6% of met1 on the base; and aim the repair after antenna
+repair further inside the limit on nets across the row, whose estimate
+reads 1.3 to 1.6 times low.
+

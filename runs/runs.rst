@@ -29,4 +29,8 @@ signoff 3, narrow        812e4eb  global route     +0.614     -        +0.150   
 CI 4                     72e3363  CI               -          -        -          -         -     -            ci_time.rst (37 min 07 s)
 signoff 4, base          908a2a8  whole sign-off   +0.509     0.000    +0.054     0         0     523,920      closure.rst (28 pass, 1 fail)
 signoff 4, narrow        908a2a8  whole sign-off   +0.361     0.000    +0.032     0         0     520,210      closure.rst (27 pass, 3 fail)
+trial, base              1f0b958  global route     -          -        -          -         -     -            closure.rst (stopped, EST-0104)
+trial, narrow            a7ffff1  global route     -          -        -          -         -     -            closure.rst (7 slew at global route)
+signoff 5, base          a7ffff1  whole sign-off   +0.634     0.000    -0.059     0         0     527,558      closure.rst (26 pass, 3 fail)
+signoff 5, narrow        a7ffff1  whole sign-off   +0.322     0.000    +0.037     0         0     526,520      closure.rst (29 pass, 1 fail)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================

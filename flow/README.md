@@ -13,7 +13,7 @@ side by side.
 | Scan stage | `scan` | swaps every flop to its scan twin, places the base once and stitches eight chains by location, then writes `build/flow/scan/garrya_hsu.scan.v` before any buffering |
 | Placement | `place`, `place-narrow` | each revision's frozen outline, from that netlist, through detailed placement, with a timing report and a picture |
 | Clock tree | `cts`, `cts-narrow` | the designed clk_pix trunk, clock gates sized up and clk_apb buffered at its pin, the tree builder with a buffer every 200 um, far tree buffers moved back and slow tree nets shared with copies of their drivers, macro clocks on the register tree, constraints read again, long nets buffered and repair |
-| Routing | `route`, `route-narrow` | global route, the stock repair, antenna repair, detailed route, antenna repair again and filler cells |
+| Routing | `route`, `route-narrow` | a first global route and antenna repair, the global route, the stock repair, antenna repair of what is left and slew repair again, detailed route, antenna repair again and filler cells |
 | Repair stage | (part of `route`) | with `HSU_ECO=1`, `eco.tcl` repairs on extracted parasitics and routes again; off by default, since its trial made slew worse (closure record) |
 | Finish | `final`, `final-narrow` | final report, `6_final.odb`, `6_final.v`, `6_final.spef` and the GDS |
 | Pictures | `pictures` | the congestion map and routed layout that the final report draws, scaled into `runs/pictures` with ImageMagick |
@@ -44,13 +44,18 @@ side by side.
   leaf of the register tree, moves tree buffers over 300 um from their
   loads midway back, gives tree nets over 0.40 ns at ss a copy of their
   driver for the further half of their loads, delays early port leaves,
-  splits slow clock pins, reads the SDC again with the tree built, buffers
+  splits slow clock pins (one buffer for each group within 100 um), reads the SDC again with the tree built, buffers
   nets over 600 um and repairs setup and hold.
 - `route_pre.tcl` (PRE_GLOBAL_ROUTE) sets the layer adjustments, lets the
   global router end with any overflow left (incremental reroutes get 5
-  rounds), and snaps the supply shapes and pins to the 5 nm grid.
-- `route_antenna.tcl` (POST_GLOBAL_ROUTE) repairs antennas to 30% below
-  the limit, unless `SKIP_ANTENNA_REPAIR` is set.
+  rounds), snaps the supply shapes and pins to the 5 nm grid, then routes
+  globally once and repairs antennas (three rounds, 30% margin), so that
+  the step's own route and slew repair see the diodes.
+- `route_antenna.tcl` (POST_GLOBAL_ROUTE) repairs the antennas left to 30%
+  below the limit, routes globally again if the repair lost the routes,
+  then repairs slew and capacitance on the global-route estimate (after an
+  estimate from placement, which clears the stale marks that stop
+  `repair_design` with EST-0104). Nothing runs with `SKIP_ANTENNA_REPAIR`.
 - `eco.tcl` (with `HSU_ECO=1`) extracts both corners, splits slow clock
   pins, repairs slew, capacitance, setup and hold, drops every signal wire
   and routes again from the guides, and repeats antenna and timing repair.
