@@ -84,6 +84,13 @@ export HOLD_SLACK_MARGIN = 0.15
 # 21,000 of 39,564 nets), so it stays at 20%.
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
+# Slew margin of the repair after antenna repair at global route
+# (route_antenna.tcl). The estimate from global routes read the nets across
+# the middle macro row 1.3 to 1.6 times below the extraction. At 40, a
+# trial on signoff 5's narrow tree left 10 slew pins on 1 net at ss where
+# 20 left 40 on 6 (runs/closure.rst); not yet built on the base, so the
+# release setting stays 20.
+export HSU_GRT_SLEW_MARGIN ?= 20
 
 # ---------------------------------------------------------------- clock tree
 # clk_pix gets a designed trunk; the tree builder clusters the leaves. The

@@ -27,7 +27,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
 # The step's slew repair came before them. After the repair above had lost
 # the routes and they were made again, repair_design once stopped at its
 # start on the parasitics' state (EST-0104, base of a trial build); the
-# step then goes on without this repair and says so. The estimate from
+# step then goes on without this repair and says so. Its slew margin is
+# HSU_GRT_SLEW_MARGIN (config.mk). The estimate from
 # global routes leaves the nets that the diodes changed marked as stale,
 # which is what that check reads; the estimate from placement clears the
 # marks first.
@@ -37,7 +38,7 @@ set slew [sta::max_slew_violation_count]
 set cap [sta::max_capacitance_violation_count]
 puts "route_antenna: $slew slew and $cap capacitance misses at global route after antenna repair"
 if {$slew > 0 || $cap > 0} {
-  if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
+  if {[catch {repair_design -slew_margin $::env(HSU_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
     puts "route_antenna: slew repair after antenna repair not done: $message"
   } else {
     global_route -start_incremental

@@ -638,6 +638,25 @@ buffers 2.053 ns and 4.043 ns below it to the register mean (12.8 levels),
 levels), 5.39 ns. The base's port registers are the late branch described
 above.
 
+Trial after signoff 5: the repair after antenna repair aimed 40% inside the
+limit (40 in place of 20; the knob ``HSU_GRT_SLEW_MARGIN`` in
+``flow/config.mk`` now sets it, and the trial, run before the knob existed,
+used a hand-edited copy of ``route_antenna.tcl`` with the same setting),
+on signoff 5's narrow clock-tree database, 4 threads, through the route and
+finishing stages and ``signoff run --only electrical,clocks,antenna``. A
+second, concurrent copy of the same route stage was started in the same
+folder by mistake; it wrote the global-route database again a minute after
+the first and then stopped, and the detailed route had read the first.
+The repair found 3,279 slew pins at its target, resized cells and inserted
+309 buffers on 321 nets (642 s), and left 9 over 0.75 ns on the estimate.
+Sign-off: ``antenna`` and ``clocks`` pass, ``electrical`` 10 pins over at ss
+on 1 net (``u_distance.near_next[10]`` and ``f_next[10]`` with 8 diodes,
+worst 0.781 ns), against 40 pins on 6 nets at 20%. Setup and hold were not
+judged. The same setting on signoff 5's base tree was stopped after its
+global route (2,932 cells resized, 294 buffers, 13 pins over 0.75 ns on the
+estimate against 7 at 20%) to leave the cores to the release run. The
+release setting stays 20 until a whole build judges 40.
+
 Next steps that these runs point to, not tried here: keep the tree nets
 and the long data nets across the middle macro row on met4 over the macros
 (as ``clknet_1_0_1`` ran in signoff 4), where global routing uses 2.5% of
