@@ -71,8 +71,11 @@ Each is a row in ``signoff/pending`` with its figure and cause.
 Not run
 -------
 
-* A build of the final commit: commit c9f329e after signoff 5 changes only
-  how ``make signoff`` starts its two sign-off runs (side by side, where
-  signoff 5 ran them one after the other), and documents.
+* A build of the final commit. After signoff 5, commit c9f329e changes how
+  ``make signoff`` starts its two sign-off runs (side by side, where
+  signoff 5 ran them one after the other), commit 27d1cba makes the slew
+  margin of the repair after antenna repair a setting
+  (``HSU_GRT_SLEW_MARGIN``, default 20 as built), and the rest are
+  documents.
 * The repair stage on the routed layout (``HSU_ECO=1``) through a build; it
   ran once as a trial on signoff 3's base (``runs/closure.rst``).

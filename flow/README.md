@@ -53,9 +53,10 @@ side by side.
   the step's own route and slew repair see the diodes.
 - `route_antenna.tcl` (POST_GLOBAL_ROUTE) repairs the antennas left to 30%
   below the limit, routes globally again if the repair lost the routes,
-  then repairs slew and capacitance on the global-route estimate (after an
-  estimate from placement, which clears the stale marks that stop
-  `repair_design` with EST-0104). Nothing runs with `SKIP_ANTENNA_REPAIR`.
+  then repairs slew and capacitance on the global-route estimate, with the
+  slew margin `HSU_GRT_SLEW_MARGIN` (default 20), after an estimate from
+  placement, which clears the stale marks that stop `repair_design` with
+  EST-0104. Nothing runs with `SKIP_ANTENNA_REPAIR`.
 - `eco.tcl` (with `HSU_ECO=1`) extracts both corners, splits slow clock
   pins, repairs slew, capacitance, setup and hold, drops every signal wire
   and routes again from the guides, and repeats antenna and timing repair.
