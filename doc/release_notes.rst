@@ -48,7 +48,7 @@ IR drop, DRC, LVS                             0.035%, clean, clean        signof
 Power, base / narrow                          94.38 / 94.04 mW            signoff 5 (power)
 Mutants, all / control                        93.3% / 85.0%               signoff 5 (mutants)
 Coverage, lines / branches                    98.97% / 98.21%             signoff 5 (coverage)
-CI time                                       37 min 07 s                 CI 4
+CI time                                       44 min 35 s                 CI 6
 ============================================  ==========================  ==========================
 
 Known misses
@@ -66,7 +66,7 @@ Each is a row in ``signoff/pending`` with its figure and cause.
   the SRAM pin check (0.30 ns) finds 2 pins over on each, worst 0.344 ns.
 * SRAM timing rests on the macros' typical-corner view, derated by 10%.
   Every SRAM timing figure is an estimate.
-* CI takes about 37 minutes, against an aim of 20.
+* CI takes 37 to 45 minutes, against an aim of 20.
 
 Not run
 -------

@@ -168,6 +168,26 @@ threads. The base placement took 31 min 37 s of it, the narrow's
     16:28:10  16:29:09   0 min 59 s  check-floorplan   passed
     16:28:10  16:29:38   1 min 28 s  early             passed
 
+A sixth run, "CI 6", from a fresh clone of commit 27d1cba (the route and
+clock-tree hooks of signoff 5 and the slew-margin setting, which CI does not
+run, and the sign-off recipe) passed in 44 min 35 s with no other job on
+the machine. The base placement took 37 min 29 s of it, the narrow's
+35 min 27 s, six to seven minutes more than in CI 4 with the same
+placement settings; the cause was not looked into::
+
+    23:35:40  23:36:51   1 min 11 s  synth             passed
+    23:35:40  23:42:11   6 min 31 s  signoff-function  passed
+    23:36:51  23:40:57   4 min 06 s  scan              passed
+    23:40:57  00:16:24  35 min 27 s  place-narrow      passed
+    23:40:57  00:18:26  37 min 29 s  place             passed
+    00:16:24  00:17:39   1 min 15 s  early-narrow      passed
+    00:18:26  00:18:36   0 min 10 s  compare-pins-selftest  passed
+    00:18:26  00:19:27   1 min 01 s  check-floorplan   passed
+    00:18:26  00:20:14   1 min 48 s  early             passed
+
+(A run of commit 7ae90bf, "CI 5", was stopped after 12 minutes when commit
+27d1cba followed; it was not judged.)
+
 Not reached and not checked
 ---------------------------
 

@@ -33,4 +33,5 @@ trial, base              1f0b958  global route     -          -        -        
 trial, narrow            a7ffff1  global route     -          -        -          -         -     -            closure.rst (7 slew at global route)
 signoff 5, base          a7ffff1  whole sign-off   +0.634     0.000    -0.059     0         0     527,558      closure.rst (26 pass, 3 fail)
 signoff 5, narrow        a7ffff1  whole sign-off   +0.322     0.000    +0.037     0         0     526,520      closure.rst (29 pass, 1 fail)
+CI 6                     27d1cba  CI               -          -        -          -         -     -            ci_time.rst (44 min 35 s)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
