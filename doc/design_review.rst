@@ -208,23 +208,23 @@ Findings on the landed design
        slew repair sees the diodes, and slew is repaired again after the
        repair of what that route left (``flow/route_pre.tcl``,
        ``flow/route_antenna.tcl``). Global routing is resistance-aware.
-       In signoff 6 the misses are 27 pins (base, worst 0.976 ns) and 30
+       In signoff 6 the misses were 27 pins (base, worst 0.976 ns) and 30
        pins (narrow, worst 0.875 ns), all on nets routed round the middle
        macro row, which the global-route estimate reads 1.3 to 1.6 times
        below the extraction and which no repair before detailed routing
-       buffers along their detour. No capacitance pin is over. The repair
-       stage on the routed layout (``flow/eco.sh``, commit fe9bb2e, on by
-       default) extracts the layout as sign-off does and splits each net
-       over 0.70 ns with a buffer halfway along its route; on signoff 6's
-       narrow layout it left no pin over and a whole sign-off run of the
-       result passed (``runs/closure.rst``). Earlier attempts: a repair
-       stage that routed the whole layout again (worse in its trial), a 50%
-       slew margin (the resizer crashed), a 40% margin after antenna repair
-       and the sign-off wire resistance in the estimate. Open until a
-       ``make signoff`` with the stage passes; a row in
-       ``signoff/pending``.
-     - ``electrical`` at ss, tt and ff in the whole sign-off run (signoff 6),
-       and the repair trial's sign-off runs
+       buffers along their detour. The repair stage on the routed layout
+       (``flow/eco.sh``, on by default) extracts the layout as sign-off
+       does and splits each net over 0.70 ns with a buffer halfway along
+       its route, with a diode at each new buffer, and routes the changed
+       and the reset nets again incrementally; antennas are checked again
+       after it. In signoff 7 it split 19 nets (base) and 11 (narrow), and
+       ``electrical`` passed on both at ss, tt and ff with no slew,
+       capacitance or fanout pin over (worst slew an SRAM address pin,
+       0.293 and 0.297 ns). Earlier attempts: a repair stage that routed
+       the whole layout again (worse in its trial), a 50% slew margin (the
+       resizer crashed), a 40% margin after antenna repair and the
+       sign-off wire resistance in the estimate. Closed.
+     - ``electrical`` at ss, tt and ff in the whole sign-off run (signoff 7)
    * - C5
      - Five clock pins behind the ``take_clk`` gate reached 150.66 ps at tt
        against a limit of 150 ps.
@@ -234,8 +234,9 @@ Findings on the landed design
        other, and slow tree nets share their loads (C4). Signoff 4's five
        narrow pins (202.67 ps) were on one split buffer at the centre of
        four near pins and a fifth 440 um away. In signoff 5 both revisions
-       pass: worst 115.05 ps (base) and 127.59 ps (narrow) at tt.
-     - ``clocks`` (signoff 5)
+       pass: worst 115.05 ps (base) and 127.59 ps (narrow) at tt; in
+       signoff 7 109.87 ps and 122.05 ps.
+     - ``clocks`` (signoff 5, signoff 7)
    * - C6
      - The SRAM address and mask pins were timed at slews up to 0.75 ns,
        outside their view, which is characterized only to 0.04 ns.
@@ -245,23 +246,28 @@ Findings on the landed design
        ``set_max_transition`` on pins (STA-0100), so the sign-off command
        still holds them to the SDC's 0.75 ns and the project's own check
        holds them to 0.30 ns. Every SRAM timing figure in the documents is
-       marked as an estimate from a typical-only view.
-     - own SRAM pin check and ``electrical``
+       marked as an estimate from a typical-only view. In signoff 7 the
+       worst of the 170 pins is 0.284 ns (base) and 0.293 ns (narrow).
+     - own SRAM pin check and ``electrical`` (signoff 7)
    * - C7
      - The clk_pix tree is 7.65 ns deep at ss, 57% of the period.
      - moderate
      - The tree is buffered every 200 um instead of 100 um. On the routed
-       base of signoff 6 the mean insertion delay at ss is 6.06 ns (trunk
+       base of signoff 7 the mean insertion delay at ss is 6.07 ns (trunk
        of seven buffers 2.06 ns, 12.8 levels below it) against 7.57 ns and
-       20.3 levels in signoff 2; the narrow revision's is 5.45 ns (trunk of
-       six buffers 1.81 ns, 11.2 levels). The port registers of both pass
-       the sign-off limit of 500 ps (0.442 ns base, 0.344 ns narrow) since
+       20.3 levels in signoff 2; the narrow revision's is 5.46 ns (trunk of
+       six buffers 1.82 ns, 11.2 levels). The port registers of both pass
+       the sign-off limit of 500 ps (0.456 ns base, 0.343 ns narrow) since
        global routing routes the clock nets first (resistance-aware mode);
        in signoff 5 one tree net across the middle macro row, routed round
        through lower metal, took the base to 0.796 ns. The own clock
-       report's 300 ps is missed at ss on both (base west inputs +0.461 ns,
-       narrow +0.362 ns) and met at ff on both. Open.
-     - clock report at both corners (the depth lines), ``clocks`` (signoff 6)
+       report's 300 ps is missed at ss on both (base west inputs +0.470 ns,
+       east outputs -0.345 ns, north inputs +0.350 ns; narrow west inputs
+       +0.359 ns) and met at ff on both. The pixel input registers lie over
+       the west two thirds of the die at equal depth, and their branches'
+       wires differ (``runs/closure.rst``). Open, a known miss of release
+       1.0.
+     - clock report at both corners (the depth lines), ``clocks`` (signoff 7)
    * - C8
      - Seven mutants survived.
      - moderate

@@ -107,6 +107,33 @@ The straps were read from the routed base of run signoff 2. The narrow
 revision has the same straps, cut at its own east edge, which the pin
 comparison holds.
 
+The block has one supply pair: ``VDD`` feeds the standard cells and the
+SRAMs (their ``vccd1``), ``VSS`` is the common ground. Power and static
+drop of the signed-off layouts of the release build signoff 7 (sign-off's
+``power`` and ``ir`` checks: the bench's workload run, mode ``func``, at
+tt_025C_1v80, 13.333 ns and 20 ns clocks; the SRAMs' figures come from their
+typical-only Liberty and are estimates):
+
+===================================  =================  =================
+Figure                               Base               Narrow
+===================================  =================  =================
+Total, all on ``VDD`` (1.80 V)       94.28 mW           94.05 mW
+Current into ``VDD``                 52.4 mA            52.2 mA
+SRAM macros (estimate)               54.79 mW           54.79 mW
+Clock network                        17.76 mW           17.85 mW
+Registers                            16.17 mW           16.27 mW
+Combinational logic                  5.56 mW            5.13 mW
+Leakage, inside the rows above       0.117 mW           0.117 mW
+Static drop, ``VDD``                 0.035% (0.634 mV)  0.035% (0.634 mV)
+Static drop, ``VSS``                 0.034% (0.617 mV)  0.034% (0.617 mV)
+===================================  =================  =================
+
+The drop is computed with every met5 pin shape held at its ideal supply
+(70 ``VDD`` and 71 ``VSS`` shapes), so it is the block's own drop only; the
+chip's grid and bumps add theirs. The worst points are at ``u_mem_zone``
+(``VDD``) and ``u_mem_dist2`` (``VSS``). Switching activity comes from a
+simulation without cell delays, so glitch power is left out.
+
 Scan
 ----
 
@@ -204,7 +231,7 @@ the earliest and latest clock arrival at the registers as its clock tree path.
 
 Note that the models hold no on-chip variation. ``write_timing_model`` sets
 the SDC's derates aside, and the block's 5% derates move its port figures by
-up to 0.54 ns at ss, mostly over its 7 to 8 ns clock tree. Keep that margin
+up to 0.48 ns at ss, mostly over its 5 to 7 ns clock tree (signoff 7). Keep that margin
 at the top, or time the port paths flat.
 
 An output's capacitance in the model is the block's own net on that pin. The
@@ -226,49 +253,62 @@ the routed database and its SPEF. It fails where a setup, hold or clock
 arrival differs from flat timing without derates by more than 5 ps, or where
 a clock-to-output comes out more than 5 ps earlier or 100 ps later.
 
-The figures below come from the routed base of run signoff 2 (layout of
-commit 74d242f) with the parasitics that ``make handoff`` extracted from it.
-Setup and hold are the requirements at the pin, in ns from the clock's edge at
-the block's clock pin. The clock-to-output is at the SDC's load (10 fF, and
-20 fF on ``cap_valid``). Each corner has three columns: the model, flat
-timing without derates, and flat timing with the SDC's derates.
+The figures below come from the signed-off layouts of the release build
+signoff 7 (``make signoff`` in a fresh clone of commit 95f30d9, see the
+release notes), with the parasitics that ``make handoff`` extracted from
+them; ``make handoff`` passed every check of both revisions in that run (26
+figures of each model within tolerance of flat timing, each abstract's pins
+against its database, and the pin comparison of the final databases and of
+the abstracts: 463 signal pins, 141 supply shapes). Setup and hold are the
+requirements at the pin, in ns from the clock's edge at the block's clock
+pin. The clock-to-output is at the SDC's load (10 fF, and 20 fF on
+``cap_valid``). Each corner has three columns: the model, flat timing
+without derates, and flat timing with the SDC's derates. The earliest and
+latest arrivals are the clock insertion delay that the models give.
+
+Base revision:
 
 ======================================  ======  ======  =======  ======  ======  =======
 Figure (ns)                             ss      ss      ss       ff      ff      ff
                                         model   flat    derated  model   flat    derated
 ======================================  ======  ======  =======  ======  ======  =======
-``pix_in_data[0]`` setup, ``clk_pix``   -5.236  -5.236  -4.781   -2.151  -2.151  -1.981
-``pix_in_data[0]`` hold, ``clk_pix``     5.755   5.755   6.207    2.252   2.252   2.424
-``cap_ready`` setup, ``clk_pix``        -3.765  -3.765  -3.224   -1.667  -1.667  -1.469
-``cap_ready`` hold, ``clk_pix``          5.868   5.868   6.311    2.295   2.295   2.463
-``apb_pwdata[0]`` setup, ``clk_apb``     0.643   0.643   0.867    0.066   0.066   0.145
-``apb_pwdata[0]`` hold, ``clk_apb``      1.163   1.163   1.329    0.489   0.489   0.549
-``clk_pix`` to ``pix_out_data[0]``       8.475   8.448   8.870    3.197   3.183   3.342
-``clk_pix`` to ``cap_valid``             9.084   9.026   9.477    3.366   3.342   3.509
-``clk_apb`` to ``apb_prdata[0]``         3.675   3.657   3.840    1.257   1.249   1.311
-``clk_pix`` arrival, earliest            7.156   7.156   6.799    2.714   2.714   2.578
-``clk_pix`` arrival, latest (estimate)   8.067   8.067   8.470    3.065   3.065   3.218
-``clk_apb`` arrival, earliest            2.047   2.047   1.945    0.769   0.769   0.731
-``clk_apb`` arrival, latest              2.342   2.342   2.460    0.880   0.879   0.923
+``pix_in_data[0]`` setup, ``clk_pix``   -3.240  -3.240   -2.829  -1.445  -1.445   -1.294
+``pix_in_data[0]`` hold, ``clk_pix``     3.588   3.588    4.003   1.501   1.501    1.653
+``cap_ready`` setup, ``clk_pix``        -1.918  -1.918   -1.449  -0.909  -0.909   -0.735
+``cap_ready`` hold, ``clk_pix``          4.105   4.105    4.471   1.632   1.632    1.774
+``apb_pwdata[0]`` setup, ``clk_apb``     0.552   0.552    0.811   0.025   0.025    0.110
+``apb_pwdata[0]`` hold, ``clk_apb``      1.074   1.074    1.253   0.459   0.459    0.522
+``clk_pix`` to ``pix_out_data[0]``       6.987   6.970    7.319   2.618   2.605    2.735
+``clk_pix`` to ``cap_valid``             7.803   7.745    8.132   2.881   2.856    2.999
+``clk_apb`` to ``apb_prdata[0]``         3.813   3.796    3.986   1.301   1.287    1.351
+``clk_pix`` arrival, earliest            5.628   5.628    5.347   2.161   2.161    2.053
+``clk_pix`` arrival, latest (estimate)   6.846   6.846    7.188   2.611   2.611    2.741
+``clk_apb`` arrival, earliest            2.323   2.323    2.207   0.854   0.855    0.812
+``clk_apb`` arrival, latest              2.732   2.732    2.869   1.022   1.022    1.073
 ======================================  ======  ======  =======  ======  ======  =======
 
-On the final layouts of signoff 6 (both revisions, not signed off),
-``make handoff`` wrote every view of both revisions and passed all its
-checks: 26 figures of each revision's models within tolerance of flat
-timing, each abstract's pins against its database, and the pin comparison
-of the two final databases and of the two abstracts (463 signal pins and
-141 supply shapes). The clock insertion delay that the models give:
+Narrow revision:
 
-================================  =======================  =======================
-Clock insertion (ns), signoff 6   Base                     Narrow
-================================  =======================  =======================
-``clk_pix``, ss, min to max       5.628 to 6.839           5.096 to 5.805
-``clk_pix``, ff, min to max       2.161 to 2.607           1.915 to 2.223
-``clk_apb``, ss, min to max       2.324 to 2.733           2.554 to 2.699
-``clk_apb``, ff, min to max       0.855 to 1.023           0.940 to 1.017
-================================  =======================  =======================
+======================================  ======  ======  =======  ======  ======  =======
+Figure (ns)                             ss      ss      ss       ff      ff      ff
+                                        model   flat    derated  model   flat    derated
+======================================  ======  ======  =======  ======  ======  =======
+``pix_in_data[0]`` setup, ``clk_pix``   -3.035  -3.035   -2.669  -1.325  -1.325   -1.189
+``pix_in_data[0]`` hold, ``clk_pix``     3.564   3.564    3.925   1.433   1.433    1.569
+``cap_ready`` setup, ``clk_pix``        -0.865  -0.865   -0.385  -0.509  -0.509   -0.332
+``cap_ready`` hold, ``clk_pix``          3.621   3.621    3.964   1.469   1.469    1.598
+``apb_pwdata[0]`` setup, ``clk_apb``     0.175   0.175    0.409  -0.089  -0.089   -0.008
+``apb_pwdata[0]`` hold, ``clk_apb``      1.710   1.710    1.879   0.671   0.671    0.733
+``clk_pix`` to ``pix_out_data[0]``       6.614   6.585    6.914   2.468   2.455    2.578
+``clk_pix`` to ``cap_valid``             6.650   6.593    6.923   2.461   2.437    2.559
+``clk_apb`` to ``apb_prdata[0]``         4.046   4.029    4.231   1.387   1.376    1.445
+``clk_pix`` arrival, earliest            5.112   5.112    4.856   1.918   1.918    1.822
+``clk_pix`` arrival, latest (estimate)   5.816   5.816    6.107   2.227   2.227    2.338
+``clk_apb`` arrival, earliest            2.555   2.555    2.427   0.939   0.939    0.892
+``clk_apb`` arrival, latest              2.699   2.699    2.834   1.017   1.017    1.068
+======================================  ======  ======  =======  ======  ======  =======
 
-The base's ``clk_pix`` maximum is an SRAM clock pin (``u_mem_dist1``), the
-narrow revision's too (``u_mem_acc``); both are estimates. Every figure that rests on the
-SRAMs' typical-only view is an estimate. These views come from layouts that
-are not signed off (see the release notes), so use them for planning only.
+The latest ``clk_pix`` arrival is at an SRAM clock pin in both revisions
+(base: ``u_mem_dist1`` at both corners; narrow: ``u_mem_acc`` at ss,
+``u_mem_dist3`` at ff), so it is an estimate. Every figure that rests on the
+SRAMs' typical-only view is an estimate.

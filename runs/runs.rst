@@ -42,4 +42,6 @@ repair trial, narrow     fe9bb2e  whole sign-off   +0.329     0.000    +0.021   
 repair trial, base       521ab00  whole sign-off   +0.616     0.000    +0.037     0         0     523,860      closure.rst (29 pass, antenna fails)
 repair trial, base (b3)  6806d92  partial signoff  +0.616     0.000    +0.038     0         -     523,860      closure.rst (5 of 5 pass)
 repair trial, narrow n3  6806d92  partial signoff  +0.330     0.000    +0.021     0         -     -            closure.rst (5 of 5 pass)
+signoff 7, base          95f30d9  whole sign-off   +0.616     0.000    +0.038     0         0     523,905      closure.rst (SIGNOFF PASS, 29)
+signoff 7, narrow        95f30d9  whole sign-off   +0.330     0.000    +0.021     0         0     525,365      closure.rst (SIGNOFF PASS, 30)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
