@@ -73,9 +73,9 @@ Known misses
   up to +0.470 ns, east outputs -0.345 ns, north inputs +0.350 ns; narrow:
   west inputs +0.359 ns. It passes at ff on both, and sign-off's port skew
   limit of 0.5 ns passes at every corner. Cause: the pixel input registers
-  are placed over the west two thirds of the die and their leaves differ
-  by up to 0.86 ns of branch wire and load delay at equal depth
-  (``runs/closure.rst``). Three attempts have not closed it (delayed early
+  are placed over the west two thirds of the die at equal depth in the
+  tree, and the latest hang on its west branch, which crosses the middle
+  macro row southwards and back north (``runs/closure.rst``). Three attempts have not closed it (delayed early
   port leaves; the designed trunk with a level every 200 um; resistance-
   aware global routing). The port figures of the models carry the offsets.
 * SRAM timing rests on the macros' typical-corner view, derated by 10%.
