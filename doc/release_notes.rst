@@ -8,17 +8,25 @@ Release 1.0 is commit 95f30d9 as built and signed off by the release build
 "signoff 7": ``make signoff SIGNOFF_ARGS=--record`` from start to end in a
 fresh clone of that commit, beside the locked limits, with nothing run by
 hand (27 December 2026, 07:17 to 10:10 UTC; record in ``runs/closure.rst``).
-Later commits change only documents and run records.
+Later commits change only documents, run records and the two analysis
+scripts in ``runs/scripts``.
 
 Verdicts of the sign-off command in that run::
 
     SIGNOFF PASS garrya_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS garrya_hsu_narrow: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Both modes (``func``, ``shift``) at every corner. The pin comparison of the
-two final databases passed, and ``make handoff`` built every view of both
-revisions and passed its model check. ``make signoff`` exits with an error
-because one own check fails (the clock report at ss, under "Known misses").
+Both modes (``func``, ``shift``) at every corner. Run again on the same
+layouts with the release bars (``signoff run --release``, nothing may be
+open), after ``make signoff`` had ended::
+
+    SIGNOFF PASS garrya_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS garrya_hsu_narrow: 31 passed; not applicable: rebuilt, levels, faults
+
+In the release build the pin comparison of the two final databases passed,
+and ``make handoff`` built every view of both revisions and passed its model
+check. ``make signoff`` exits with an error because one own check fails (the
+clock report at ss, under "Known misses").
 
 Delivered
 ---------
