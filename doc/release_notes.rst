@@ -70,7 +70,7 @@ Pins compared                                 463 signal pins, 141        signof
                                               supply shapes
 Mutants, all / control                        93.3% / 85.0%               signoff 7 (mutants)
 Coverage, lines / branches                    98.97% / 98.21%             signoff 7 (coverage)
-CI time                                       42 min 14 s                 CI 7 (commit ab29e18)
+CI time                                       44 min 46 s                 CI 8 (commit 2374bf3)
 ============================================  ==========================  ==========================
 
 Known misses

@@ -204,6 +204,22 @@ The base placement took 35 min 05 s of it, the narrow's 34 min 06 s::
     06:25:48  06:26:53   1 min 05 s  check-floorplan   passed
     06:25:48  06:27:40   1 min 52 s  early             passed
 
+CI 8: a fresh clone of commit 2374bf3 (release 1.0's flow, signoff 7's
+records), run with an empty HOME, passed in 44 min 46 s; for its first 13
+minutes the two release-bar sign-off runs of signoff 7 (7 threads each)
+ran beside it. The base placement took 38 min 39 s, the narrow's
+36 min 11 s::
+
+    10:40:32  10:41:35   1 min 03 s  synth             passed
+    10:40:32  10:46:41   6 min 09 s  signoff-function  passed
+    10:41:35  10:44:48   3 min 13 s  scan              passed
+    10:44:48  11:20:59  36 min 11 s  place-narrow      passed
+    10:44:48  11:23:27  38 min 39 s  place             passed
+    11:20:59  11:22:24   1 min 25 s  early-narrow      passed
+    11:23:27  11:23:39   0 min 12 s  compare-pins-selftest  passed
+    11:23:27  11:24:37   1 min 10 s  check-floorplan   passed
+    11:23:27  11:25:18   1 min 51 s  early             passed
+
 Not reached and not checked
 ---------------------------
 

@@ -44,4 +44,5 @@ repair trial, base (b3)  6806d92  partial signoff  +0.616     0.000    +0.038   
 repair trial, narrow n3  6806d92  partial signoff  +0.330     0.000    +0.021     0         -     -            closure.rst (5 of 5 pass)
 signoff 7, base          95f30d9  whole sign-off   +0.616     0.000    +0.038     0         0     523,905      closure.rst (SIGNOFF PASS, 29)
 signoff 7, narrow        95f30d9  whole sign-off   +0.330     0.000    +0.021     0         0     525,365      closure.rst (SIGNOFF PASS, 30)
+CI 8                     2374bf3  CI               -          -        -          -         -     -            ci_time.rst (44 min 46 s)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
