@@ -10,6 +10,7 @@ proc hsu_center {box} {
 # Collect the register tree's leaf buffers below the trunk tap
 set leaves {}
 set nets [list [$block findNet $::hsu_trunk_tap]]
+if {[info exists ::hsu_trunk_taps]} { set nets [lmap name $::hsu_trunk_taps { $block findNet $name }] }
 while {[llength $nets]} {
   set next {}
   foreach net $nets {

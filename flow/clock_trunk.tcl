@@ -73,6 +73,57 @@ for {set i 0} {$i <= $segments} {incr i} {
 }
 set ::hsu_trunk_tap $net_name
 
+# Separate trees north and south of the middle row (off by default)
+# The tree builder balances one tree over the registers on both sides of the
+# middle macro row, and its west branch crosses the row twice: in signoff 7
+# the base's pixel input registers north of the row came 0.47 ns after the
+# register mean at ss. With HSU_CLOCK_SPLIT=1 the registers north of the
+# row's centre line take a tap of their own in the channel north of the
+# row, each side gets its own tree, and the builder balances the two.
+# Judged at global route only (runs/closure.rst), not yet signed off.
+if {[info exists ::env(HSU_CLOCK_SPLIT)] && $::env(HSU_CLOCK_SPLIT) eq "1"} {
+  set middle_top 0
+  set north_bottom 1e9
+  foreach {row names orient} $hsu::rows {
+    foreach name $names {
+      set box [[hsu::find_macro $name] getBBox]
+      if {$row eq "middle"} {
+        set middle_top [expr {max($middle_top, [$box yMax] / double($dbu))}]
+      } elseif {$row eq "north"} {
+        set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
+      }
+    }
+  }
+  set split_y [expr {($middle_bottom + $middle_top) / 2.0}]
+  set north_y [expr {($middle_top + $north_bottom) / 2.0}]
+  set north_pins {}
+  set south_pins {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [[$iterm getInst] getLocation] ix iy
+    set pin [get_pins [$iterm getName]]
+    if {$iy / double($dbu) > $split_y} { lappend north_pins $pin } else { lappend south_pins $pin }
+  }
+  if {![llength $north_pins] || ![llength $south_pins]} {
+    error "clock_trunk: split leaves [llength $north_pins] loads north and [llength $south_pins] south"
+  }
+  insert_buffer -buffer_cell $trunk_cell -net $net_name -load_pins $north_pins \
+    -location [list $tap_x $north_y] -buffer_name clk_pix_north -net_name clk_pix_north
+  insert_buffer -buffer_cell $trunk_cell -net $net_name -load_pins $south_pins \
+    -location [list $tap_x $tap_y] -buffer_name clk_pix_south -net_name clk_pix_south
+  set ::hsu_trunk_taps {}
+  foreach name {clk_pix_north clk_pix_south} {
+    foreach inst [$block getInsts] {
+      if {[string match $name* [$inst getName]]} {
+        lappend ::hsu_trunk_taps [[[$inst findITerm X] getNet] getName]
+      }
+    }
+  }
+  if {[llength $::hsu_trunk_taps] != 2} { error "clock_trunk: split taps not found" }
+  puts [format "clock_trunk: split at y %.0f: %d loads north (tap at %.0f, %.0f), %d south" \
+    $split_y [llength $north_pins] $tap_x $north_y [llength $south_pins]]
+}
+
 # Drive every clock gate's tree from its strongest size
 # The RTL instantiates sdlclkp_1. Its output runs to the root of its tree,
 # which the tree builder puts at the middle of the gate's registers: the

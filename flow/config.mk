@@ -102,6 +102,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and 7.7 ns of insertion delay at the slow corner; at 200 um, 12 levels and
 # 6.2 ns, with the same spread at the port registers.
 export CTS_BUF_DISTANCE = 200
+# Separate trees north and south of the middle macro row (clock_trunk.tcl);
+# off in release 1.0, judged at global route only.
+export HSU_CLOCK_SPLIT ?= 0
 export HSU_SDC_FILE = $(HSU_SDC)
 
 # ---------------------------------------------------------------- routing
