@@ -265,8 +265,12 @@ Findings on the landed design
        east outputs -0.345 ns, north inputs +0.350 ns; narrow west inputs
        +0.359 ns) and met at ff on both. The pixel input registers lie over
        the west two thirds of the die at equal depth, and their branches'
-       wires differ (``runs/closure.rst``). Open, a known miss of release
-       1.0.
+       wires differ: the tree's west branch crosses the middle row
+       southwards and back north (``runs/closure.rst``). Separate trees
+       north and south of the row (``HSU_CLOCK_SPLIT=1``, off by default)
+       cut the port register spread at a first global route of the base
+       from 0.374 to 0.207 ns; not yet routed or signed off. Open, a known
+       miss of release 1.0.
      - clock report at both corners (the depth lines), ``clocks`` (signoff 7)
    * - C8
      - Seven mutants survived.

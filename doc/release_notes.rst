@@ -8,8 +8,10 @@ Release 1.0 is commit 95f30d9 as built and signed off by the release build
 "signoff 7": ``make signoff SIGNOFF_ARGS=--record`` from start to end in a
 fresh clone of that commit, beside the locked limits, with nothing run by
 hand (27 December 2026, 07:17 to 10:10 UTC; record in ``runs/closure.rst``).
-Later commits change only documents, run records and the two analysis
-scripts in ``runs/scripts``.
+Later commits change only documents, run records, the analysis scripts
+in ``runs/scripts`` and one clock-tree setting that is off by default
+(``HSU_CLOCK_SPLIT``, commit ff0bd79; with it off, the clock-tree step
+writes the same database as signoff 7).
 
 Verdicts of the sign-off command in that run::
 
@@ -76,16 +78,21 @@ CI time                                       44 min 46 s                 CI 8 (
 Known misses
 ------------
 
-* Own clock report at ss: every port register is to be within 300 ps of
-  the register mean (the review's figure for finding C7). Base: west inputs
-  up to +0.470 ns, east outputs -0.345 ns, north inputs +0.350 ns; narrow:
-  west inputs +0.359 ns. It passes at ff on both, and sign-off's port skew
-  limit of 0.5 ns passes at every corner. Cause: the pixel input registers
-  are placed over the west two thirds of the die at equal depth in the
-  tree, and the latest hang on its west branch, which crosses the middle
-  macro row southwards and back north (``runs/closure.rst``). Three attempts have not closed it (delayed early
-  port leaves; the designed trunk with a level every 200 um; resistance-
-  aware global routing). The port figures of the models carry the offsets.
+* Own clock report at ss: every port register is to be within 300 ps of the
+  register mean (the review's figure for finding C7). Base: west inputs up
+  to +0.470 ns, east outputs -0.345 ns, north inputs +0.350 ns; narrow: west
+  inputs +0.359 ns. It passes at ff on both, and sign-off's port skew limit
+  of 0.5 ns passes at every corner. Cause: the pixel input registers are
+  placed over the west two thirds of the die at equal depth in the tree, and
+  the latest hang on its west branch, which crosses the middle macro row
+  southwards and back north (``runs/closure.rst``). Three attempts have not
+  closed it (delayed early port leaves; the designed trunk with a level
+  every 200 um; resistance-aware global routing). The port figures of the
+  models carry the offsets. A fourth, at the cause, came after the release
+  build: separate trees north and south of the middle row
+  (``HSU_CLOCK_SPLIT=1``, off by default) cut the port register spread at a
+  first global route of the base from 0.374 to 0.207 ns; it has not been
+  routed or signed off.
 * SRAM timing rests on the macros' typical-corner view, derated by 10%.
   Every SRAM timing figure, among them the latest ``clk_pix`` insertion
   delay, is an estimate.

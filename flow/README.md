@@ -39,7 +39,10 @@ side by side.
   `dout0` pins. `capture.tcl` alone serves the scan stage.
 - `clock_trunk.tcl` (PRE_CTS) takes the macros' clock pins off clk_pix,
   builds the trunk from the west pin to the corridor's centre, sizes the
-  clock gates up to `sdlclkp_4` and buffers clk_apb at its pin.
+  clock gates up to `sdlclkp_4` and buffers clk_apb at its pin. With
+  `HSU_CLOCK_SPLIT=1` (off by default; judged at global route only, see
+  `runs/closure.rst`) the registers north of the middle macro row get a
+  tap and a tree of their own, so that no branch crosses the row twice.
 - `clock_post.tcl` (POST_CTS) hangs each macro's clock pin on the nearest
   leaf of the register tree, moves tree buffers over 300 um from their
   loads midway back, gives tree nets over 0.40 ns at ss a copy of their
