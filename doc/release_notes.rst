@@ -72,7 +72,7 @@ Pins compared                                 463 signal pins, 141        signof
                                               supply shapes
 Mutants, all / control                        93.3% / 85.0%               signoff 7 (mutants)
 Coverage, lines / branches                    98.97% / 98.21%             signoff 7 (coverage)
-CI time                                       44 min 46 s                 CI 8 (commit 2374bf3)
+CI time                                       43 min 02 s                 CI 9 (commit ff0bd79)
 ============================================  ==========================  ==========================
 
 Known misses

@@ -220,6 +220,11 @@ ran beside it. The base placement took 38 min 39 s, the narrow's
     11:23:27  11:24:37   1 min 10 s  check-floorplan   passed
     11:23:27  11:25:18   1 min 51 s  early             passed
 
+CI 9: a fresh clone of commit ff0bd79 (the clock-tree setting
+``HSU_CLOCK_SPLIT``, off by default, which CI does not reach), run with an
+empty HOME and nothing beside it, passed in 43 min 02 s; the base placement
+took 36 min 11 s, the narrow's 34 min 27 s.
+
 Not reached and not checked
 ---------------------------
 

@@ -46,4 +46,5 @@ signoff 7, base          95f30d9  whole sign-off   +0.616     0.000    +0.038   
 signoff 7, narrow        95f30d9  whole sign-off   +0.330     0.000    +0.021     0         0     525,365      closure.rst (SIGNOFF PASS, 30)
 CI 8                     2374bf3  CI               -          -        -          -         -     -            ci_time.rst (44 min 46 s)
 exp13, base, split tree  ff0bd79  global route     +0.027     -        +0.105     -         -     -            closure.rst (probe, spread 0.207)
+CI 9                     ff0bd79  CI               -          -        -          -         -     -            ci_time.rst (43 min 02 s)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
