@@ -73,14 +73,14 @@ for {set i 0} {$i <= $segments} {incr i} {
 }
 set ::hsu_trunk_tap $net_name
 
-# Separate trees north and south of the middle row (off by default)
+# Separate trees north and south of the middle row (the base's default)
 # The tree builder balances one tree over the registers on both sides of the
 # middle macro row, and its west branch crosses the row twice: in signoff 7
 # the base's pixel input registers north of the row came 0.47 ns after the
 # register mean at ss. With HSU_CLOCK_SPLIT=1 the registers north of the
 # row's centre line take a tap of their own in the channel north of the
 # row, each side gets its own tree, and the builder balances the two.
-# Judged at global route only (runs/closure.rst), not yet signed off.
+# On for the base only (config.mk, runs/closure.rst).
 if {[info exists ::env(HSU_CLOCK_SPLIT)] && $::env(HSU_CLOCK_SPLIT) eq "1"} {
   set middle_top 0
   set north_bottom 1e9

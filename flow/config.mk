@@ -102,9 +102,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and 7.7 ns of insertion delay at the slow corner; at 200 um, 12 levels and
 # 6.2 ns, with the same spread at the port registers.
 export CTS_BUF_DISTANCE = 200
-# Separate trees north and south of the middle macro row (clock_trunk.tcl);
-# off in release 1.0, judged at global route only.
-export HSU_CLOCK_SPLIT ?= 0
+# Separate trees north and south of the middle macro row (clock_trunk.tcl),
+# on the base only. Off in release 1.0. On the base's placement of signoff 7
+# it took the port registers from +0.231 to +0.141 ns at worst (clock
+# report at the tree step); on the narrow one the two trees came out 1.17 ns
+# apart (east outputs +0.596 ns), and its tree without the split passes
+# there (+0.146 ns).
+export HSU_CLOCK_SPLIT ?= $(if $(filter base,$(FLOW_VARIANT)),1,0)
 export HSU_SDC_FILE = $(HSU_SDC)
 
 # ---------------------------------------------------------------- routing

@@ -1,7 +1,8 @@
-# Slew repair on the routed layout: split the listed nets and route them again
+# Slew and clock balance repair on the routed layout: split the listed nets,
+# move the listed clock pins, and route them again
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_DB) 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set out $::env(ECO_DIR)
@@ -54,7 +55,27 @@ proc hsu_eco_split {net location loads} {
   $diode setPlacementStatus PLACED
   [$diode findITerm DIODE] connect $dbnet
 }
-source $out/edits.tcl
+source $::env(ECO_EDITS)
+
+# Clock balance of the port registers (eco_clock_find.tcl): clock pins
+# hung on other nets of their tree, and leaves delayed by a clkbuf_16
+set clock_moves 0
+set clock_delays 0
+proc hsu_eco_clock_move {pin_name net_name} {
+  set iterm [$::block findITerm $pin_name]
+  set net [$::block findNet $net_name]
+  if {$iterm eq "NULL" || $net eq "NULL"} { error "eco_apply: clock move of $pin_name to $net_name: not found" }
+  $iterm disconnect
+  $iterm connect $net
+  incr ::clock_moves
+}
+proc hsu_eco_clock_delay {net_name} {
+  incr ::clock_delays
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $net_name] \
+    -buffer_name eco_clkdelay_$::clock_delays -net_name eco_clkdelay_net_$::clock_delays
+}
+source $::env(ECO_CLOCK_MOVES)
+puts "eco_apply: $clock_moves clock pins moved, $clock_delays leaves delayed"
 
 # Legalise the new buffers only
 foreach inst [$block getInsts] {
@@ -116,6 +137,17 @@ puts "eco_apply: $count buffers, $changed nets routed again"
 global_route -end_incremental -allow_congestion
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Repair the antennas that the new routes break, as the route step does
+# The clock balance trial on signoff 7's base (runs/closure.rst) left one
+# signal net over the met1 side-area ratio after the route above.
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas]
+  if {$antennas == 0} { break }
+  puts "eco_apply: round $round of antenna repair, $antennas nets over"
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
 
 # Fill, connect the supplies, check and save
 filler_placement $::env(FILL_CELLS)

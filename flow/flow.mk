@@ -95,21 +95,24 @@ route-narrow: $(HSU_RESULTS)/narrow/5_4_eco.odb
 $(HSU_RESULTS)/%/5_3_fillcell.odb: $(HSU_RESULTS)/%/4_cts.odb $(HSU_ROUTE_HOOKS)
 	$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$* do-route
 
-# Slew repair on the routed layout. The estimate from global routes reads
+# Slew and clock balance repair on the routed layout. The estimate from global routes reads
 # the nets that are routed round the middle macro row 1.3 to 1.6 times below
 # the extraction, and the repairs at global route leave some of them over
 # the limit. eco.sh extracts the slow corner as sign-off does, lists the
 # nets with a pin over ECO_SLEW_TARGET, and splits each with a buffer
-# halfway along its route (eco_find.tcl, eco_split.py, eco_apply.tcl). The
-# result goes over ORFS's copy of the routed layout (5_route.odb), which
+# halfway along its route (eco_find.tcl, eco_split.py, eco_apply.tcl). On
+# the same extraction it measures the port registers' clock arrivals and
+# hangs those far from the mean on other nets of their tree
+# (eco_clock_find.tcl). The result goes over ORFS's copy of the routed layout (5_route.odb), which
 # the finishing steps read. HSU_ECO=0 leaves the routed layout as it is.
 HSU_ECO ?= 1
 export ECO_SLEW_TARGET ?= 0.70
-HSU_ECO_FILES := $(addprefix $(HSU_FLOW_DIR)/,eco.sh eco_find.tcl eco_split.py eco_apply.tcl)
+HSU_ECO_FILES := $(addprefix $(HSU_FLOW_DIR)/,eco.sh eco_find.tcl eco_split.py eco_clock_find.tcl eco_apply.tcl)
 $(HSU_RESULTS)/%/5_4_eco.odb: $(HSU_RESULTS)/%/5_3_fillcell.odb $(HSU_ECO_FILES)
 	rm -f $@
 ifeq ($(HSU_ECO),1)
 	HSU_ORFS_CMD='$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$*' \
+	  HSU_SRAM_LIB_DIR=$(HSU_WORK)/sram/lib HSU_RCX_RULES=$(HSU_FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	  $(HSU_FLOW_DIR)/eco.sh $(HSU_RESULTS)/$* $(HSU_WORK)/eco/$*
 	cp $@ $(HSU_RESULTS)/$*/5_route.odb
 else
