@@ -5,10 +5,10 @@
 # extracts the layout as the final report does and measures each
 # register's clock arrival as the clock report does (rising edge, midway
 # between early and late). It moves the port registers that lie further
-# than ECO_CLOCK_TARGET from their clock's register mean (0.24 ns; the clock
+# than ECO_CLOCK_TARGET from their clock's register mean (0.27 ns; the clock
 # report's limit is 0.30):
 #  - first each such register alone, worst first, to a leaf net within
-#    ECO_CLOCK_REACH um whose registers arrive nearer the mean;
+#    ECO_CLOCK_REACH (60) um whose registers arrive nearer the mean;
 #  - then, for those left, a whole leaf whose port registers are all early
 #    gets a clkbuf_16 at its root.
 # Only leaf nets are touched, since each edit routes the nets that it
@@ -21,8 +21,13 @@
 # candidate, through buffers only, must end at the same clock gate or clock
 # port as the register's own. A move is taken when the estimate of the new
 # arrival lies within ECO_CLOCK_KEEP (0.20 ns) of the mean. Each net takes
-# at most ECO_CLOCK_PER_NET (3) new registers or buffers, and none with more
-# than ECO_CLOCK_NET_MAX (450) registers below it. It writes the moves to
+# at most ECO_CLOCK_PER_NET (3) new registers or buffers over all rounds,
+# and none with more than ECO_CLOCK_NET_MAX (450) registers below it. With
+# a target of 0.24 ns and a reach of 100 um, the trial on the base with
+# separate trees (runs/closure.rst) moved clk_apb registers that were
+# within the limit in every round, chasing a mean that the moves raised,
+# and leaves that took up to nine of them broke the clock pin slew limit
+# at tt (191.63 ps against 150). It writes the moves to
 # $ECO_DIR/clock_moves_ROUND.tcl (hsu_eco_clock_move PIN NET,
 # hsu_eco_clock_delay NET) and what it saw to $ECO_DIR/clock_moves_ROUND.rpt.
 # eco.sh runs it again on each round's result.
@@ -50,9 +55,9 @@ extract_parasitics -ext_model_file $::env(HSU_RCX_RULES)
 write_spef $::env(ECO_DIR)/clock_$eco_round.spef
 read_spef $::env(ECO_DIR)/clock_$eco_round.spef
 
-set eco_clock_target [expr {[info exists ::env(ECO_CLOCK_TARGET)] ? $::env(ECO_CLOCK_TARGET) : 0.24}]
+set eco_clock_target [expr {[info exists ::env(ECO_CLOCK_TARGET)] ? $::env(ECO_CLOCK_TARGET) : 0.27}]
 set eco_clock_keep [expr {[info exists ::env(ECO_CLOCK_KEEP)] ? $::env(ECO_CLOCK_KEEP) : 0.20}]
-set eco_clock_reach [expr {[info exists ::env(ECO_CLOCK_REACH)] ? $::env(ECO_CLOCK_REACH) : 100.0}]
+set eco_clock_reach [expr {[info exists ::env(ECO_CLOCK_REACH)] ? $::env(ECO_CLOCK_REACH) : 60.0}]
 set eco_clock_up [expr {[info exists ::env(ECO_CLOCK_UP)] ? $::env(ECO_CLOCK_UP) : 0}]
 set eco_clock_net_max [expr {[info exists ::env(ECO_CLOCK_NET_MAX)] ? $::env(ECO_CLOCK_NET_MAX) : 450}]
 set eco_clock_per_net [expr {[info exists ::env(ECO_CLOCK_PER_NET)] ? $::env(ECO_CLOCK_PER_NET) : 3}]
@@ -213,8 +218,15 @@ dict for {inst edge} $eco_ports {
 }
 
 # Single registers first, worst first, so that the farthest get the best
-# nets: these edits touch a leaf net or the net just above it only.
+# nets. The registers that earlier rounds moved onto a net count against it.
 set added {}
+for {set earlier 1} {$earlier < $eco_round} {incr earlier} {
+  set path $::env(ECO_DIR)/clock_moves_$earlier.tcl
+  if {![file exists $path]} { error "eco_clock_find: $path of round $earlier is missing" }
+  foreach line [split [string trim [exec cat $path]] \n] {
+    if {[lindex $line 0] eq "hsu_eco_clock_move"} { dict incr added [lindex $line 2] }
+  }
+}
 set singles {}
 set single_nets {}
 foreach item [lsort -real -decreasing -index 0 $over] {

@@ -14,7 +14,7 @@ side by side.
 | Placement | `place`, `place-narrow` | each revision's frozen outline, from that netlist, through detailed placement, with a timing report and a picture |
 | Clock tree | `cts`, `cts-narrow` | the designed clk_pix trunk, clock gates sized up and clk_apb buffered at its pin, the tree builder with a buffer every 200 um, far tree buffers moved back and slow tree nets shared with copies of their drivers, macro clocks on the register tree, constraints read again, long nets buffered and repair |
 | Routing | `route`, `route-narrow` | a first global route and antenna repair, the global route, the stock repair, antenna repair of what is left and slew repair again, detailed route, antenna repair again and filler cells |
-| Repair stage | (part of `route`) | `eco.sh` splits the nets whose extracted slew at ss is over 0.70 ns with a buffer halfway along their route, and routes them again (on by default; `HSU_ECO=0` leaves the routed layout) |
+| Repair stage | (part of `route`) | `eco.sh` splits the nets whose extracted slew at ss is over 0.70 ns with a buffer halfway along their route, moves port registers far from the clock mean onto nearby leaf nets, and routes them again (on by default; `HSU_ECO=0` leaves the routed layout) |
 | Finish | `final`, `final-narrow` | final report, `6_final.odb`, `6_final.v`, `6_final.spef` and the GDS |
 | Pictures | `pictures` | the congestion map and routed layout that the final report draws, scaled into `runs/pictures` with ImageMagick |
 | Checks | `check-floorplan`, `own-checks`, `compare-pins` | the floorplan check on both placed databases, the own checks of each routed revision (below), the pin comparison of the two |
@@ -40,9 +40,10 @@ side by side.
 - `clock_trunk.tcl` (PRE_CTS) takes the macros' clock pins off clk_pix,
   builds the trunk from the west pin to the corridor's centre, sizes the
   clock gates up to `sdlclkp_4` and buffers clk_apb at its pin. With
-  `HSU_CLOCK_SPLIT=1` (off by default; judged at global route only, see
-  `runs/closure.rst`) the registers north of the middle macro row get a
-  tap and a tree of their own, so that no branch crosses the row twice.
+  `HSU_CLOCK_SPLIT=1` (the base's default; 0 for the narrow revision, see
+  `config.mk` and `runs/closure.rst`) the registers north of the middle
+  macro row get a tap and a tree of their own, so that no branch crosses
+  the row twice.
 - `clock_post.tcl` (POST_CTS) hangs each macro's clock pin on the nearest
   leaf of the register tree, moves tree buffers over 300 um from their
   loads midway back, gives tree nets over 0.40 ns at ss a copy of their
@@ -70,7 +71,20 @@ side by side.
   buffers, drops the wires of every net whose pins changed and of every
   net with a flop's reset pin, and routes them again incrementally. A pin
   without access point (DRT-1231) on an untouched net adds that net to the
-  rerouted ones, up to four tries.
+  rerouted ones, up to four tries. Antennas that the new routes break are
+  repaired and routed again (up to three rounds).
+- In the same stage, `eco_clock_find.tcl` measures every register's clock
+  arrival at ss in a session with only that corner, on the layout
+  extracted as the final report does (the parasitics that the clock report
+  reads). Each port register over `ECO_CLOCK_TARGET` (0.27 ns) from its
+  clock's register mean moves to a leaf net of its own ungated tree within
+  `ECO_CLOCK_REACH` (60 um) whose registers arrive nearer the mean, at
+  most three to a net; a leaf whose port registers are all early gets a
+  `clkbuf_16` at its root. `eco_apply.tcl` makes the moves with the slew
+  splits, and `eco.sh` measures and moves again on the result, up to
+  `ECO_CLOCK_ROUNDS` (3) rounds. Only leaf nets are touched: moves up the
+  tree (`ECO_CLOCK_UP=1`) rerouted upper clock nets up to 0.44 ns slower in
+  a trial (`runs/closure.rst`).
 
 ## Own checks
 
