@@ -225,12 +225,39 @@ CI 9: a fresh clone of commit ff0bd79 (the clock-tree setting
 empty HOME and nothing beside it, passed in 43 min 02 s; the base placement
 took 36 min 11 s, the narrow's 34 min 27 s.
 
+CI 10: a fresh clone of commit f48391f (the clock balance stage of the
+routed layout and separate trees for the base; CI reaches neither), run
+with an empty HOME, passed in 25 min 27 s. It ran on this session's
+machine beside the release build signoff 8, which placed both revisions
+at the same time (7 threads each), with CI's processes at nice 10. The
+placements took 21 min 13 s (base) and 20 min 22 s (narrow), against 36
+to 39 minutes in CI 8 and CI 9 with the same settings; the cause of the
+difference was not looked into (the machines' loads and clock rates were
+not recorded). Commit 2938394 after it changes only the clock balance
+search and documents::
+
+    16:11:00  16:11:00   0 min 00 s  fourstate-bad     passed
+    16:11:00  16:11:03   0 min 03 s  model-test        passed
+    16:11:00  16:11:42   0 min 42 s  synth             passed
+    16:11:00  16:17:37   6 min 37 s  signoff-function  passed
+    16:11:42  16:11:52   0 min 10 s  fourstate         passed
+    16:11:42  16:13:52   2 min 10 s  scan              passed
+    16:13:52  16:15:44   1 min 52 s  scan-sim          passed
+    16:13:52  16:16:43   2 min 51 s  scan-sim-bad      passed
+    16:13:52  16:34:14  20 min 22 s  place-narrow      passed
+    16:13:52  16:35:05  21 min 13 s  place             passed
+    16:34:14  16:35:14   1 min 00 s  early-narrow      passed
+    16:35:05  16:35:12   0 min 07 s  compare-pins-selftest  passed
+    16:35:05  16:35:48   0 min 43 s  check-floorplan   passed
+    16:35:05  16:36:26   1 min 21 s  early             passed
+
 Not reached and not checked
 ---------------------------
 
 The 20-minute aim is not reached. The base placement alone took 33 to 37
-minutes on this machine, so CI cannot end before about 39 minutes while it
-places both revisions with the present settings. Reaching the aim needs a
+minutes in CI 2 to CI 9 and 21 minutes in CI 10, so CI cannot end much
+before 25 minutes while it places both revisions with the present
+settings. Reaching the aim needs a
 faster global placement or less placement in CI, which is a decision on the
 design or on the CI content.
 

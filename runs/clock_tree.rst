@@ -116,5 +116,8 @@ Sign-off holds every register clock pin to 150 ps at tt. The tree is built
 to 135 ps there, a 10% margin. On the layout of signoff 2 the routed pins
 reached 1.55 times their tt slew at ss (0.234 ns against 150.66 ps), so
 the flow splits a register clock pin off onto its own ``clkbuf_8`` where it
-exceeds 0.19 ns at ss on the placement estimate (``clock_post.tcl``) and
-0.21 ns on the extracted routed layout (``eco.tcl``).
+exceeds 0.19 ns at ss on the placement estimate (``clock_post.tcl``). The
+first repair stage on the routed layout (``eco.tcl``, replaced by
+``eco.sh`` in commit fe9bb2e) also split pins over 0.21 ns there; the
+present stage splits no clock pin, and its clock moves go only to leaves
+within 60 um, at most three to a net.

@@ -53,4 +53,5 @@ exp15, base (trial)      6fb114e+ partial signoff  +0.557     0.000    +0.043   
 exp15, narrow (trial)    6fb114e+ partial signoff  +0.310     0.000    -0.040     0         -     -            closure.rst (hold fails)
 exp16, narrow (trial)    6fb114e+ partial signoff  +0.330     0.000    +0.021     0         -     -            closure.rst (4 of 4, clock pass)
 exp17, base, split tree  f48391f  partial signoff  +0.314     0.000    +0.089     0         -     -            closure.rst (clocks fail)
+CI 10                    f48391f  CI               -          -        -          -         -     -            ci_time.rst (25 min 27 s)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
