@@ -217,14 +217,15 @@ Findings on the landed design
        does and splits each net over 0.70 ns with a buffer halfway along
        its route, with a diode at each new buffer, and routes the changed
        and the reset nets again incrementally; antennas are checked again
-       after it. In signoff 7 it split 19 nets (base) and 11 (narrow), and
+       after it, and repaired where the new routes break one. In signoff 7
+       it split 19 nets (base) and 11 (narrow); in signoff 8, 8 and 11, and
        ``electrical`` passed on both at ss, tt and ff with no slew,
        capacitance or fanout pin over (worst slew an SRAM address pin,
-       0.293 and 0.297 ns). Earlier attempts: a repair stage that routed
+       0.298 and 0.297 ns). Earlier attempts: a repair stage that routed
        the whole layout again (worse in its trial), a 50% slew margin (the
        resizer crashed), a 40% margin after antenna repair and the
        sign-off wire resistance in the estimate. Closed.
-     - ``electrical`` at ss, tt and ff in the whole sign-off run (signoff 7)
+     - ``electrical`` at ss, tt and ff in the whole sign-off run (signoff 7, signoff 8)
    * - C5
      - Five clock pins behind the ``take_clk`` gate reached 150.66 ps at tt
        against a limit of 150 ps.
@@ -235,8 +236,11 @@ Findings on the landed design
        narrow pins (202.67 ps) were on one split buffer at the centre of
        four near pins and a fifth 440 um away. In signoff 5 both revisions
        pass: worst 115.05 ps (base) and 127.59 ps (narrow) at tt; in
-       signoff 7 109.87 ps and 122.05 ps.
-     - ``clocks`` (signoff 5, signoff 7)
+       signoff 7 109.87 ps and 122.05 ps, in signoff 8 108.51 ps and 122.05
+       ps. The repair stage's clock moves go only to leaves within 60 um,
+       at most three to a net: a trial that moved up to nine registers from
+       100 um onto a leaf reached 191.63 ps (``runs/closure.rst``).
+     - ``clocks`` (signoff 5, signoff 7, signoff 8)
    * - C6
      - The SRAM address and mask pins were timed at slews up to 0.75 ns,
        outside their view, which is characterized only to 0.04 ns.
@@ -247,31 +251,30 @@ Findings on the landed design
        still holds them to the SDC's 0.75 ns and the project's own check
        holds them to 0.30 ns. Every SRAM timing figure in the documents is
        marked as an estimate from a typical-only view. In signoff 7 the
-       worst of the 170 pins is 0.284 ns (base) and 0.293 ns (narrow).
-     - own SRAM pin check and ``electrical`` (signoff 7)
+       worst of the 170 pins is 0.284 ns (base) and 0.293 ns (narrow); in
+       signoff 8, 0.281 ns and 0.293 ns.
+     - own SRAM pin check and ``electrical`` (signoff 7, signoff 8)
    * - C7
      - The clk_pix tree is 7.65 ns deep at ss, 57% of the period.
      - moderate
      - The tree is buffered every 200 um instead of 100 um. On the routed
-       base of signoff 7 the mean insertion delay at ss is 6.07 ns (trunk
-       of seven buffers 2.06 ns, 12.8 levels below it) against 7.57 ns and
+       base of signoff 8 the mean insertion delay at ss is 5.65 ns (trunk
+       of seven buffers 1.81 ns, 12.7 levels below it) against 7.57 ns and
        20.3 levels in signoff 2; the narrow revision's is 5.46 ns (trunk of
-       six buffers 1.82 ns, 11.2 levels). The port registers of both pass
-       the sign-off limit of 500 ps (0.456 ns base, 0.343 ns narrow) since
-       global routing routes the clock nets first (resistance-aware mode);
-       in signoff 5 one tree net across the middle macro row, routed round
-       through lower metal, took the base to 0.796 ns. The own clock
-       report's 300 ps is missed at ss on both (base west inputs +0.470 ns,
-       east outputs -0.345 ns, north inputs +0.350 ns; narrow west inputs
-       +0.359 ns) and met at ff on both. The pixel input registers lie over
-       the west two thirds of the die at equal depth, and their branches'
-       wires differ: the tree's west branch crosses the middle row
-       southwards and back north (``runs/closure.rst``). Separate trees
-       north and south of the row (``HSU_CLOCK_SPLIT=1``, off by default)
-       cut the port register spread at a first global route of the base
-       from 0.374 to 0.207 ns; not yet routed or signed off. Open, a known
-       miss of release 1.0.
-     - clock report at both corners (the depth lines), ``clocks`` (signoff 7)
+       six buffers 1.82 ns, 11.2 levels). In signoff 7 the own clock
+       report's 300 ps was missed at ss (base west inputs +0.470 ns, narrow
+       +0.359 ns): the base's west branch crossed the middle macro row
+       southwards and back north, and the routed arrivals moved by up to
+       0.4 ns against the tree step's estimate. The base now builds its
+       trees north and south of the row apart (``HSU_CLOCK_SPLIT``, base
+       only), and the repair stage on the routed layout moves any port
+       register over 0.27 ns from the mean to a leaf within 60 um (one
+       register of the narrow revision in signoff 8). In signoff 8 every
+       port register lies within 300 ps of the mean at ss and ff (worst
+       -0.245 ns base, +0.227 ns narrow), and sign-off's port skew is 0.127
+       ns (base) and 0.177 ns (narrow). Trials that failed (moves up the
+       tree, a 0.24 ns target) are in ``runs/closure.rst``.
+     - clock report at both corners (the depth lines), ``clocks`` (signoff 8)
    * - C8
      - Seven mutants survived.
      - moderate

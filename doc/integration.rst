@@ -109,7 +109,7 @@ comparison holds.
 
 The block has one supply pair: ``VDD`` feeds the standard cells and the
 SRAMs (their ``vccd1``), ``VSS`` is the common ground. Power and static
-drop of the signed-off layouts of the release build signoff 7 (sign-off's
+drop of the signed-off layouts of the release build signoff 8 (sign-off's
 ``power`` and ``ir`` checks: the bench's workload run, mode ``func``, at
 tt_025C_1v80, 13.333 ns and 20 ns clocks; the SRAMs' figures come from their
 typical-only Liberty and are estimates):
@@ -117,12 +117,12 @@ typical-only Liberty and are estimates):
 ===================================  =================  =================
 Figure                               Base               Narrow
 ===================================  =================  =================
-Total, all on ``VDD`` (1.80 V)       94.28 mW           94.05 mW
-Current into ``VDD``                 52.4 mA            52.2 mA
+Total, all on ``VDD`` (1.80 V)       92.47 mW           94.05 mW
+Current into ``VDD``                 51.4 mA            52.2 mA
 SRAM macros (estimate)               54.79 mW           54.79 mW
-Clock network                        17.76 mW           17.85 mW
-Registers                            16.17 mW           16.27 mW
-Combinational logic                  5.56 mW            5.13 mW
+Clock network                        16.01 mW           17.85 mW
+Registers                            16.16 mW           16.27 mW
+Combinational logic                  5.50 mW            5.13 mW
 Leakage, inside the rows above       0.117 mW           0.117 mW
 Static drop, ``VDD``                 0.035% (0.634 mV)  0.035% (0.634 mV)
 Static drop, ``VSS``                 0.034% (0.617 mV)  0.034% (0.617 mV)
@@ -231,7 +231,7 @@ the earliest and latest clock arrival at the registers as its clock tree path.
 
 Note that the models hold no on-chip variation. ``write_timing_model`` sets
 the SDC's derates aside, and the block's 5% derates move its port figures by
-up to 0.48 ns at ss, mostly over its 5 to 7 ns clock tree (signoff 7). Keep that margin
+up to 0.48 ns at ss, mostly over its 5 to 6 ns clock tree (signoff 8). Keep that margin
 at the top, or time the port paths flat.
 
 An output's capacitance in the model is the block's own net on that pin. The
@@ -254,9 +254,10 @@ arrival differs from flat timing without derates by more than 5 ps, or where
 a clock-to-output comes out more than 5 ps earlier or 100 ps later.
 
 The figures below come from the signed-off layouts of the release build
-signoff 7 (``make signoff`` in a fresh clone of commit 95f30d9, see the
+signoff 8 (``make signoff`` in a fresh clone of commit 2938394, see the
 release notes), with the parasitics that ``make handoff`` extracted from
-them; ``make handoff`` passed every check of both revisions in that run (26
+them, printed by ``runs/scripts/integration_tables.py`` from its check;
+``make handoff`` passed every check of both revisions in that run (26
 figures of each model within tolerance of flat timing, each abstract's pins
 against its database, and the pin comparison of the final databases and of
 the abstracts: 463 signal pins, 141 supply shapes). Setup and hold are the
@@ -272,19 +273,19 @@ Base revision:
 Figure (ns)                             ss      ss      ss       ff      ff      ff
                                         model   flat    derated  model   flat    derated
 ======================================  ======  ======  =======  ======  ======  =======
-``pix_in_data[0]`` setup, ``clk_pix``   -3.240  -3.240   -2.829  -1.445  -1.445   -1.294
-``pix_in_data[0]`` hold, ``clk_pix``     3.588   3.588    4.003   1.501   1.501    1.653
-``cap_ready`` setup, ``clk_pix``        -1.918  -1.918   -1.449  -0.909  -0.909   -0.735
-``cap_ready`` hold, ``clk_pix``          4.105   4.105    4.471   1.632   1.632    1.774
-``apb_pwdata[0]`` setup, ``clk_apb``     0.552   0.552    0.811   0.025   0.025    0.110
-``apb_pwdata[0]`` hold, ``clk_apb``      1.074   1.074    1.253   0.459   0.459    0.522
-``clk_pix`` to ``pix_out_data[0]``       6.987   6.970    7.319   2.618   2.605    2.735
-``clk_pix`` to ``cap_valid``             7.803   7.745    8.132   2.881   2.856    2.999
-``clk_apb`` to ``apb_prdata[0]``         3.813   3.796    3.986   1.301   1.287    1.351
-``clk_pix`` arrival, earliest            5.628   5.628    5.347   2.161   2.161    2.053
-``clk_pix`` arrival, latest (estimate)   6.846   6.846    7.188   2.611   2.611    2.741
-``clk_apb`` arrival, earliest            2.323   2.323    2.207   0.854   0.855    0.812
-``clk_apb`` arrival, latest              2.732   2.732    2.869   1.022   1.022    1.073
+``pix_in_data[0]`` setup, ``clk_pix``   -3.971  -3.971   -3.657  -1.650  -1.650   -1.530
+``pix_in_data[0]`` hold, ``clk_pix``     4.263   4.263    4.583   1.707   1.707    1.829
+``cap_ready`` setup, ``clk_pix``        -1.258  -1.258   -0.789  -0.675  -0.675   -0.505
+``cap_ready`` hold, ``clk_pix``          3.747   3.747    4.095   1.518   1.518    1.655
+``apb_pwdata[0]`` setup, ``clk_apb``     0.579   0.579    0.840   0.024   0.024    0.109
+``apb_pwdata[0]`` hold, ``clk_apb``      1.058   1.058    1.241   0.451   0.452    0.515
+``clk_pix`` to ``pix_out_data[0]``       6.737   6.720    7.056   2.535   2.522    2.648
+``clk_pix`` to ``cap_valid``             7.472   7.413    7.784   2.761   2.737    2.874
+``clk_apb`` to ``apb_prdata[0]``         3.826   3.809    3.999   1.305   1.291    1.355
+``clk_pix`` arrival, earliest            5.418   5.418    5.147   2.050   2.050    1.948
+``clk_pix`` arrival, latest (estimate)   5.959   5.960    6.258   2.290   2.290    2.405
+``clk_apb`` arrival, earliest            2.335   2.335    2.219   0.860   0.860    0.817
+``clk_apb`` arrival, latest              2.748   2.748    2.885   1.021   1.021    1.072
 ======================================  ======  ======  =======  ======  ======  =======
 
 Narrow revision:
@@ -297,18 +298,18 @@ Figure (ns)                             ss      ss      ss       ff      ff     
 ``pix_in_data[0]`` hold, ``clk_pix``     3.564   3.564    3.925   1.433   1.433    1.569
 ``cap_ready`` setup, ``clk_pix``        -0.865  -0.865   -0.385  -0.509  -0.509   -0.332
 ``cap_ready`` hold, ``clk_pix``          3.621   3.621    3.964   1.469   1.469    1.598
-``apb_pwdata[0]`` setup, ``clk_apb``     0.175   0.175    0.409  -0.089  -0.089   -0.008
-``apb_pwdata[0]`` hold, ``clk_apb``      1.710   1.710    1.879   0.671   0.671    0.733
+``apb_pwdata[0]`` setup, ``clk_apb``     0.176   0.176    0.410  -0.089  -0.089   -0.008
+``apb_pwdata[0]`` hold, ``clk_apb``      1.709   1.709    1.878   0.670   0.670    0.732
 ``clk_pix`` to ``pix_out_data[0]``       6.614   6.585    6.914   2.468   2.455    2.578
 ``clk_pix`` to ``cap_valid``             6.650   6.593    6.923   2.461   2.437    2.559
-``clk_apb`` to ``apb_prdata[0]``         4.046   4.029    4.231   1.387   1.376    1.445
+``clk_apb`` to ``apb_prdata[0]``         4.045   4.028    4.230   1.386   1.376    1.444
 ``clk_pix`` arrival, earliest            5.112   5.112    4.856   1.918   1.918    1.822
 ``clk_pix`` arrival, latest (estimate)   5.816   5.816    6.107   2.227   2.227    2.338
-``clk_apb`` arrival, earliest            2.555   2.555    2.427   0.939   0.939    0.892
-``clk_apb`` arrival, latest              2.699   2.699    2.834   1.017   1.017    1.068
+``clk_apb`` arrival, earliest            2.554   2.554    2.426   0.939   0.939    0.892
+``clk_apb`` arrival, latest              2.698   2.698    2.833   1.017   1.017    1.068
 ======================================  ======  ======  =======  ======  ======  =======
 
 The latest ``clk_pix`` arrival is at an SRAM clock pin in both revisions
-(base: ``u_mem_dist1`` at both corners; narrow: ``u_mem_acc`` at ss,
-``u_mem_dist3`` at ff), so it is an estimate. Every figure that rests on the
+(base: ``u_mem_dist1`` at ss, ``u_mem_dist3`` at ff; narrow: ``u_mem_acc``
+at ss, ``u_mem_dist3`` at ff), so it is an estimate. Every figure that rests on the
 SRAMs' typical-only view is an estimate.

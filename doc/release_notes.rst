@@ -1,8 +1,117 @@
 Release notes
 =============
 
-Release 1.0
+Release 1.1
 -----------
+
+Release 1.1 is commit 2938394 as built and signed off by the release build
+"signoff 8": ``make signoff SIGNOFF_ARGS=--record`` from start to end in a
+fresh clone of that commit, beside the locked limits, with nothing run by
+hand (27 December 2026, 16:26 to 18:16 UTC; record in
+``runs/closure.rst``). Later commits change only documents, run records
+and the analysis scripts in ``runs/scripts``.
+
+Verdicts of the sign-off command in that run::
+
+    SIGNOFF PASS garrya_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS garrya_hsu_narrow: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Both modes (``func``, ``shift``) at every corner. In the same run every
+own check passed on both revisions (among them the clock report at ss and
+ff, which release 1.0 missed at ss), the pin comparison of the two final
+databases passed, and ``make handoff`` built every view of both revisions
+and passed its model check, so ``make signoff`` ended without error.
+
+Changes from release 1.0 (the RTL, the netlist flow and the constraints
+are unchanged):
+
+* The base builds its clock trees north and south of the middle macro row
+  apart (``HSU_CLOCK_SPLIT``, on for the base only). Its ``clk_pix``
+  registers' arrivals at ss spread over 0.531 ns (1.122 ns in release 1.0)
+  and the mean insertion delay is 5.65 ns (6.07 ns).
+* The repair stage on the routed layout also measures every register's
+  clock arrival at ss and moves any port register over 0.27 ns from the
+  mean to a leaf within 60 um (``flow/eco_clock_find.tcl``), and repairs
+  antennas that its new routes break. In signoff 8 it moved one register
+  of the narrow revision and none of the base, and repaired 3 antenna nets
+  on the base.
+* Figures that moved: base setup +0.616 -> +0.314 ns, hold +0.038 ->
+  +0.089 ns, port skew at ss 0.456 -> 0.127 ns, power 94.28 -> 92.47 mW.
+  The narrow revision keeps release 1.0's setup, hold, power and cell
+  area; its port skew at ss fell from 0.343 to 0.177 ns with the one move.
+
+Delivered
+---------
+
+=====================================  ==========================================================
+Item                                   Where
+=====================================  ==========================================================
+RTL, frozen with one reviewed change   ``rtl/``, file list in ``design.json``
+Specification, interface, review       ``doc/``
+Testbench and reference models         ``tb/``, ``model/``
+Constraints of both modes              ``constraints/func.sdc``, ``constraints/shift.sdc``
+Flow of both revisions, own checks     ``flow/``
+Sign-off configurations                ``signoff/garrya_hsu.toml``, ``signoff/garrya_hsu_narrow.toml``
+Views of each revision                 ``make handoff`` (GDS, LEF abstract, Liberty at ss and ff,
+                                       netlist, SPEF at three corners, SDC, pin order), not committed
+Integration notes                      ``doc/integration.rst`` (outlines, pins, straps, power, IR
+                                       drop, clock insertion, port figures of both revisions)
+Run records                            ``runs/``
+=====================================  ==========================================================
+
+Figures
+-------
+
+============================================  ==========================  ==========================
+Figure                                        Value                       Run
+============================================  ==========================  ==========================
+Bench runs passing                            16 of 16 items              signoff 8 (bench)
+Throughput, latency, update                   4.0 pixels/clock, 9         signoff 8 (bench)
+                                              clocks, 10,799 clocks
+Cells after synthesis                         39,765                      signoff 8 (size)
+Utilization, base / narrow                    41.87% / 47.85%             signoff 8 (floorplan check)
+Setup / hold, routed, base                    +0.314 / +0.089 ns          signoff 8 (slack)
+Setup / hold, routed, narrow                  +0.330 / +0.021 ns          signoff 8 (slack)
+Port skew at ss, base / narrow                0.127 / 0.177 ns            signoff 8 (clocks)
+Own clock report, worst port register, ss     -0.245 / +0.227 ns          signoff 8 (own clock report)
+Clock pin slew at tt, base / narrow           108.51 / 122.05 ps          signoff 8 (clocks)
+Slew and capacitance pins over                none                        signoff 8 (electrical)
+IR drop, DRC, LVS, antenna                    0.035%, clean, clean,       signoff 8 (both revisions)
+                                              clean
+Power, base / narrow                          92.47 / 94.05 mW            signoff 8 (power)
+Pins compared                                 463 signal pins, 141        signoff 8 (compare_pins)
+                                              supply shapes
+Mutants, all / control                        93.3% / 85.0%               signoff 8 (mutants)
+Coverage, lines / branches                    98.97% / 98.21%             signoff 8 (coverage)
+CI time                                       25 min 27 s                 CI 10 (commit f48391f)
+============================================  ==========================  ==========================
+
+Known misses
+------------
+
+* SRAM timing rests on the macros' typical-corner view, derated by 10%.
+  Every SRAM timing figure, among them the latest ``clk_pix`` insertion
+  delay, is an estimate.
+* CI takes 25 to 45 minutes, against an aim of 20; global placement of the
+  two revisions dominates (``runs/ci_time.rst``).
+* Five mutant survivors are argued equivalent and still count against the
+  mutant scores (``runs/mutants.rst``).
+
+Not run
+-------
+
+* The release bars (``signoff run --release``) were run on release 1.0's
+  layouts only; release 1.1's layouts were judged by ``make signoff`` with
+  ``--record``, whose ``record`` item compares nothing on a first write.
+* Density is not checked by sign-off's DRC ("density was not checked" in
+  its notes); the SRAM macros are black boxes in DRC and LVS (the kit's).
+* IR drop is static, with every met5 pin at its ideal supply; the chip's
+  grid and bumps are not modelled.
+* The SRAMs' setup, hold and clock-to-output at the slow and fast corners
+  are not characterized; the typical view stands in for both.
+
+Release 1.0 (superseded)
+------------------------
 
 Release 1.0 is commit 95f30d9 as built and signed off by the release build
 "signoff 7": ``make signoff SIGNOFF_ARGS=--record`` from start to end in a
@@ -30,8 +139,8 @@ and ``make handoff`` built every view of both revisions and passed its model
 check. ``make signoff`` exits with an error because one own check fails (the
 clock report at ss, under "Known misses").
 
-Delivered
----------
+Delivered (1.0)
+~~~~~~~~~~~~~~~
 
 =====================================  ==========================================================
 Item                                   Where
@@ -49,8 +158,8 @@ Integration notes                      ``doc/integration.rst`` (outlines, pins, 
 Run records                            ``runs/``
 =====================================  ==========================================================
 
-Figures
--------
+Figures (1.0)
+~~~~~~~~~~~~~
 
 ============================================  ==========================  ==========================
 Figure                                        Value                       Run
@@ -75,8 +184,8 @@ Coverage, lines / branches                    98.97% / 98.21%             signof
 CI time                                       43 min 02 s                 CI 9 (commit ff0bd79)
 ============================================  ==========================  ==========================
 
-Known misses
-------------
+Known misses (1.0)
+~~~~~~~~~~~~~~~~~~
 
 * Own clock report at ss: every port register is to be within 300 ps of the
   register mean (the review's figure for finding C7). Base: west inputs up
@@ -101,8 +210,8 @@ Known misses
 * Five mutant survivors are argued equivalent and still count against the
   mutant scores (``runs/mutants.rst``).
 
-Not run
--------
+Not run (1.0)
+~~~~~~~~~~~~~
 
 * Density is not checked by sign-off's DRC ("density was not checked" in
   its notes); the SRAM macros are black boxes in DRC and LVS (the kit's).

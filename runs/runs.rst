@@ -5,9 +5,9 @@ Timing at placement is from estimated parasitics with ideal clocks, at
 ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% derates and the
 specification's uncertainty. Routed runs give the sign-off command's slack
 with extracted parasitics, the global-route overflow and the DRC marker
-count. Area is the placed standard-cell area without taps. A commit marked
-+ is that commit with a trial's scripts that were not committed as they
-ran (``closure.rst`` says which).
+count. Area is the placed standard-cell area without taps. A run marked
+(trial) ran scripts over its commit that were changed before they were
+committed (``closure.rst`` says how).
 
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
 Run                      Commit   Stage reached    WNS (ns)   TNS      Hold (ns)  Overflow  DRC   Area (um²)   Record
@@ -49,9 +49,12 @@ signoff 7, narrow        95f30d9  whole sign-off   +0.330     0.000    +0.021   
 CI 8                     2374bf3  CI               -          -        -          -         -     -            ci_time.rst (44 min 46 s)
 exp13, base, split tree  ff0bd79  global route     +0.027     -        +0.105     -         -     -            closure.rst (probe, spread 0.207)
 CI 9                     ff0bd79  CI               -          -        -          -         -     -            ci_time.rst (43 min 02 s)
-exp15, base (trial)      6fb114e+ partial signoff  +0.557     0.000    +0.043     0         -     -            closure.rst (antenna fails)
-exp15, narrow (trial)    6fb114e+ partial signoff  +0.310     0.000    -0.040     0         -     -            closure.rst (hold fails)
-exp16, narrow (trial)    6fb114e+ partial signoff  +0.330     0.000    +0.021     0         -     -            closure.rst (4 of 4, clock pass)
+exp15, base (trial)      6fb114e  partial signoff  +0.557     0.000    +0.043     0         -     -            closure.rst (antenna fails)
+exp15, narrow (trial)    6fb114e  partial signoff  +0.310     0.000    -0.040     0         -     -            closure.rst (hold fails)
+exp16, narrow (trial)    6fb114e  partial signoff  +0.330     0.000    +0.021     0         -     -            closure.rst (4 of 4, clock pass)
 exp17, base, split tree  f48391f  partial signoff  +0.314     0.000    +0.089     0         -     -            closure.rst (clocks fail)
 CI 10                    f48391f  CI               -          -        -          -         -     -            ci_time.rst (25 min 27 s)
+signoff 8a               f48391f  route (stopped)  -          -        -          -         -     -            closure.rst (stopped by exp17)
+signoff 8, base          2938394  whole sign-off   +0.314     0.000    +0.089     0         0     519,929      closure.rst (SIGNOFF PASS, 29)
+signoff 8, narrow        2938394  whole sign-off   +0.330     0.000    +0.021     0         0     525,365      closure.rst (SIGNOFF PASS, 30)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
