@@ -16,8 +16,14 @@ Verdicts of the sign-off command in that run::
     SIGNOFF PASS garrya_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS garrya_hsu_narrow: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Both modes (``func``, ``shift``) at every corner. In the same run every
-own check passed on both revisions (among them the clock report at ss and
+Both modes (``func``, ``shift``) at every corner. Run again on the same
+layouts with the release bars (``signoff run --release``, nothing may be
+open), after ``make signoff`` had ended (18:17 to 18:41 UTC)::
+
+    SIGNOFF PASS garrya_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS garrya_hsu_narrow: 31 passed; not applicable: rebuilt, levels, faults
+
+In the ``make signoff`` run every own check passed on both revisions (among them the clock report at ss and
 ff, which release 1.0 missed at ss), the pin comparison of the two final
 databases passed, and ``make handoff`` built every view of both revisions
 and passed its model check, so ``make signoff`` ended without error.
@@ -100,9 +106,6 @@ Known misses
 Not run
 -------
 
-* The release bars (``signoff run --release``) were run on release 1.0's
-  layouts only; release 1.1's layouts were judged by ``make signoff`` with
-  ``--record``, whose ``record`` item compares nothing on a first write.
 * Density is not checked by sign-off's DRC ("density was not checked" in
   its notes); the SRAM macros are black boxes in DRC and LVS (the kit's).
 * IR drop is static, with every met5 pin at its ideal supply; the chip's
