@@ -227,9 +227,10 @@ took 36 min 11 s, the narrow's 34 min 27 s.
 
 CI 10: a fresh clone of commit f48391f (the clock balance stage of the
 routed layout and separate trees for the base; CI reaches neither), run
-with an empty HOME, passed in 25 min 27 s. It ran on this session's
-machine beside the release build signoff 8, which placed both revisions
-at the same time (7 threads each), with CI's processes at nice 10. The
+with an empty HOME, passed in 25 min 27 s. It ran beside other runs on
+the build machine (the route step of signoff 8a until 16:20, exp17's
+repair stage and sign-off runs, and from 16:26 the synthesis and
+placement of signoff 8), with CI's processes at nice 10. The
 placements took 21 min 13 s (base) and 20 min 22 s (narrow), against 36
 to 39 minutes in CI 8 and CI 9 with the same settings; the cause of the
 difference was not looked into (the machines' loads and clock rates were
