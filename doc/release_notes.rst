@@ -8,8 +8,9 @@ Release 1.1 is commit 2938394 as built and signed off by the release build
 "signoff 8": ``make signoff SIGNOFF_ARGS=--record`` from start to end in a
 fresh clone of that commit, beside the locked limits, with nothing run by
 hand (27 December 2026, 16:26 to 18:16 UTC; record in
-``runs/closure.rst``). Later commits change only documents, run records
-and the analysis scripts in ``runs/scripts``.
+``runs/closure.rst``). Later commits change only documents, run records,
+the analysis scripts in ``runs/scripts`` and comments in ``flow/eco.sh``
+and ``flow/eco_clock_find.tcl`` (no command in them).
 
 Verdicts of the sign-off command in that run::
 

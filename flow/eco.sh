@@ -2,10 +2,7 @@
 # Slew and clock balance repair on the routed layout
 set -euo pipefail
 
-# Arguments: the revision's results folder and a work folder. HSU_ORFS_CMD is
-# the ORFS make command for the revision; ECO_SLEW_TARGET the target in ns;
-# HSU_SRAM_LIB_DIR and HSU_RCX_RULES the SRAMs' Liberty and the extraction
-# rules of the final report, for the clock balance search.
+# Take the revision's results folder and a work folder
 results=$1
 export ECO_DIR=$2
 rm -rf "$ECO_DIR"

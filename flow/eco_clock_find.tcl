@@ -1,46 +1,8 @@
 # Clock balance of the port registers on the routed layout: moves to list
 
-# Run on the routed layout in a session of its own with only the slow
-# corner loaded, since the clock arrivals of several corners mix. It
-# extracts the layout as the final report does and measures each
-# register's clock arrival as the clock report does (rising edge, midway
-# between early and late). It moves the port registers that lie further
-# than ECO_CLOCK_TARGET from their clock's register mean (0.27 ns; the clock
-# report's limit is 0.30):
-#  - first each such register alone, worst first, to a leaf net within
-#    ECO_CLOCK_REACH (60) um whose registers arrive nearer the mean;
-#  - then, for those left, a whole leaf whose port registers are all early
-#    gets a clkbuf_16 at its root.
-# Only leaf nets are touched, since each edit routes the nets that it
-# touches again. With ECO_CLOCK_UP=1 a late register may also move to the
-# input net of its leaf buffer or of the buffer above that, and a late
-# branch may hang its buffer one level up; in the trial on signoff 7's base
-# (runs/closure.rst) the new routes of those upper nets made the branches
-# below them up to 0.44 ns later, so the setting is off.
-# A register moves only within its own ungated tree: the nets above a
-# candidate, through buffers only, must end at the same clock gate or clock
-# port as the register's own. A move is taken when the estimate of the new
-# arrival lies within ECO_CLOCK_KEEP (0.20 ns) of the mean. Each net takes
-# at most ECO_CLOCK_PER_NET (3) new registers or buffers over all rounds,
-# and none with more than ECO_CLOCK_NET_MAX (450) registers below it. With
-# a target of 0.24 ns and a reach of 100 um, the trial on the base with
-# separate trees (runs/closure.rst) moved clk_apb registers that were
-# within the limit in every round, chasing a mean that the moves raised,
-# and leaves that took up to nine of them broke the clock pin slew limit
-# at tt (191.63 ps against 150). It writes the moves to
-# $ECO_DIR/clock_moves_ROUND.tcl (hsu_eco_clock_move PIN NET,
-# hsu_eco_clock_delay NET) and what it saw to $ECO_DIR/clock_moves_ROUND.rpt.
-# eco.sh runs it again on each round's result.
-#
-# Routed, the tree's branches move by up to 0.4 ns against the clock-tree
-# step's estimate (signoff 7: the west pixel input registers from +0.231 to
-# +0.470 ns, the east output registers from +0.200 to -0.345 ns), so the
-# balance is judged here, on the extracted layout, not before routing.
-
 # Read the slow corner alone and extract it as the final report does
-# The inputs are ECO_DIR (the work folder), ECO_ROUND, ECO_DB_PATH, ECO_SDC,
-# HSU_SRAM_LIB_DIR and HSU_RCX_RULES (the rules of the final report, whose
-# parasitics the clock report reads).
+# With several corners loaded the clock arrivals mix. The clock report reads
+# the final report's extraction, so the moves are judged on the same one.
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
   read_liberty $::env(HSU_SRAM_LIB_DIR)/${macro}_TT_1p8V_25C_slow.lib
@@ -55,9 +17,19 @@ extract_parasitics -ext_model_file $::env(HSU_RCX_RULES)
 write_spef $::env(ECO_DIR)/clock_$eco_round.spef
 read_spef $::env(ECO_DIR)/clock_$eco_round.spef
 
+# Read the settings
+# Routed, the branches moved by up to 0.4 ns against the clock-tree step's
+# estimate in signoff 7, so the balance is judged here. The target lies
+# inside the clock report's 0.30 ns. With 0.24 ns and a 100 um reach, the
+# trial on the base with separate trees (runs/closure.rst) moved clk_apb
+# registers that met the limit in every round, chasing a mean that the
+# moves raised, and leaves that took up to nine of them broke the clock
+# pin slew limit at tt (191.63 ps).
 set eco_clock_target [expr {[info exists ::env(ECO_CLOCK_TARGET)] ? $::env(ECO_CLOCK_TARGET) : 0.27}]
 set eco_clock_keep [expr {[info exists ::env(ECO_CLOCK_KEEP)] ? $::env(ECO_CLOCK_KEEP) : 0.20}]
 set eco_clock_reach [expr {[info exists ::env(ECO_CLOCK_REACH)] ? $::env(ECO_CLOCK_REACH) : 60.0}]
+# Moves up the tree stay off: in the trial on signoff 7's base the new
+# routes of the upper nets made the branches below them up to 0.44 ns later.
 set eco_clock_up [expr {[info exists ::env(ECO_CLOCK_UP)] ? $::env(ECO_CLOCK_UP) : 0}]
 set eco_clock_net_max [expr {[info exists ::env(ECO_CLOCK_NET_MAX)] ? $::env(ECO_CLOCK_NET_MAX) : 450}]
 set eco_clock_per_net [expr {[info exists ::env(ECO_CLOCK_PER_NET)] ? $::env(ECO_CLOCK_PER_NET) : 3}]
