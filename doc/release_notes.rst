@@ -90,7 +90,7 @@ Pins compared                                 463 signal pins, 141        signof
                                               supply shapes
 Mutants, all / control                        93.3% / 85.0%               signoff 8 (mutants)
 Coverage, lines / branches                    98.97% / 98.21%             signoff 8 (coverage)
-CI time                                       25 min 27 s                 CI 10 (commit f48391f)
+CI time                                       25 min 15 s                 CI 11 (commit 1e870df)
 ============================================  ==========================  ==========================
 
 Known misses

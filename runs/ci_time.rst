@@ -252,6 +252,11 @@ search and documents::
     16:35:05  16:35:48   0 min 43 s  check-floorplan   passed
     16:35:05  16:36:26   1 min 21 s  early             passed
 
+CI 11: a fresh clone of commit 1e870df (release 1.1's flow and records),
+run with an empty HOME and nothing beside it, passed in 25 min 15 s; the base placement took
+21 min 23 s, the narrow's 20 min 36 s. So the shorter placements of CI 10
+were not an effect of its nice level.
+
 Not reached and not checked
 ---------------------------
 

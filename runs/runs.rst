@@ -57,4 +57,5 @@ CI 10                    f48391f  CI               -          -        -        
 signoff 8a               f48391f  route (stopped)  -          -        -          -         -     -            closure.rst (stopped by exp17)
 signoff 8, base          2938394  whole sign-off   +0.314     0.000    +0.089     0         0     519,929      closure.rst (SIGNOFF PASS, 29)
 signoff 8, narrow        2938394  whole sign-off   +0.330     0.000    +0.021     0         0     525,365      closure.rst (SIGNOFF PASS, 30)
+CI 11                    1e870df  CI               -          -        -          -         -     -            ci_time.rst (25 min 15 s)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
