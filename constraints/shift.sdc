@@ -29,9 +29,11 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {cap_valid cap_data[*]}]
 
-# Limit slew everywhere to 0.75 ns. The SRAM address and mask pins are held
-# to this too, in place of the 0.04 ns pin limit of their view, which no cell
-# can drive at the slow corner.
+# Limit slew everywhere to 0.75 ns. The SRAM address and mask pins must
+# stay under 0.30 ns, but OpenSTA takes a slew limit on a design, a port or
+# a clock only (STA-0100 on a pin), so this line cannot state it. The flow
+# drives those pins to 0.25 ns and flow/sram_pins.tcl holds them to 0.30 ns
+# on the extracted layout.
 set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl

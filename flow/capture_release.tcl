@@ -9,3 +9,6 @@ foreach entry $captured {
   [lindex $entry 0] setPlacementStatus PLACED
 }
 puts "capture: [llength $captured] capture flops released to the detailed placer"
+
+# Spare cells for metal-only changes
+source [file join $::env(HSU_FLOW) spares.tcl]

@@ -34,7 +34,7 @@ HSU_CHECK = openroad -python -no_init -no_splash -exit $(HSU_FLOW_DIR)/check_flo
 HSU_SRAM_VIEWS := $(HSU_WORK)/sram/.done
 HSU_FLOORPLAN_HOOKS := $(addprefix $(HSU_FLOW_DIR)/,config.mk plan.tcl scan.tcl floorplan_pre.tcl \
                          pins.tcl floorplan_post.tcl macros.tcl tapcell.tcl pdn.tcl)
-HSU_PLACE_HOOKS := $(addprefix $(HSU_FLOW_DIR)/,capture.tcl capture_release.tcl)
+HSU_PLACE_HOOKS := $(addprefix $(HSU_FLOW_DIR)/,capture.tcl capture_release.tcl spares.tcl)
 HSU_CTS_HOOKS   := $(addprefix $(HSU_FLOW_DIR)/,clock_trunk.tcl clock_post.tcl)
 HSU_ROUTE_HOOKS := $(addprefix $(HSU_FLOW_DIR)/,route_pre.tcl route_antenna.tcl)
 

@@ -24,9 +24,11 @@ def lef_copy(text):
 
 
 # Raise the address and mask pins' 0.04 ns max_transition, which no cell
-# meets. Repair stops on it at the slow corner (RSZ-0090), and at 0.30 ns a
-# buffer beside the macro meets it, so repair drives the pins from there.
-PIN_SLEW_NS = 0.30
+# meets. Repair stops on it at the slow corner (RSZ-0090), and a buffer
+# beside the macro meets a few tenths of a nanosecond. The flow aims at
+# 0.25 ns, 50 ps inside the specification's 0.30 ns: aimed at 0.30 ns,
+# signoff 8's extraction read up to 0.298 ns on these pins.
+PIN_SLEW_NS = 0.25
 
 
 def lib_copy(text):

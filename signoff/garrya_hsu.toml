@@ -39,7 +39,7 @@ reason = "the macro's read data arrives 3 ns after the falling edge and is unkno
 
 [[timing.macro_pin]]
 name = ["u_mem_*.u_macro/addr0", "u_mem_*.u_macro/wmask0", "u_mem_*.u_macro/addr1"]
-reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, the end of its own tables, which no standard cell can drive at the slow corner. These pins are held to the design-wide 0.75 ns limit of the SDC."
+reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, the end of its own tables, which no standard cell can drive at the slow corner. Here they are held to the SDC's design-wide 0.75 ns, since OpenSTA accepts no slew limit on a pin (STA-0100). The specification's 0.30 ns for these pins is held by flow/sram_pins.tcl on the extracted layout, and the flow drives them to 0.25 ns."
 
 # Time every port in both modes. Where the specification gives a port no
 # budget in a mode, it keeps the one it has in the other.
