@@ -10,5 +10,8 @@ foreach entry $captured {
 }
 puts "capture: [llength $captured] capture flops released to the detailed placer"
 
-# Spare cells for metal-only changes
-source [file join $::env(HSU_FLOW) spares.tcl]
+# Spare cells for metal-only changes, in the revisions only
+# The scan stage reuses this file, and its netlist must not hold them.
+if {$::env(HSU_REVISION) ne "scan"} {
+  source [file join $::env(HSU_FLOW) spares.tcl]
+}

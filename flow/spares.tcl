@@ -29,27 +29,29 @@ set recipe {
 set pitch 450.0
 
 # Obstacles: macros and the keep-out, with room for a group beside them
-set margin 25.0
-set obstacles {}
+# ORFS sources this file inside a proc, so what the procs below read is global.
+set ::spare_margin 25.0
+set ::spare_obstacles {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set box [$inst getBBox]
-  lappend obstacles [list [expr {[$box xMin] / double($dbu) - $margin}] [expr {[$box yMin] / double($dbu) - $margin}] \
-                          [expr {[$box xMax] / double($dbu) + $margin}] [expr {[$box yMax] / double($dbu) + $margin}]]
+  lappend ::spare_obstacles [list [expr {[$box xMin] / double($dbu) - $::spare_margin}] \
+    [expr {[$box yMin] / double($dbu) - $::spare_margin}] [expr {[$box xMax] / double($dbu) + $::spare_margin}] \
+    [expr {[$box yMax] / double($dbu) + $::spare_margin}]]
 }
 set die [$block getDieArea]
 set die_h [expr {[$die dy] / double($dbu)}]
 lassign [hsu::keepout $die_h] kx0 ky0 kx1 ky1
-lappend obstacles [list $kx0 $ky0 [expr {$kx1 + $margin}] [expr {$ky1 + $margin}]]
+lappend ::spare_obstacles [list $kx0 $ky0 [expr {$kx1 + $::spare_margin}] [expr {$ky1 + $::spare_margin}]]
 
 set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
+set ::spare_core_x0 [expr {[$core xMin] / double($dbu)}]
+set ::spare_core_y0 [expr {[$core yMin] / double($dbu)}]
+set ::spare_core_x1 [expr {[$core xMax] / double($dbu)}]
+set ::spare_core_y1 [expr {[$core yMax] / double($dbu)}]
 
 proc spare_blocked {x y} {
-  foreach box $::obstacles {
+  foreach box $::spare_obstacles {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $box }
   }
@@ -64,8 +66,8 @@ proc spare_free {x y} {
     lassign $box x0 y0 x1 y1
     set best {}
     foreach {cx cy} [list $x0 $y $x1 $y $x $y0 $x $y1] {
-      if {$cx < $::core_x0 + $::margin || $cx > $::core_x1 - $::margin} { continue }
-      if {$cy < $::core_y0 + $::margin || $cy > $::core_y1 - $::margin} { continue }
+      if {$cx < $::spare_core_x0 + $::spare_margin || $cx > $::spare_core_x1 - $::spare_margin} { continue }
+      if {$cy < $::spare_core_y0 + $::spare_margin || $cy > $::spare_core_y1 - $::spare_margin} { continue }
       if {[spare_blocked $cx $cy] ne ""} { continue }
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $cx $cy] }
@@ -84,14 +86,14 @@ proc spare_free {x y} {
 set narrow_x1 [lindex [hsu::outline narrow] 4]
 set sites {}
 set columns {}
-for {set x [expr {$core_x0 + $pitch / 2}]} {$x <= $narrow_x1 - $pitch / 2} {set x [expr {$x + $pitch}]} {
+for {set x [expr {$::spare_core_x0 + $pitch / 2}]} {$x <= $narrow_x1 - $pitch / 2} {set x [expr {$x + $pitch}]} {
   lappend columns $x
 }
 set rows {}
-for {set y [expr {$core_y0 + $pitch / 2}]} {$y <= $core_y1 - $margin} {set y [expr {$y + $pitch}]} {
+for {set y [expr {$::spare_core_y0 + $pitch / 2}]} {$y <= $::spare_core_y1 - $::spare_margin} {set y [expr {$y + $pitch}]} {
   lappend rows $y
 }
-set east_x [expr {$core_x1 - $margin}]
+set east_x [expr {$::spare_core_x1 - $::spare_margin}]
 set middle_x [expr {([lindex $columns end] + $east_x) / 2}]
 foreach y $rows {
   set row [lsearch $rows $y]
@@ -108,7 +110,7 @@ foreach y $rows {
 # south pins east of the south macro row.
 set side_rows {450.0 900.0 1350.0}
 foreach y $side_rows {
-  lappend sites "w[lsearch $side_rows $y]" [expr {$core_x0 + $margin}] $y
+  lappend sites "w[lsearch $side_rows $y]" [expr {$::spare_core_x0 + $::spare_margin}] $y
 }
 foreach {name x y} {n0 2455.0 1900.0 s0 2185.0 35.0} {
   lappend sites $name $x $y
