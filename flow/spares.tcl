@@ -6,14 +6,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Contents of a group
-# Eight XNOR gates and four NAND gates compare a counter with a register
-# of eight bits or more in one group, the commonest late fix in a streaming
-# block. The tie cell holds every input low.
+# One group compares a counter with a register of up to ten bits (eight
+# XNOR gates, the mux and an AND-NOR-OR for the last two) and reduces the
+# result to one net, the commonest late fix in a streaming block. The tie
+# cell holds every input low.
 set recipe {
   dfxtp  sky130_fd_sc_hd__dfxtp_2  2
   dfrtp  sky130_fd_sc_hd__dfrtp_2  1
-  nand2  sky130_fd_sc_hd__nand2_2  4
-  nor2   sky130_fd_sc_hd__nor2_2   2
+  nand2  sky130_fd_sc_hd__nand2_2  5
+  nor2   sky130_fd_sc_hd__nor2_2   3
   and2   sky130_fd_sc_hd__and2_2   2
   or2    sky130_fd_sc_hd__or2_2    2
   xnor2  sky130_fd_sc_hd__xnor2_2  8
