@@ -43,10 +43,12 @@ NETLIST ?= $(HSU_SCAN_V)
 scan-sim:
 	tests/scan/run.sh $(NETLIST) build/scan_sim/$(basename $(notdir $(NETLIST)))
 
-# show the scan check failing on a chain tied low and on a chain left open
+# show the scan check failing on a chain tied low, on a chain left open and
+# on a flop taken off its chain beside spare cells, which pass
 scan-sim-bad:
 	tests/scan/run_bad.sh $(NETLIST) build/scan_sim/bad_tie 3 tie
 	tests/scan/run_bad.sh $(NETLIST) build/scan_sim/bad_open 7 open
+	tests/scan/run_bad.sh $(NETLIST) build/scan_sim/bad_spare 3 spare
 
 # constraints and taps on the placed revisions
 early: $(PLACED_ODB)

@@ -569,3 +569,9 @@ Eight chains are stitched by location after placement. A chain never crosses
 a clock domain and never ends on a synchronizer's first stage. The
 scan-inserted netlist is written once, before any buffering, and both
 revisions are built from that file.
+
+The spare cells (instance names starting with ``spare_``) are placed after
+the chains are stitched and must stay free for metal-only changes, so they
+are left out of the chains, and the floorplan check and the scan shift check
+leave them out by name. A register that a later metal-only change makes from
+a spare flop is not tested by scan.

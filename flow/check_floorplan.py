@@ -25,6 +25,9 @@ SOUTH = ["clk_apb", "rst_apb_n", "apb_psel", "apb_penable", "apb_pwrite", "apb_p
          "apb_pwdata", "apb_prdata", "apb_pready", "apb_pslverr", "scan_en", "test_mode",
          "scan_in", "scan_out"]
 CHAINS = 8
+# Spare cells are placed after the stitch and kept free for metal-only changes,
+# so the scan checks leave them out by name.
+SPARE_PREFIX = "spare_"
 # the SDC times scan_in/scan_out[0..6] on clk_pix and [7] on clk_apb
 CHAIN_DOMAIN = ["clk_pix"] * 7 + ["clk_apb"]
 
@@ -79,6 +82,10 @@ def read_block(path):
 
 def um(block, v):
     return v / block.getDbUnitsPerMicron()
+
+
+def master_area(block, master):
+    return um(block, master.getWidth()) * um(block, master.getHeight())
 
 
 def box_um(block, box):
@@ -172,14 +179,23 @@ def check_utilization(block, revision, keepout):
     core = box_um(block, block.getCoreArea())
     inside = (max(0.0, min(keepout[2], core[2]) - core[0]) * max(0.0, min(keepout[3], core[3]) - core[1]))
     usable = (core[2] - core[0]) * (core[3] - core[1]) - inside
-    util = 100 * (cell + macro) / usable
     target = UTIL_TARGET[revision]
-    report(abs(util - target) <= UTIL_TOLERANCE, f"utilization {revision}",
-           f"{util:.2f}% (netlist cells {cell:.0f} um2 + macros {macro:.0f} um2 over "
-           f"{usable:.0f} um2), target {target:.0f}% +-{UTIL_TOLERANCE:.0f}")
+
+    # judge the netlist alone and with the spare cells added after placement
+    spares = [i for i in block.getInsts() if is_spare(i)]
+    spare = sum(master_area(block, i.getMaster()) for i in spares)
+    for label, cells, parts in (("without spares", cell, f"netlist cells {cell:.0f} um2"),
+                                ("with spares", cell + spare,
+                                 f"netlist cells {cell:.0f} um2 + spares {spare:.0f} um2")):
+        util = 100 * (cells + macro) / usable
+        report(abs(util - target) <= UTIL_TOLERANCE, f"utilization {revision} {label}",
+               f"{util:.2f}% ({parts} + macros {macro:.0f} um2 over {usable:.0f} um2), "
+               f"target {target:.0f}% +-{UTIL_TOLERANCE:.0f}")
+    share = 100 * spare / cell if cell > 0 else 0.0
+    print(f"info  spare cells: {len(spares)} instances, {spare:.0f} um2, "
+          f"{share:.2f}% of the netlist's standard-cell area")
     # the database as it stands (taps, buffers and diodes included, fill not)
-    placed = sum(um(block, i.getMaster().getWidth()) * um(block, i.getMaster().getHeight())
-                 for i in block.getInsts()
+    placed = sum(master_area(block, i.getMaster()) for i in block.getInsts()
                  if not i.getMaster().isBlock() and i.getMaster().getType() != "CORE_SPACER")
     print(f"info  placed utilization (taps, buffers and diodes included, fill not): "
           f"{100 * (placed + macro) / usable:.2f}%")
@@ -332,6 +348,14 @@ def is_scan_flop(master):
     return re.match(r"^sky130_fd_sc_hd__se?df[a-z]+_\d+$", master.getName()) is not None
 
 
+def is_flop(master):
+    return re.match(r"^sky130_fd_sc_hd__s?e?df[a-z]+_\d+$", master.getName()) is not None
+
+
+def is_spare(inst):
+    return inst.getName().startswith(SPARE_PREFIX)
+
+
 def is_buffer(master):
     return re.match(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)", master.getName()) is not None
 
@@ -393,9 +417,16 @@ def clock_port(iterm):
 
 
 def check_scan(block):
-    flops = [i for i in block.getInsts() if is_scan_flop(i.getMaster())]
+    # leave the spare cells out
+    spares = [i for i in block.getInsts() if is_spare(i)]
+    spare_flops = [i.getName() for i in spares if is_flop(i.getMaster())]
+    print(f"info  scan checks leave out {len(spares)} spare cells ({SPARE_PREFIX}*), "
+          f"{len(spare_flops)} of them flops" + (f", e.g. {spare_flops[0]}" if spare_flops else ""))
+    insts = [i for i in block.getInsts() if not is_spare(i)]
+
+    flops = [i for i in insts if is_scan_flop(i.getMaster())]
     report(len(flops) > 0, "scan flops present", f"{len(flops)}")
-    plain = [i.getName() for i in block.getInsts()
+    plain = [i.getName() for i in insts
              if re.match(r"^sky130_fd_sc_hd__e?df[a-z]+_\d+$", i.getMaster().getName())]
     report(not plain, "no flop without scan", f"{len(plain)}" + (f", e.g. {plain[0]}" if plain else ""))
     scan_en = block.findBTerm("scan_en")

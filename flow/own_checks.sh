@@ -72,6 +72,7 @@ check sram_pins_bad fail env HSU_DB="$odb" HSU_SDC=constraints/func.sdc HSU_SPEF
 # Scan shift through every chain of the final netlist
 check scan_sim pass tests/scan/run.sh "$netlist" "$out/scan_sim"
 check scan_sim_bad pass tests/scan/run_bad.sh "$netlist" "$out/scan_sim_bad"
+check scan_sim_spare pass tests/scan/run_bad.sh "$netlist" "$out/scan_sim_spare" 3 spare
 
 # Four-state reset on the final netlist
 check fourstate pass tests/fourstate/run.sh "$netlist" "$out/fourstate"

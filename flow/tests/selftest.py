@@ -11,6 +11,7 @@ CHECK = os.path.join(HERE, "..", "check_floorplan.py")
 BREAK = os.path.join(HERE, "break_floorplan.py")
 TURN = os.path.join(HERE, "turn_macro.py")
 ROUTE_LIKE = os.path.join(HERE, "route_like.py")
+SPARES = os.path.join(HERE, "spare_cells.py")
 BAD_LAYER = os.path.join(HERE, "..", "..", "tests", "cases", "floorplan_bad_layer.vars.tcl")
 OPENROAD = ["openroad", "-python", "-no_init", "-no_splash", "-exit"]
 JOBS = 2
@@ -33,6 +34,10 @@ def scratch_odb(name):
 
 def broken(case):
     return [BREAK, case, good, scratch_odb(case)]
+
+
+def spared(case):
+    return [SPARES, case, good, scratch_odb(case)]
 
 
 # Each case is the command that makes its database (or None), the check's
@@ -68,6 +73,13 @@ CASES = [
      ["east pins in the west inputs' order", "east pins at their inputs' spacing"]),
     ("scan_broken", broken("scan_broken"), [scratch_odb("scan_broken"), good_vars], 1,
      ["chain ", "eight chains", "every scan flop on a chain"]),
+    ("spares", spared("spares"), [scratch_odb("spares"), good_vars], 0, []),
+    ("spare_area", spared("spare_area"), [scratch_odb("spare_area"), good_vars], 1,
+     ["utilization base with spares"]),
+    ("plain_flop", spared("plain_flop"), [scratch_odb("plain_flop"), good_vars], 1,
+     ["no flop without scan"]),
+    ("off_chain", spared("off_chain"), [scratch_odb("off_chain"), good_vars], 1,
+     ["every scan flop on a chain"]),
     ("other_revision", [TURN, good, scratch_odb("other_revision")],
      [good, good_vars, "--same-as", scratch_odb("other_revision")], 1,
      ["macro placement shared with the other revision"]),

@@ -10,6 +10,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 CHAINS = 8
 
+# Spare cells are placed after the stitch and kept free for metal-only
+# changes, so they are left out of the count of flops off the chains.
+SPARE_PREFIX = "spare_"
+
 TOKEN = re.compile(r"""
     \s+
   | //[^\n]*
@@ -283,6 +287,10 @@ class Tracer:
         inputs, outputs = self.models.get(cell, (set(), set()))
         return {"SCD", "SCE"} <= inputs and bool({"Q", "Q_N"} & outputs)
 
+    def is_flop(self, cell):
+        inputs, outputs = self.models.get(cell, (set(), set()))
+        return bool({"CLK", "CLK_N"} & inputs) and bool({"Q", "Q_N"} & outputs)
+
     def source(self, net):
         """The single driver of a net, or a reason why there is none."""
         if net.startswith("1'b"):
@@ -434,8 +442,15 @@ def main():
         for flop in flops:
             counts[flop] = counts.get(flop, 0) + 1
 
+    # leave the spare cells out by name
+    spares = [name for name in netlist.instances if name.startswith(SPARE_PREFIX)]
+    spare_flops = [name for name in spares if tracer.is_flop(netlist.instances[name][0])]
+    print(f"scan: trace: {len(spares)} spare cells ({SPARE_PREFIX}*) left out, {len(spare_flops)} of them flops"
+          + (f", e.g. {spare_flops[0]}" if spare_flops else ""))
+
     # count the scan flops off the chains
-    scan_flops = [name for name, (cell, _) in netlist.instances.items() if tracer.is_scan_flop(cell)]
+    scan_flops = [name for name, (cell, _) in netlist.instances.items()
+                  if tracer.is_scan_flop(cell) and not name.startswith(SPARE_PREFIX)]
     off = [name for name in scan_flops if counts.get(name, 0) != 1]
     print(f"scan: trace: {len(scan_flops)} scan flops, {len(scan_flops) - len(off)} on exactly one chain")
     if off:

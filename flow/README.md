@@ -94,7 +94,7 @@ bad input made at test time.
 
 | Check | Script | Bad input |
 |---|---|---|
-| Outline, floorplan, keep-out, pins, utilization, scan structure | `check_floorplan.py` | `tests/selftest.py`, 14 bad inputs and 3 good ones |
+| Outline, floorplan, keep-out, pins, utilization, scan structure | `check_floorplan.py` | `tests/selftest.py`, 17 bad inputs and 4 good ones |
 | Skew, insertion delay and its breakdown at the port registers and macros, each corner | `clock_report.tcl` | `tests/clock_late.sh`, one port register behind three delay cells |
 | SRAM address and mask pin slew at ss, 0.30 ns | `sram_pins.tcl` | a 0.01 ns limit |
 | Scan shift through every chain | `tests/scan/run.sh` | `tests/scan/run_bad.sh`, a chain tied low and one left open |
