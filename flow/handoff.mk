@@ -8,7 +8,9 @@ HANDOFF_DIR      ?= $(HANDOFF_ROOT_DIR)/build/handoff
 HANDOFF_WORK     ?= $(HANDOFF_DIR)/work
 HANDOFF_THREADS  ?= 1
 HANDOFF_PDK       = $(or $(PDK_ROOT),$(error PDK_ROOT is not set))/sky130A
-HANDOFF_REVISIONS := base narrow
+HANDOFF_REVISIONS ?= base narrow
+HANDOFF_BASE   = $(word 1,$(HANDOFF_REVISIONS))
+HANDOFF_NARROW = $(word 2,$(HANDOFF_REVISIONS))
 
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_PYTHON   = openroad -python -no_init -no_splash -exit
@@ -157,14 +159,14 @@ $(HANDOFF_WORK)/%/timing_check.ok: $(HANDOFF_FLOW_DIR)/handoff_check.py \
 	@touch $@
 
 # ---- the revisions' pins against each other, databases and abstracts
-$(HANDOFF_WORK)/pins_final.ok: $(HANDOFF_RESULTS)/base/6_final.gds $(HANDOFF_RESULTS)/narrow/6_final.gds \
+$(HANDOFF_WORK)/pins_final.ok: $(HANDOFF_RESULTS)/$(HANDOFF_BASE)/6_final.gds $(HANDOFF_RESULTS)/$(HANDOFF_NARROW)/6_final.gds \
                                $(HANDOFF_FLOW_DIR)/compare_pins.py
 	$(call handoff_step,pins of the final databases,$(HANDOFF_WORK)/pins_final, \
 	  $(HANDOFF_PYTHON) $(HANDOFF_FLOW_DIR)/compare_pins.py \
-	  $(HANDOFF_RESULTS)/base/6_final.odb $(HANDOFF_RESULTS)/narrow/6_final.odb)
+	  $(HANDOFF_RESULTS)/$(HANDOFF_BASE)/6_final.odb $(HANDOFF_RESULTS)/$(HANDOFF_NARROW)/6_final.odb)
 	@touch $@
 
-$(HANDOFF_WORK)/pins_lef.ok: $(HANDOFF_DIR)/base/garrya_hsu.lef $(HANDOFF_DIR)/narrow/garrya_hsu.lef \
+$(HANDOFF_WORK)/pins_lef.ok: $(HANDOFF_DIR)/$(HANDOFF_BASE)/garrya_hsu.lef $(HANDOFF_DIR)/$(HANDOFF_NARROW)/garrya_hsu.lef \
                              $(HANDOFF_FLOW_DIR)/compare_pins.py
 	$(call handoff_step,pins of the abstracts,$(HANDOFF_WORK)/pins_lef, \
 	  $(HANDOFF_PYTHON) $(HANDOFF_FLOW_DIR)/compare_pins.py $(wordlist 1,2,$^))

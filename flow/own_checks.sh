@@ -2,14 +2,20 @@
 # Own checks of a final layout
 set -uo pipefail
 
-revision=${1:?usage: own_checks.sh base|narrow RESULTS_DIR VARS_TCL SRAM_LIB_DIR OUT_DIR}
+revision=${1:?usage: own_checks.sh base|narrow[_cap_last] RESULTS_DIR VARS_TCL SRAM_LIB_DIR OUT_DIR}
 results=${2:?}
 vars=${3:?}
 sram_libs=${4:?}
 out=${5:?}
-case $revision in
+
+# A changed revision keeps its outline; the narrow one is held to the base
+# of its own kind.
+suffix=${revision#narrow}
+suffix=${suffix#base}
+outline=${revision%"$suffix"}
+case $outline in
     base) same=() ;;
-    narrow) same=(--same-as "$(dirname "$results")/base/6_final.odb") ;;
+    narrow) same=(--same-as "$(dirname "$results")/base$suffix/6_final.odb") ;;
     *) echo "own_checks: unknown revision $revision"; exit 2 ;;
 esac
 mkdir -p "$out"
@@ -47,7 +53,7 @@ for file in "$odb" "$netlist" "$spef" "$vars"; do
 done
 
 # Floorplan, keep-out, pins, scan structure and utilization
-check floorplan pass "${openroad_python[@]}" flow/check_floorplan.py "$revision" "$odb" "$vars" "${same[@]}"
+check floorplan pass "${openroad_python[@]}" flow/check_floorplan.py "$outline" "$odb" "$vars" "${same[@]}"
 if [[ $revision == base ]]; then
     check floorplan_selftest pass python3 flow/tests/selftest.py "$odb" "$vars" "$out/floorplan_selftest"
 fi
