@@ -543,6 +543,66 @@ same order and spacing as the inputs, and move with the edge. ``cap_*`` are on
 the north edge, and the APB, reset, clock and scan ports of the APB side on
 the south edge.
 
+Spare cells
+~~~~~~~~~~~
+
+Both revisions carry groups of spare cells in their base layers, so that a
+late change of function can be made in metal only. Each group holds the
+cells below, all inputs tied low to the group's tie cell and all outputs
+open. The groups are placed after global placement, so synthesis, the scan
+netlist and the checks that compare them with the RTL never see them.
+
+=================  =====  ===================================================
+Cell               Count  Use
+=================  =====  ===================================================
+``dfxtp_2``        2      register without reset
+``dfrtp_2``        1      register with reset
+``xnor2_2``        8      bit compares
+``nand2_2``        5      reduction of compares, general logic
+``nor2_2``         3      reduction of compares, general logic
+``and2_2``         2      general logic
+``or2_2``          2      general logic
+``inv_2``          2      inversion, a mux used as XNOR
+``mux2_2``         1      hold or select
+``buf_4``          1      repeater toward the next group
+``conb_1``         1      tie low for every input
+=================  =====  ===================================================
+
+One group can compare a counter with a register of up to ten bits (eight
+XNOR gates, the mux with an inverter and an AND-NOR-OR for the last two)
+and reduce the result to one net, which is the usual form of a late fix in
+a streaming block.
+
+The group pitch follows from the wire that a spare output can drive at ss
+within the 0.75 ns slew limit. With an input slew of 0.3 ns, the _2 gates
+and flops of the group drive 91 to 95 fF at ss_100C_1v60. Routed signal wire
+on met1 to met4 has about 0.19 fF/um at the slow corner's extraction, so a
+spare output reaches about 450 um beyond its loads' pins. On a square grid
+of pitch ``P`` no point lies further than ``P`` (along the wires) from a
+group, so the pitch is 450 um. The XNOR and NOR gates drive less (36 and
+42 fF, about 190 um), and are meant for the gates of their own group, and
+the ``buf_4`` (173 fF, about 900 um) carries a result to the next group.
+
+The grid starts half a pitch from the core's south-west corner and covers
+the width that the two outlines share. A grid point that falls on a macro
+or the keep-out moves to the nearest free side. Two columns follow the east
+edge, one beside it and one halfway from the last grid column. One group
+stands beside the west pins at each of three heights, one at the north pins
+of the cap stream and one at the south pins east of the south macro row.
+The grid and these edge groups have the same names and places in both
+revisions, and the east columns have the same names. Each revision
+therefore carries 33 groups of 28 cells, 924 cells and 10,116 um², which is
+2.0% of the netlist's 506,000 um² of standard cells after repair in
+signoff 8.
+
+Spare cells are named ``spare_<group>_<cell>_<n>``, with the tie cell
+``spare_<group>_tie`` and its net ``spare_<group>_low``. The gates, tie
+cells and tie nets are dont_touch, so that repair never sizes or removes
+them. The flops are left free, because the clock tree builder stops on a
+dont_touch flop, and they stay off the clock tree since their clock pins
+are tied. The floorplan check reports utilization with and without the
+spare cells, against 42% and 48%.
+
 Power grid
 ~~~~~~~~~~
 

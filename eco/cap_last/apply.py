@@ -36,11 +36,8 @@ def output_net(iterm):
     return iterm.getNet()
 
 
-def tree_nets(block, root):
+def tree_nets(start):
     """Nets of a buffered tree, from its root net through buffers."""
-    start = block.findNet(root)
-    if start is None:
-        fail(f"no net {root}")
     nets, todo = [], [start]
     while todo:
         net = todo.pop()
@@ -52,6 +49,13 @@ def tree_nets(block, root):
                     if other.isOutputSignal() and other.getNet() is not None:
                         todo.append(other.getNet())
     return nets
+
+
+def nearest(nets, where):
+    """The net with a load nearest to a point."""
+    return min(nets, key=lambda net: min((distance(centre(t.getInst()), where)
+                                          for t in net.getITerms() if t.isInputSignal()),
+                                         default=float("inf")))
 
 
 def main(argv):
@@ -105,7 +109,9 @@ def main(argv):
             net = register(block, name).findITerm("Q").getNet()
             if net is None:
                 fail(f"register {name} drives no net")
-            return net, f"register {name}"
+            nets = tree_nets(net)
+            best = nearest(nets, centre(consumer))
+            return best, f"register {name}" + ("" if best == net else ", after a buffer")
         if kind == "cell":
             cell, pin = name.split("/")
             iterm = cells[cell].findITerm(pin) if cell in cells else None
@@ -117,21 +123,20 @@ def main(argv):
                 iterm.connect(net)
             return net, f"output {name}"
         if kind == "tree":
-            where = centre(consumer)
-            nets = tree_nets(block, name)
-            best = min(nets, key=lambda n: min((distance(centre(t.getInst()), where)
-                                                for t in n.getITerms() if t.isInputSignal()),
-                                               default=float("inf")))
-            return best, f"{name} tree, {len(nets)} nets"
+            root = block.findNet(name)
+            if root is None:
+                fail(f"no net {name}")
+            nets = tree_nets(root)
+            return nearest(nets, centre(consumer)), f"{name} tree, {len(nets)} nets"
         if kind == "clock":
             where = centre(consumer)
             flops = [inst for inst in block.getInsts()
                      if plain(inst.getName()).startswith(name + "[") and inst.getMaster().isSequential()]
             if not flops:
                 fail(f"no register {name}")
-            nearest = min(flops, key=lambda inst: distance(centre(inst), where))
-            net = nearest.findITerm("CLK").getNet()
-            return net, f"clock leaf of {plain(nearest.getName())}"
+            closest = min(flops, key=lambda inst: distance(centre(inst), where))
+            net = closest.findITerm("CLK").getNet()
+            return net, f"clock leaf of {plain(closest.getName())}"
         fail(f"unknown source {kind}:{name}")
 
     applied = []
