@@ -60,8 +60,10 @@ early-narrow: $(PLACED_NARROW_ODB)
 
 # Build and sign off the base layers of both revisions, make the last-beat
 # flag on each by a metal-only change, and sign off the changed revisions.
-# Then run the own checks on all four layouts, compare the changed
-# revisions' pins and build their hand-off views; fail if any step does.
+# Run the own checks on all four layouts, compare the changed revisions'
+# pins and build their hand-off views; fail if any step does. The change
+# runs beside the base layers' sign-off, and the own checks beside the
+# changed revisions'.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the runs.
 SIGNOFF_STEPS := signoff_full signoff_narrow eco signoff_cap_last signoff_narrow_cap_last \
                  own_checks compare_pins handoff
@@ -70,13 +72,14 @@ signoff_run = ( signoff run $(1) -j 7 $(SIGNOFF_ARGS) --out build/$(2) > build/$
 
 signoff:
 	$(MAKE) -j3 final final-narrow eco-synth
-	$(call signoff_run,$(CONFIG),signoff_full) & $(call signoff_run,$(NARROW_CONFIG),signoff_narrow) & wait
-	cat build/signoff_full.log build/signoff_narrow.log
-	$(MAKE) -j2 eco; echo $$? > build/eco.exit
+	$(call signoff_run,$(CONFIG),signoff_full) & $(call signoff_run,$(NARROW_CONFIG),signoff_narrow) & \
+	  ( $(MAKE) -j2 eco > build/eco.log 2>&1; echo $$? > build/eco.exit ) & wait
+	cat build/signoff_full.log build/signoff_narrow.log build/eco.log
 	$(call signoff_run,$(ECO_CONFIG),signoff_cap_last) & \
-	  $(call signoff_run,$(ECO_NARROW_CONFIG),signoff_narrow_cap_last) & wait
-	cat build/signoff_cap_last.log build/signoff_narrow_cap_last.log
-	$(MAKE) own-checks own-checks-cap-last; echo $$? > build/own_checks.exit
+	  $(call signoff_run,$(ECO_NARROW_CONFIG),signoff_narrow_cap_last) & \
+	  ( $(MAKE) -j2 own-checks own-checks-cap-last > build/own_checks.log 2>&1; echo $$? > build/own_checks.exit ) & \
+	  wait
+	cat build/signoff_cap_last.log build/signoff_narrow_cap_last.log build/own_checks.log
 	$(MAKE) compare-pins compare-pins-selftest COMPARE_BASE=$(ECO_FINAL_ODB) COMPARE_NARROW=$(ECO_FINAL_NARROW_ODB) \
 	  SELFTEST_BASE=$(ECO_FINAL_ODB) SELFTEST_NARROW=$(ECO_FINAL_NARROW_ODB); echo $$? > build/compare_pins.exit
 	$(MAKE) -j4 handoff HANDOFF_REVISIONS="base_cap_last narrow_cap_last"; echo $$? > build/handoff.exit

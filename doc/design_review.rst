@@ -4,13 +4,15 @@ Design review record
 The plan was checked against the requirements before design work by working
 concrete cases through it. A second set of cases was worked through the plan
 and the requirements later. The findings on the landed design follow in a
-third table. Each finding gives the failing case, its severity, the fix (or
+third table, and those on release 1.1 and on the plan for its metal-only
+change in a fourth. Each finding gives the failing case, its severity, the fix (or
 the reason for none) and the testbench run or flow run that covers it.
 Testbench runs are named by their plusargs (``test=NAME``) in the testbench
 guide.
 
 Each finding has an ID whose letter names its table (R for the first cases
-on the plan, S for the second, C for the landed design). Run records and
+on the plan, S for the second, C for the landed design, D for release 1.1
+and E for the metal-only change). Run records and
 other documents can cite a finding by this ID, and a finding that extends an
 earlier one names it in its fix.
 
@@ -285,3 +287,110 @@ Findings on the landed design
        other five are argued in the mutant run record to change no output;
        no test can catch them, and they still count against the scores.
      - mutant run in CI (all 28 of 30, control 17 of 20)
+
+Release 1.1 and the metal-only change
+-------------------------------------
+
+The findings D1 to D3 come from reading release 1.1 (signoff 8). E1 to E5
+come from working the plan for spare cells and the cap stream's last-beat
+flag through the flow, the sign-off configuration and the own checks as
+they stood at release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The SRAM address and mask pins are held to 0.30 ns by the own check
+       alone. Both SDCs and the ``[[timing.macro_pin]]`` reason say 0.75 ns,
+       and signoff 8 measured 0.298 ns at ss on the base, 2 ps from the own
+       limit.
+     - moderate
+     - The SDC cannot state a slew limit on a pin: OpenSTA takes one on a
+       design, a port or a clock only (STA-0100 on a pin, a library cell
+       or an instance, tried on signoff 8's base). The command therefore
+       holds these pins to the SDC's 0.75 ns, and ``flow/sram_pins.tcl``
+       stays as the check of 0.30 ns, with a ``tool:`` row in
+       ``signoff/pending``. The SDCs and the reason now say so. The flow
+       drives the pins to 0.25 ns (run-time Liberty), so that they keep
+       margin after extraction: SIGNOFF_9_SRAM.
+     - ``electrical`` on all four layouts and the own SRAM pin check
+       (signoff 9)
+   * - D2
+     - The base's setup slack fell from +0.616 to +0.314 ns with the split
+       trees and was not traced.
+     - minor
+     - The worst path is ``cap_ready`` to ``u_caps.col[1]``, limited by the
+       7.3 ns input budget and the clock derates on two clock paths that
+       share the south tree, not by the split, a long wire or an SRAM.
+       Signoff 7's path was no longer available to compare.
+     - ``runs/paths_signoff8.rst`` (signoff 8's reports)
+   * - D3
+     - Narrow hold at ff is +0.021 ns, the thinnest figure of the release.
+     - minor
+     - The path is ``pix_in_data[64]`` to ``u_pixin.p0_data[64]``. The
+       flow's last hold repair runs at global route on estimated
+       parasitics, where this endpoint had at least +0.15 ns; no hold
+       repair runs after routing, and the routed extraction took about
+       0.13 ns of it.
+     - ``runs/paths_signoff8.rst`` (signoff 8's reports)
+   * - E1
+     - The floorplan check fails any flop without scan and any scan flop
+       off a chain, and the scan shift simulation counts flops off the
+       chains, so a spare flop, and the flag register after the change,
+       fail both on every build.
+     - serious
+     - Both own scan checks leave out cells named ``spare_*`` by name, with
+       the reason in the specification's scan section, and still fail on
+       any other flop off the chains. The flag register stays off the
+       chains, and the release notes say that scan does not test it.
+     - own checks of the four layouts (signoff 9); the floorplan check's
+       cases ``spares`` (passes), ``plain_flop`` and ``off_chain`` (fail);
+       ``run_bad.sh`` in spare mode (a flop off its chain beside spares
+       fails)
+   * - E2
+     - Only the scan variant synthesizes, and its netlist is the input of
+       both revisions. Synthesized there, the patch enters the base layers;
+       synthesized nowhere, ``equiv`` of the changed revisions fails on
+       ``cap_data[30]``.
+     - serious
+     - The patched copy is synthesized under its own configuration
+       (``eco/cap_last/config.mk``) in its own work folder
+       (``build/eco/cap_last/flow``), and that netlist is ``files.synth`` of
+       both changed revisions.
+     - ``equiv`` of both changed revisions, and the base layers rebuilt
+       unchanged (signoff 9)
+   * - E3
+     - Picking the nearest spares on each revision's own placement gives
+       the flag register and its gates different names in the two
+       revisions.
+     - serious
+     - ``choose.py`` chooses the cells and connections once, by name, on
+       both base layers, and ``apply.py`` applies the same list to both and
+       stops on a missing or used cell. The groups near the kept edges and
+       on the grid stand at the same places in both revisions.
+     - the two revisions' applied lists, compared by ``make eco``, and the
+       narrow base layers' ``frozen`` (logic) against the base (signoff 9)
+   * - E4
+     - ``global_route -start_incremental`` and ``detailed_route`` move
+       neighbouring wires and the clock trunks, so ``nets_rerouted`` cannot
+       meet a stated count.
+     - serious
+     - ``route.py`` holds every other net as special wiring in a session
+       read from the DEF, routes only the changed nets, and ``splice.py``
+       copies their wiring into the edited database. A held net in a
+       violation that routing cannot mend joins the next try, and the
+       printed list grows by it.
+     - ``frozen`` (``nets_rerouted``) of both changed revisions and the own
+       clock report (signoff 9)
+   * - E5
+     - Cell pins are on li1 and reached through mcon, so a ``[frozen]``
+       layer list of met1 to met4 and their cuts fails at the first pin.
+     - serious
+     - Only mcon, met1, via, met2, via2, met3, via3 and met4 may change.
+     - ``frozen`` of both changed revisions (signoff 9)

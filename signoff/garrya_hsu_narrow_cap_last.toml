@@ -18,8 +18,8 @@ max = 5250335
 [frozen]
 start = "build/flow/results/sky130hd/garrya_hsu/narrow/6_final.odb"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
-reason = "The last-beat flag is made from spare cells by new connections alone. Every cell keeps its master and place; only wiring on met1 to met4 and the cuts from mcon to via3 change. Cell pins are on li1 and reached through mcon, so mcon is among the changed layers."
+layers = ["via4", "met5"]
+reason = "The last-beat flag is made from spare cells by new connections alone, so every cell keeps its master and place (base_layers) and only mcon, met1, via, met2, via2, met3, via3 and met4 may change. The layers listed are those that must not change. li1 is not among them: cell pins are on li1 and reached through mcon, and every new mcon cut brings its li1 enclosure (a trial on signoff 8 counted seven such cuts as li1 changes)."
 
 # the change's own targets: no cell touched, only the listed nets routed
 [[goal]]

@@ -59,9 +59,10 @@ def nearest(nets, where):
 
 
 def main(argv):
-    if len(argv) != 4:
-        sys.exit("usage: apply.py ROUTED.odb LIST.txt OUT_DIR")
+    if len(argv) not in (4, 5):
+        sys.exit("usage: apply.py ROUTED.odb LIST.txt OUT_DIR [ALSO_ROUTED.txt]")
     source, listing, out = argv[1:4]
+    also = [line.strip() for line in open(argv[4]) if line.strip()] if len(argv) == 5 else []
     db = odb.dbDatabase.create()
     odb.read_db(db, source)
     block = db.getChip().getBlock()
@@ -167,6 +168,13 @@ def main(argv):
         touch(net, why)
         applied.append(f"{cell} {pin} {spec}")
         print(f"apply: {cell}/{pin} <- {plain(net.getName())} ({why})")
+
+    # Nets that blocked an earlier try are routed again too
+    for name in also:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"no net {name} to route again")
+        touch(net, "in the way of a changed net")
 
     for inst in held:
         inst.setDoNotTouch(True)

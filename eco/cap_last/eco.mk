@@ -14,6 +14,9 @@ ECO_SCRIPTS := $(addprefix $(ECO_DIR)/,eco.sh apply.py route.py splice.py)
 ECO_SOURCES := $(HSU_ROOT_DIR)/design.json $(wildcard $(addprefix $(HSU_ROOT_DIR)/,rtl/* tb/*.sv tb/models/* \
                  model/*.py tests/cases/* doc/*.rst))
 ECO_CONFIG        := signoff/garrya_hsu_cap_last.toml
+# Threads of each revision's change, fixed so that runs repeat exactly. It
+# runs beside the base layers' two sign-off runs.
+ECO_CORES := 4
 ECO_NARROW_CONFIG := signoff/garrya_hsu_narrow_cap_last.toml
 
 .PHONY: eco-copy eco-synth eco-bench eco-choose eco eco-base eco-narrow eco-compare
@@ -55,11 +58,11 @@ eco-narrow: $(ECO_FINAL_NARROW_GDS)
 .PRECIOUS: $(HSU_RESULTS)/%_cap_last/6_1_fill.odb
 $(HSU_RESULTS)/base_cap_last/6_1_fill.odb $(HSU_RESULTS)/narrow_cap_last/6_1_fill.odb: \
   $(HSU_RESULTS)/%_cap_last/6_1_fill.odb: $(HSU_RESULTS)/%/6_final.odb $(ECO_LIST) $(ECO_SCRIPTS)
-	$(ECO_DIR)/eco.sh $* $(HSU_RESULTS) $(ECO_LIST) $(HSU_WORK)/sram/lef $(ECO_WORK)/$* $(HSU_ROUTE_CORES)
+	$(ECO_DIR)/eco.sh $* $(HSU_RESULTS) $(ECO_LIST) $(HSU_WORK)/sram/lef $(ECO_WORK)/$* $(ECO_CORES)
 
 $(ECO_FINAL_GDS) $(ECO_FINAL_NARROW_GDS): $(HSU_RESULTS)/%_cap_last/6_final.gds: $(HSU_RESULTS)/%_cap_last/6_1_fill.odb
 	mkdir -p $(addsuffix /sky130hd/garrya_hsu/$*_cap_last,$(addprefix $(HSU_WORK)/,logs reports objects))
-	$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$*_cap_last do-6_report
+	$(HSU_ORFS) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$*_cap_last do-6_report
 	$(HSU_ORFS) FLOW_VARIANT=$*_cap_last do-gds
 	@test -s $(HSU_RESULTS)/$*_cap_last/6_final.odb || { echo "eco: $*_cap_last/6_final.odb was not written"; exit 1; }
 

@@ -15,16 +15,30 @@ target=$results/${revision}_cap_last
 rm -rf "$work" "$target"
 mkdir -p "$work" "$target"
 
-# Connect the listed spare cells on the routed base layers
-echo "eco: $revision: edits from $listing"
-"${python[@]}" "$here/apply.py" "$source_db" "$listing" "$work" 2>&1 | grep -v '^\[INFO' | tee "$work/apply.log"
-grep -q '^apply: .* nets to route$' "$work/apply.log" || { echo "eco: $revision: the edits did not finish"; exit 1; }
-
-# Route the changed nets alone, with every other net held
-echo "eco: $revision: routing $(wc -l < "$work/nets.txt") nets"
-"${python[@]}" "$here/route.py" "$work/edited.def" "$work/nets.txt" "$lef_dir" "$threads" "$work" \
-  > "$work/route.log" 2>&1 || { tail -n 20 "$work/route.log"; echo "eco: $revision: routing failed"; exit 1; }
-grep '^route:' "$work/route.log"
+# Connect the listed spare cells, and route the changed nets alone with
+# every other net held. A held net in a violation that routing cannot mend
+# is routed again with them on the next try.
+: > "$work/also.txt"
+for try in 1 2 3; do
+  echo "eco: $revision: try $try, edits from $listing"
+  "${python[@]}" "$here/apply.py" "$source_db" "$listing" "$work" "$work/also.txt" > "$work/apply.raw" 2>&1 \
+    || { grep -v '^\[INFO' "$work/apply.raw"; echo "eco: $revision: the edits failed"; exit 1; }
+  grep -v '^\[INFO' "$work/apply.raw" > "$work/apply.log"
+  echo "eco: $revision: routing $(grep -c . "$work/nets.txt") nets"
+  if "${python[@]}" "$here/route.py" "$work/edited.def" "$work/nets.txt" "$lef_dir" "$threads" "$work" \
+      > "$work/route_$try.log" 2>&1; then
+    grep '^route:' "$work/route_$try.log"
+    break
+  fi
+  grep '^route:' "$work/route_$try.log" || tail -n 20 "$work/route_$try.log"
+  if [[ ! -s $work/conflicts.txt || $try == 3 ]]; then
+    echo "eco: $revision: routing failed"
+    exit 1
+  fi
+  sed 's/^/eco: routed again next: /' "$work/conflicts.txt"
+  cat "$work/conflicts.txt" >> "$work/also.txt"
+done
+cat "$work/apply.log"
 
 # Splice the new wiring into the edited layout
 "${python[@]}" "$here/splice.py" "$work/edited.odb" "$work/routed.def" "$work/nets.txt" "$lef_dir" \

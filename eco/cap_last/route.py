@@ -65,7 +65,7 @@ def main(argv):
     design.evalTclString("set_routing_layers -signal met1-met4")
     design.evalTclString("global_route -allow_congestion -verbose")
     print(f"route: global route done ({time.time() - start:.0f} s)", flush=True)
-    design.evalTclString(f"detailed_route -output_drc {out}/route_drc.rpt -droute_end_iter 64 -verbose 1")
+    design.evalTclString(f"detailed_route -output_drc {out}/route_drc.rpt -droute_end_iter 30 -verbose 1")
     print(f"route: detailed route done ({time.time() - start:.0f} s)", flush=True)
 
     # Check the result before it is spliced
@@ -73,11 +73,22 @@ def main(argv):
                 and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
     if unrouted:
         sys.exit(f"route: {len(unrouted)} nets left unrouted, e.g. {unrouted[0]}")
-    violations = 0
+    # A violation against a held net can't be mended here: name the net, so
+    # that the next try routes it too
+    violations, conflicts = 0, set()
     if os.path.exists(f"{out}/route_drc.rpt"):
-        violations = sum(1 for line in open(f"{out}/route_drc.rpt") if line.startswith("violation type"))
+        for line in open(f"{out}/route_drc.rpt"):
+            if line.startswith("violation type"):
+                violations += 1
+            if line.strip().startswith("srcs:"):
+                for source in line.split()[1:]:
+                    if source.startswith("net:") and source[4:] not in routed:
+                        conflicts.add(source[4:])
+    with open(f"{out}/conflicts.txt", "w") as listed:
+        listed.write("".join(f"{name}\n" for name in sorted(conflicts)))
     if violations:
-        sys.exit(f"route: {violations} routing violations left ({out}/route_drc.rpt)")
+        sys.exit(f"route: {violations} routing violations left ({out}/route_drc.rpt), "
+                 f"{len(conflicts)} held nets among them")
     design.evalTclString(f"check_antennas -report_file {out}/antennas.rpt")
     odb.write_def(block, f"{out}/routed.def")
     print(f"route: {len(routed)} nets routed clean ({time.time() - start:.0f} s)")

@@ -8,17 +8,18 @@ side by side.
 
 | Stage | Target | What it does |
 |---|---|---|
-| SRAM views | `sram-views` | `sram_views.py` writes run-time LEFs with `ANTENNAGATEAREA 0.06` on every input, and Liberty copies with 0.30 ns in place of the 0.04 ns address and mask pin slew limit |
+| SRAM views | `sram-views` | `sram_views.py` writes run-time LEFs with `ANTENNAGATEAREA 0.06` on every input, and Liberty copies with 0.25 ns in place of the 0.04 ns address and mask pin slew limit (the specification's limit is 0.30 ns; the margin covers the extraction) |
 | Synthesis | `synth` | flat, `ABC_AREA=1`, no adder map, `SYNTH_ARGS=-noabc`, slang front end, register arrays mapped word by word (`synth_memory.tcl`), and prints the cell count |
 | Scan stage | `scan` | swaps every flop to its scan twin, places the base once and stitches eight chains by location, then writes `build/flow/scan/garrya_hsu.scan.v` before any buffering |
-| Placement | `place`, `place-narrow` | each revision's frozen outline, from that netlist, through detailed placement, with a timing report and a picture |
+| Placement | `place`, `place-narrow` | each revision's frozen outline, from that netlist, through detailed placement, with the spare cell groups added after global placement, a timing report and a picture |
 | Clock tree | `cts`, `cts-narrow` | the designed clk_pix trunk, clock gates sized up and clk_apb buffered at its pin, the tree builder with a buffer every 200 um, far tree buffers moved back and slow tree nets shared with copies of their drivers, macro clocks on the register tree, constraints read again, long nets buffered and repair |
 | Routing | `route`, `route-narrow` | a first global route and antenna repair, the global route, the stock repair, antenna repair of what is left and slew repair again, detailed route, antenna repair again and filler cells |
 | Repair stage | (part of `route`) | `eco.sh` splits the nets whose extracted slew at ss is over 0.70 ns with a buffer halfway along their route, moves port registers far from the clock mean onto nearby leaf nets, and routes them again (on by default; `HSU_ECO=0` leaves the routed layout) |
 | Finish | `final`, `final-narrow` | final report, `6_final.odb`, `6_final.v`, `6_final.spef` and the GDS |
 | Pictures | `pictures` | the congestion map and routed layout that the final report draws, scaled into `runs/pictures` with ImageMagick |
 | Checks | `check-floorplan`, `own-checks`, `compare-pins` | the floorplan check on both placed databases, the own checks of each routed revision (below), the pin comparison of the two |
-| Views | `handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order of each revision (`handoff.mk`) |
+| Views | `handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order of each revision (`handoff.mk`); `HANDOFF_REVISIONS` names the two revisions, base first |
+| Metal-only change | `eco`, `eco-synth`, `eco-bench` | the cap stream's last-beat flag on both revisions' routed base layers from spare cells (`eco/cap_last/eco.mk`, below) |
 
 ## Hook scripts
 
@@ -37,6 +38,11 @@ side by side.
 - `channels.tcl` (PRE_GLOBAL_PLACE, both revisions) puts soft blockages over
   the gaps between macros and places the capture flops at their macros'
   `dout0` pins. `capture.tcl` alone serves the scan stage.
+- `capture_release.tcl` (POST_GLOBAL_PLACE) hands the capture flops to the
+  detailed placer, and in the revisions sources `spares.tcl`, which places
+  33 groups of 28 spare cells on a 450 um grid and beside the kept edges'
+  port registers (the specification's floorplan section gives the
+  contents and the pitch). The gates and tie nets are dont_touch.
 - `clock_trunk.tcl` (PRE_CTS) takes the macros' clock pins off clk_pix,
   builds the trunk from the west pin to the corridor's centre, sizes the
   clock gates up to `sdlclkp_4` and buffers clk_apb at its pin. With
@@ -103,3 +109,17 @@ bad input made at test time.
 
 To bring the flow up on another top, run `make place HSU_RTL_FILES=path/to/top.sv`.
 Another SDC is given with `HSU_SDC=...`.
+
+## Metal-only change: the cap stream's last-beat flag
+
+`eco/cap_last/` holds the change made on the routed base layers of both
+revisions. The frozen RTL and scripts are not touched, so `make` rebuilds
+the base layers as they were.
+
+| Step | Target | What it does |
+|---|---|---|
+| Patched copy | `eco-copy` | copies `rtl/`, `tb/`, `model/`, `tests/` and `doc/` to `build/eco/cap_last/src` and applies `cap_last.patch` |
+| Synthesis | `eco-synth` | synthesizes the copy under `eco/cap_last/config.mk` in `build/eco/cap_last/flow`; this netlist is `files.synth` of both changed revisions |
+| Bench | `eco-bench` | the copy's testbench (CI) |
+| Choice | `eco-choose` | `choose.py` picks the spare cells and connections once, on both routed base layers, and writes `build/eco/cap_last/list.txt` |
+| Change | `eco` | for each revision `eco.sh` makes the listed connections (`apply.py`), routes the changed nets alone with every other net held as special wiring in a session read from the DEF (`route.py`), copies their wiring into the edited database (`splice.py`), and ORFS finishes it as `FLOW_VARIANT` `base_cap_last` or `narrow_cap_last`; the two revisions' applied lists must be equal |
