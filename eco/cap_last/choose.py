@@ -68,6 +68,44 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+def macro_boxes(block):
+    units = block.getDbUnitsPerMicron()
+    boxes = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            boxes.append((box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units))
+    return boxes
+
+
+def routed_length(a, b, boxes, die, step=10.0):
+    """Shortest path between two points that goes round the macros, on a grid."""
+    columns, rows = int(die[0] / step) + 1, int(die[1] / step) + 1
+
+    def cell(point):
+        return (min(columns - 1, max(0, int(point[0] / step))), min(rows - 1, max(0, int(point[1] / step))))
+
+    def blocked(i, j):
+        x, y = (i + 0.5) * step, (j + 0.5) * step
+        return any(x0 < x < x1 and y0 < y < y1 for x0, y0, x1, y1 in boxes)
+
+    start, goal = cell(a), cell(b)
+    seen = {start: 0}
+    frontier = [start]
+    while frontier:
+        following = []
+        for i, j in frontier:
+            if (i, j) == goal:
+                return seen[goal] * step
+            for ni, nj in ((i + 1, j), (i - 1, j), (i, j + 1), (i, j - 1)):
+                if 0 <= ni < columns and 0 <= nj < rows and (ni, nj) not in seen \
+                        and ((ni, nj) == goal or not blocked(ni, nj)):
+                    seen[(ni, nj)] = seen[(i, j)] + 1
+                    following.append((ni, nj))
+        frontier = following
+    return float("inf")
+
+
 def main(argv):
     if len(argv) != 4:
         sys.exit("usage: choose.py BASE.odb NARROW.odb LIST.txt")
@@ -83,8 +121,22 @@ def main(argv):
         return max(sum(distance(sites[rev][group][0], p) for p in points[rev]) / len(points[rev])
                    for rev in blocks)
 
+    # Wires go round the macros: a hop across the middle macro row of about
+    # 600 um routed 1,200 um and left 0.91 ns of slew at ss in a trial.
+    boxes = {rev: macro_boxes(block) for rev, block in blocks.items()}
+    dies = {}
+    for rev, block in blocks.items():
+        die = block.getDieArea()
+        units = block.getDbUnitsPerMicron()
+        dies[rev] = (die.xMax() / units, die.yMax() / units)
+    lengths = {}
+
     def apart(first, second):
-        return max(distance(sites[rev][first][0], sites[rev][second][0]) for rev in blocks)
+        key = tuple(sorted((first, second)))
+        if key not in lengths:
+            lengths[key] = max(routed_length(sites[rev][first][0], sites[rev][second][0], boxes[rev], dies[rev])
+                               for rev in blocks)
+        return lengths[key]
 
     # Compare group: nearest the twenty registers in both layouts
     operands = {rev: [centre(block, register(block, name)) for pair in PAIRS for name in pair]
@@ -106,8 +158,10 @@ def main(argv):
                  and apart(g, chain[-1]) <= BUFFER_REACH_UM]
         if not steps:
             sys.exit(f"choose: no buffer within reach of group {chain[-1]}")
-        chain.append(min(steps, key=lambda g: far(g, port_site)))
-    print(f"choose: buffer chain {' '.join(chain)} {PORT_GROUP}")
+        chain.append(min(steps, key=lambda g: apart(g, PORT_GROUP)))
+    print(f"choose: buffer chain {' '.join(chain)} {PORT_GROUP}, hops of "
+          + ", ".join(f"{apart(first, second):.0f}" for first, second in zip(chain, chain[1:] + [PORT_GROUP]))
+          + " um routed")
 
     # Take cells kind by kind
     taken = {}
