@@ -10,13 +10,24 @@ mkdir -p "$ECO_DIR"
 here=$(cd "$(dirname "$0")" && pwd)
 rounds=${ECO_CLOCK_ROUNDS:-3}
 
-# Nets over the target on the extracted layout of the route step
-export ECO_DB=5_3_fillcell.odb
-eval "$HSU_ORFS_CMD run RUN_SCRIPT=$here/eco_find.tcl RUN_LOG_NAME_STEM=5_4_eco_find"
-test -f "$ECO_DIR/nets.txt" || { echo "eco: no net list"; exit 1; }
-openroad -python -no_init -no_splash -exit "$here/eco_split.py" \
-  "$results/5_3_fillcell.odb" "$ECO_DIR/nets.txt" "$ECO_DIR/edits.tcl" | grep -v '^\[INFO'
-test -f "$ECO_DIR/edits.tcl" || { echo "eco: no edit list"; exit 1; }
+# Nets over the slew target and register inputs under the hold target, on
+# the extracted layout of a round's input
+find_edits() {
+  local db=$1 edits=$2
+  rm -f "$ECO_DIR/nets.txt" "$ECO_DIR/hold.tcl" "$edits"
+  export ECO_DB=$db
+  eval "$HSU_ORFS_CMD run RUN_SCRIPT=$here/eco_find.tcl RUN_LOG_NAME_STEM=5_4_eco_find" \
+    > "$ECO_DIR/find_$(basename "$edits" .tcl).log" 2>&1 \
+    || { tail -n 20 "$ECO_DIR/find_$(basename "$edits" .tcl).log"; echo "eco: search failed"; return 1; }
+  grep '^eco_find:' "$ECO_DIR/find_$(basename "$edits" .tcl).log"
+  test -f "$ECO_DIR/nets.txt" || { echo "eco: no net list"; return 1; }
+  test -f "$ECO_DIR/hold.tcl" || { echo "eco: no hold list"; return 1; }
+  openroad -python -no_init -no_splash -exit "$here/eco_split.py" \
+    "$results/$db" "$ECO_DIR/nets.txt" "$edits" | grep -v '^\[INFO'
+  test -f "$edits" || { echo "eco: no edit list"; return 1; }
+  cat "$ECO_DIR/hold.tcl" >> "$edits"
+}
+find_edits 5_3_fillcell.odb "$ECO_DIR/edits.tcl"
 
 # Port registers far from their clock's mean, on the layout of the round
 clock_find() {
@@ -54,10 +65,11 @@ apply() {
   return 1
 }
 
-# Round 1: the slew splits and the first clock moves on the routed layout
+# Round 1: the slew splits, hold delays and first clock moves on the routed
+# layout
 clock_find 5_3_fillcell.odb 1
 if [[ ! -s "$ECO_DIR/edits.tcl" && ! -s "$ECO_DIR/clock_moves_1.tcl" ]]; then
-  echo "eco: no net to split and no clock pin to move; the routed layout stands"
+  echo "eco: no net to split, no hold to mend and no clock pin to move; the routed layout stands"
   cp "$results/5_3_fillcell.odb" "$results/5_4_eco.odb"
   exit 0
 fi
@@ -70,9 +82,21 @@ for ((round = 2; round <= rounds; round++)); do
   clock_find 5_4_eco.odb $round
   if [[ ! -s "$ECO_DIR/clock_moves_$round.tcl" ]]; then
     echo "eco: round $round has no clock pin to move"
-    exit 0
+    break
   fi
   apply 5_4_eco.odb "$ECO_DIR/no_edits.tcl" "$ECO_DIR/clock_moves_$round.tcl" $round
 done
-clock_find 5_4_eco.odb $((rounds + 1))
-echo "eco: $rounds rounds done; what round $((rounds + 1)) would move stays (clock_moves_$((rounds + 1)).rpt)"
+if (( round > rounds )); then
+  clock_find 5_4_eco.odb $((rounds + 1))
+  echo "eco: $rounds rounds done; what round $((rounds + 1)) would move stays (clock_moves_$((rounds + 1)).rpt)"
+fi
+
+# Closing round: slew and hold measured again on the result, since the
+# new routes and moved clock pins change both. On signoff 9's base a slew
+# pin at 0.772 ns and a hold miss of 0.057 ns at ff were left after round 1.
+find_edits 5_4_eco.odb "$ECO_DIR/edits_closing.tcl"
+if [[ -s "$ECO_DIR/edits_closing.tcl" ]]; then
+  apply 5_4_eco.odb "$ECO_DIR/edits_closing.tcl" "$ECO_DIR/no_edits.tcl" closing
+else
+  echo "eco: the closing round finds no net to split and no hold to mend"
+fi

@@ -55,7 +55,22 @@ proc hsu_eco_split {net location loads} {
   $diode setPlacementStatus PLACED
   [$diode findITerm DIODE] connect $dbnet
 }
+
+# A delay cell in front of each listed register input (eco_find.tcl)
+set hold_count 0
+proc hsu_eco_hold {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} { error "eco_apply: hold pin $pin_name not found" }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  incr ::hold_count
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_nets -of_objects $pin] \
+    -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_hold_$::hold_count -net_name eco_hold_net_$::hold_count
+}
 source $::env(ECO_EDITS)
+puts "eco_apply: $hold_count delay cells for hold"
 
 # Clock balance of the port registers (eco_clock_find.tcl): clock pins
 # hung on other nets of their tree, and leaves delayed by a clkbuf_16

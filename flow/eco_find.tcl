@@ -46,3 +46,36 @@ foreach line [split [exec cat $out/slew_target.rpt] \n] {
 }
 close $listed
 puts "eco_find: [dict size $seen] nets with a pin over $::env(ECO_SLEW_TARGET) ns"
+
+# Hold at the fast corner on its own extraction
+# No hold repair runs after the route step's global route, and the routed
+# extraction takes up to 0.13 ns of the margin that it left
+# (runs/paths_signoff8.rst). Each register input under the target gets a
+# delay cell in front of it, where the path has setup slack to spare.
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+write_spef $out/fast.spef
+read_spef -corner fast $out/fast.spef
+set hold_target $::env(ECO_HOLD_TARGET)
+set setup_room $::env(ECO_HOLD_SETUP_ROOM)
+set hold_edits [open $out/hold.tcl w]
+set held 0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max $hold_target] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  set slack [get_property $path slack]
+  if {[get_property $pin is_port]} {
+    puts [format "eco_find: hold %.3f ns at port %s, left" $slack $name]
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup < $setup_room} {
+    puts [format "eco_find: hold %.3f ns at %s, setup slack %.3f ns too small, left" $slack $name $setup]
+    continue
+  }
+  puts $hold_edits "hsu_eco_hold {$name}"
+  puts [format "eco_find: hold %.3f ns at %s, setup slack %.3f ns: delay cell" $slack $name $setup]
+  incr held
+}
+close $hold_edits
+puts "eco_find: $held register inputs under $hold_target ns of hold slack at the fast corner"

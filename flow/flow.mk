@@ -107,6 +107,11 @@ $(HSU_RESULTS)/%/5_3_fillcell.odb: $(HSU_RESULTS)/%/4_cts.odb $(HSU_ROUTE_HOOKS)
 # the finishing steps read. HSU_ECO=0 leaves the routed layout as it is.
 HSU_ECO ?= 1
 export ECO_SLEW_TARGET ?= 0.70
+# Hold target at the fast corner on the repair stage's own extraction, and
+# the setup slack at the slow corner that a delay cell (about 0.8 ns there)
+# must leave room for.
+export ECO_HOLD_TARGET ?= 0.05
+export ECO_HOLD_SETUP_ROOM ?= 1.5
 HSU_ECO_FILES := $(addprefix $(HSU_FLOW_DIR)/,eco.sh eco_find.tcl eco_split.py eco_clock_find.tcl eco_apply.tcl)
 $(HSU_RESULTS)/%/5_4_eco.odb: $(HSU_RESULTS)/%/5_3_fillcell.odb $(HSU_ECO_FILES)
 	rm -f $@

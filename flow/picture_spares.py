@@ -1,6 +1,8 @@
 """Layout picture with the spare cells"""
+import os
 import subprocess
 import sys
+import tempfile
 
 import odb
 
@@ -57,7 +59,7 @@ def main(argv):
         for inst in group:
             if inst.getName() in used:
                 for iterm in inst.getITerms():
-                    if iterm.getNet() is not None and iterm.isSignal():
+                    if iterm.getNet() is not None and (iterm.isInputSignal() or iterm.isOutputSignal()):
                         nets.add(iterm.getNet())
     for net in nets:
         wire = net.getWire()
@@ -85,12 +87,13 @@ def main(argv):
             colour = "#ff3d00" if inst.getName() in used else "#ffb300"
             shapes.append(box(inst.getBBox(), colour))
 
-    svg = picture.rsplit(".", 1)[0] + ".svg"
-    with open(svg, "w") as out:
-        out.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{WIDTH_PX}" height="{height}">\n')
-        out.write("\n".join(shapes))
-        out.write("\n</svg>\n")
-    subprocess.run(["convert", svg, "-colors", "64", f"PNG8:{picture}"], check=True)
+    with tempfile.TemporaryDirectory() as scratch:
+        svg = os.path.join(scratch, "picture.svg")
+        with open(svg, "w") as out:
+            out.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{WIDTH_PX}" height="{height}">\n')
+            out.write("\n".join(shapes))
+            out.write("\n</svg>\n")
+        subprocess.run(["convert", svg, "-colors", "64", f"PNG8:{picture}"], check=True)
     print(f"picture: {picture}, {len(groups)} spare groups, {sum(len(g) for g in groups.values())} spare cells, "
           f"{len(used)} in use, {len(nets)} nets drawn")
 
