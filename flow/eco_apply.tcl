@@ -69,8 +69,18 @@ proc hsu_eco_hold {pin_name} {
     -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_hold_$::hold_count -net_name eco_hold_net_$::hold_count
 }
+
+# A stronger driver for a short net over its limit (eco_split.py); the
+# detailed placer may move it, as a new buffer
+set resized {}
+proc hsu_eco_resize {inst_name master} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { error "eco_apply: instance $inst_name not found" }
+  replace_cell $inst_name $master
+  lappend ::resized $inst_name
+}
 source $::env(ECO_EDITS)
-puts "eco_apply: $hold_count delay cells for hold"
+puts "eco_apply: $hold_count delay cells for hold, [llength $resized] drivers made stronger"
 
 # Clock balance of the port registers (eco_clock_find.tcl): clock pins
 # hung on other nets of their tree, and leaves delayed by a clkbuf_16
@@ -94,6 +104,7 @@ puts "eco_apply: $clock_moves clock pins moved, $clock_delays leaves delayed"
 
 # Legalise the new buffers only
 foreach inst [$block getInsts] {
+  if {[$inst getName] in $resized} { continue }
   if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }

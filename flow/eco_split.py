@@ -70,6 +70,11 @@ def distances(adj, join, source):
     return dist, pred
 
 
+WEAK_DRIVERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__clkbuf_", "sky130_fd_sc_hd__dlygate",
+                "sky130_fd_sc_hd__dlymetal", "sky130_fd_sc_hd__clkdlybuf")
+STRONG_DRIVER = "sky130_fd_sc_hd__buf_4"
+
+
 def main(db_path, nets_path, out_path):
     db = odb.dbDatabase.create()
     odb.read_db(db, db_path)
@@ -107,6 +112,16 @@ def main(db_path, nets_path, out_path):
         end = nearest(max(loads, key=lambda load: dist[nearest(load[1])])[1])
         total = dist[end]
         if total < 150000:
+            # A short net over its limit has a weak driver: a repair buffer
+            # or delay cell becomes a buf_4. On signoff 9's narrow revision a
+            # dlymetal6s2s_1 drove an SRAM address pin over 51 um to 0.365 ns.
+            owner = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+            master = owner[0].getMaster().getName() if owner else ""
+            if master.startswith(WEAK_DRIVERS) and master != STRONG_DRIVER:
+                print("eco_split: %s %d um routed, slew %s ns, driver %s (%s) becomes %s"
+                      % (name, total / 1000, slew, driver_pin, master, STRONG_DRIVER))
+                edits.append("hsu_eco_resize {%s} %s" % (owner[0].getName(), STRONG_DRIVER))
+                continue
             print("eco_split: %s %d um routed, too short to split, left" % (name, total / 1000))
             continue
         path = [end]
@@ -129,7 +144,7 @@ def main(db_path, nets_path, out_path):
             name, middle[0] / 1000, middle[1] / 1000, " ".join("{%s}" % pin for pin in moved)))
     with open(out_path, "w") as out:
         out.write("".join(edit + "\n" for edit in edits))
-    print("eco_split: %d nets to split" % len(edits))
+    print("eco_split: %d nets to split or drive harder" % len(edits))
     return 0
 
 

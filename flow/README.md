@@ -14,7 +14,7 @@ side by side.
 | Placement | `place`, `place-narrow` | each revision's frozen outline, from that netlist, through detailed placement, with the spare cell groups added after global placement, a timing report and a picture |
 | Clock tree | `cts`, `cts-narrow` | the designed clk_pix trunk, clock gates sized up and clk_apb buffered at its pin, the tree builder with a buffer every 200 um, far tree buffers moved back and slow tree nets shared with copies of their drivers, macro clocks on the register tree, constraints read again, long nets buffered and repair |
 | Routing | `route`, `route-narrow` | a first global route and antenna repair, the global route, the stock repair, antenna repair of what is left and slew repair again, detailed route, antenna repair again and filler cells |
-| Repair stage | (part of `route`) | `eco.sh` splits the nets whose extracted slew at ss is over 0.70 ns with a buffer halfway along their route, moves port registers far from the clock mean onto nearby leaf nets, and routes them again (on by default; `HSU_ECO=0` leaves the routed layout) |
+| Repair stage | (part of `route`) | `eco.sh` splits the nets whose extracted slew at ss is over 0.70 ns with a buffer halfway along their route (a short one gets a `buf_4` driver instead), puts a delay cell in front of register inputs under +0.05 ns of hold at ff, moves port registers far from the clock mean onto nearby leaf nets, routes them again, and ends with a closing round of slew and hold on the result (on by default; `HSU_ECO=0` leaves the routed layout) |
 | Finish | `final`, `final-narrow` | final report, `6_final.odb`, `6_final.v`, `6_final.spef` and the GDS |
 | Pictures | `pictures` | the congestion map and routed layout that the final report draws, scaled into `runs/pictures` with ImageMagick |
 | Checks | `check-floorplan`, `own-checks`, `compare-pins` | the floorplan check on both placed databases, the own checks of each routed revision (below), the pin comparison of the two |
