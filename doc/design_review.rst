@@ -318,9 +318,13 @@ they stood at release 1.1.
        stays as the check of 0.30 ns, with a ``tool:`` row in
        ``signoff/pending``. The SDCs and the reason now say so. The flow
        drives the pins to 0.25 ns (run-time Liberty), so that they keep
-       margin after extraction: SIGNOFF_9_SRAM.
-     - ``electrical`` on all four layouts and the own SRAM pin check
-       (signoff 9)
+       margin after extraction. In signoff 9 the base's worst pin was 0.261
+       ns. On the narrow revision a repair buffer made from a delay cell
+       drove one pin to 0.365 ns over 51 um; the repair stage now gives
+       such a short net a ``buf_4`` driver, not yet built through, and the
+       miss stands in ``signoff/pending``.
+     - ``electrical`` and the own SRAM pin check on signoff 9's base layers
+       and the trial change on them (``runs/spares_eco.rst``)
    * - D2
      - The base's setup slack fell from +0.616 to +0.314 ns with the split
        trees and was not traced.
@@ -349,10 +353,11 @@ they stood at release 1.1.
        the reason in the specification's scan section, and still fail on
        any other flop off the chains. The flag register stays off the
        chains, and the release notes say that scan does not test it.
-     - own checks of the four layouts (signoff 9); the floorplan check's
-       cases ``spares`` (passes), ``plain_flop`` and ``off_chain`` (fail);
-       ``run_bad.sh`` in spare mode (a flop off its chain beside spares
-       fails)
+     - own checks of signoff 9's base layers and of the trial change on
+       them (924 spare cells left out by name, chains complete); the
+       floorplan check's cases ``spares`` (passes), ``plain_flop`` and
+       ``off_chain`` (fail); ``run_bad.sh`` in spare mode (a flop off its
+       chain beside spares fails)
    * - E2
      - Only the scan variant synthesizes, and its netlist is the input of
        both revisions. Synthesized there, the patch enters the base layers;
@@ -363,8 +368,10 @@ they stood at release 1.1.
        (``eco/cap_last/config.mk``) in its own work folder
        (``build/eco/cap_last/flow``), and that netlist is ``files.synth`` of
        both changed revisions.
-     - ``equiv`` of both changed revisions, and the base layers rebuilt
-       unchanged (signoff 9)
+     - ``equiv`` of both changed revisions in the trial on signoff 9's
+       layouts (passed); the base layers' ``equiv`` against the unpatched
+       synthesis in signoff 9 (passed). A rebuild of the base layers beside
+       the change in one ``make signoff`` has not run yet.
    * - E3
      - Picking the nearest spares on each revision's own placement gives
        the flag register and its gates different names in the two
@@ -374,8 +381,9 @@ they stood at release 1.1.
        both base layers, and ``apply.py`` applies the same list to both and
        stops on a missing or used cell. The groups near the kept edges and
        on the grid stand at the same places in both revisions.
-     - the two revisions' applied lists, compared by ``make eco``, and the
-       narrow base layers' ``frozen`` (logic) against the base (signoff 9)
+     - the two revisions' applied lists, compared by ``make eco`` in the
+       trial (55 connections, equal), and the narrow base layers' ``frozen``
+       (logic) against the base in signoff 9 (passed)
    * - E4
      - ``global_route -start_incremental`` and ``detailed_route`` move
        neighbouring wires and the clock trunks, so ``nets_rerouted`` cannot
@@ -386,11 +394,14 @@ they stood at release 1.1.
        copies their wiring into the edited database. A held net in a
        violation that routing cannot mend joins the next try, and the
        printed list grows by it.
-     - ``frozen`` (``nets_rerouted``) of both changed revisions and the own
-       clock report (signoff 9)
+     - ``frozen`` of both changed revisions in the trial (no cell touched,
+       57 nets listed in each, one of them a held net in a violation), and
+       the own clock report of the changed base revision (flag register
+       within 300 ps)
    * - E5
      - Cell pins are on li1 and reached through mcon, so a ``[frozen]``
        layer list of met1 to met4 and their cuts fails at the first pin.
      - serious
      - Only mcon, met1, via, met2, via2, met3, via3 and met4 may change.
-     - ``frozen`` of both changed revisions (signoff 9)
+     - ``frozen`` of both changed revisions in the trial (passed with via4
+       and met5 held; listing li1 failed on each new cut's enclosure)

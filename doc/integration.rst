@@ -140,7 +140,35 @@ Scan
 Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Shift at 25 MHz or
 slower with ``scan_en`` and ``test_mode`` both high. ``test_mode`` bypasses the
 reset synchronizers, so the test controller drives ``rst_pix_n`` and
-``rst_apb_n`` directly during test.
+``rst_apb_n`` directly during test. Spare cells are not on the chains.
+
+Spare cells and the coming cap beat format
+------------------------------------------
+
+From release 1.2 both revisions carry 33 groups of spare cells in their
+base layers (924 cells, 10,116 um² in each, named ``spare_*``), so that a
+late change of function can be made in metal only. Their inputs are tied
+low and their outputs are open. They draw leakage only.
+
+Release 1.2 uses them for a last-beat flag on the cap stream. The backlight
+driver will see this beat format:
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+31         1 for zone 0, else 0
+30         1 for zone ``ZONE_COLS * ZONE_ROWS - 1``, else 0
+29:26      0
+25:16      zone number
+15:10      0
+9:0        cap
+=========  ==================================================
+
+On a grid of one zone, bits 31 and 30 are both 1. A stream cut off by the
+next update never sends its flagged beat. ``cap_data[30]`` keeps the cap
+port budget (7.3 ns output delay, counted from the ``clk_pix`` register
+mean). Release 1.2 is not yet signed off; until then release 1.1, whose
+bit 30 is always 0, is the one to integrate.
 
 Views
 -----

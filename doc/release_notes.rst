@@ -1,6 +1,29 @@
 Release notes
 =============
 
+Release 1.2 (in progress, not released)
+---------------------------------------
+
+Release 1.2 will carry spare cells in the base layers of both revisions
+and one change of function made in metal only, the last-beat flag of the
+cap stream. It is not released: the first build of the new base layers,
+signoff 9, did not pass sign-off, and release 1.1 below stays the release
+to integrate. What 1.2 will change for you:
+
+* ``cap_data`` bit 30 is 1 on the beat of the last zone of the clamped
+  grid (zone ``ZONE_COLS * ZONE_ROWS - 1``) and 0 on every other beat. On
+  a grid of one zone, bits 31 and 30 are both 1 on its single beat. A
+  stream that the next update cuts off never sends the flagged beat, so a
+  beat with bit 31 that follows no beat with bit 30 means that the caps
+  before it are incomplete. Bits 29:26 stay 0.
+* The flag register is made from a spare flop and is not on a scan chain,
+  so scan does not test it.
+* Each revision carries 33 groups of 28 spare cells (``spare_*``), 924
+  cells and 10,116 um². The change uses 29 or 30 of them.
+* Outlines, keep-out, pins and the pin order do not change.
+
+The state of the work is in ``runs/spares_eco.rst`` and the README.
+
 Release 1.1
 -----------
 

@@ -58,4 +58,8 @@ signoff 8a               f48391f  route (stopped)  -          -        -        
 signoff 8, base          2938394  whole sign-off   +0.314     0.000    +0.089     0         0     519,929      closure.rst (SIGNOFF PASS, 29)
 signoff 8, narrow        2938394  whole sign-off   +0.330     0.000    +0.021     0         0     525,365      closure.rst (SIGNOFF PASS, 30)
 CI 11                    1e870df  CI               -          -        -          -         -     -            ci_time.rst (25 min 15 s)
+signoff 9, base          6004df8  whole sign-off   +0.293     0.000    -0.057     0         0     529,489      spares_eco.rst (27 pass, 2 fail)
+signoff 9, narrow        6004df8  whole sign-off   +0.476     0.000    +0.056     0         0     532,882      spares_eco.rst (29 pass, 1 fail)
+change trial, base       5785e0b  whole sign-off   CAPB_SETUP  0.000    CAPB_HOLD  0         0     CAPB_AREA    spares_eco.rst (CAPB_VERDICT)
+change trial, narrow     5785e0b  whole sign-off   CAPN_SETUP  0.000    CAPN_HOLD  0         0     CAPN_AREA    spares_eco.rst (CAPN_VERDICT)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================

@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 56
+max = 60
 
 # modes
 [[mode]]

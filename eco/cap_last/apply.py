@@ -123,6 +123,13 @@ def main(argv):
                 net = odb.dbNet_create(block, f"{cell}_{pin}")
                 iterm.connect(net)
             return net, f"output {name}"
+        if kind == "held":
+            if name not in former:
+                fail(f"no former driver of {name} to keep")
+            driver = former[name]
+            net = odb.dbNet_create(block, f"{plain(driver.getInst().getName())}_{driver.getMTerm().getName()}")
+            driver.connect(net)
+            return net, f"former driver of {name}"
         if kind == "tree":
             root = block.findNet(name)
             if root is None:
@@ -141,6 +148,7 @@ def main(argv):
         fail(f"unknown source {kind}:{name}")
 
     applied = []
+    former = {}
     for cell, pin, spec in lines:
         kind, name = spec.split(":", 1)
         iterm = cells[cell].findITerm(pin)
@@ -154,6 +162,7 @@ def main(argv):
                     print(f"apply: {plain(driver.getInst().getName())}/{driver.getMTerm().getName()} "
                           f"({driver.getInst().getMaster().getName()}) no longer drives {name}")
                     driver.disconnect()
+                    former[name] = driver
             iterm.connect(net)
             touch(net, f"port {name}")
             applied.append(f"{cell} {pin} {spec}")

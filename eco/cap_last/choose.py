@@ -247,6 +247,11 @@ def main(argv):
     connect(drive, "A", f"cell:{flop}/Q")
     connect(drive, "X", f"port:{PORT}")
 
+    # Keep the port's former tie cell connected, to a spare input of the
+    # same group: with no connection left, sign-off counts it as removed.
+    spare_input = take(PORT_GROUP, "nand2")
+    connect(spare_input, "A", f"held:{PORT}")
+
     with open(argv[3], "w") as out:
         out.write("\n".join(lines) + "\n")
     cells = sorted(set(line.split()[0] for line in lines))
