@@ -59,12 +59,18 @@ set hold_target $::env(ECO_HOLD_TARGET)
 set setup_room $::env(ECO_HOLD_SETUP_ROOM)
 set hold_edits [open $out/hold.tcl w]
 set held 0
+
+# Take the endpoints' names first: a slack query between them updates the
+# timing and leaves the found paths dangling (signal 11 in a trial).
+set ends {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
                 -slack_max $hold_target] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  set slack [get_property $path slack]
-  if {[get_property $pin is_port]} {
+  lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach end $ends {
+  lassign $end name slack
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
     puts [format "eco_find: hold %.3f ns at port %s, left" $slack $name]
     continue
   }
