@@ -75,6 +75,17 @@ WEAK_DRIVERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__clkbuf_", "sky130_fd_
 STRONG_DRIVER = "sky130_fd_sc_hd__buf_4"
 
 
+def next_drive(db, master):
+    """The same function at the next drive strength that the library has."""
+    base, _, drive = master.rpartition("_")
+    if not base.startswith("sky130_fd_sc_hd__") or not drive.isdigit():
+        return None
+    for stronger in (2, 4, 8):
+        if stronger > int(drive) and db.findMaster("%s_%d" % (base, stronger)) is not None:
+            return "%s_%d" % (base, stronger)
+    return None
+
+
 def main(db_path, nets_path, out_path):
     db = odb.dbDatabase.create()
     odb.read_db(db, db_path)
@@ -121,6 +132,13 @@ def main(db_path, nets_path, out_path):
                 print("eco_split: %s %d um routed, slew %s ns, driver %s (%s) becomes %s"
                       % (name, total / 1000, slew, driver_pin, master, STRONG_DRIVER))
                 edits.append("hsu_eco_resize {%s} %s" % (owner[0].getName(), STRONG_DRIVER))
+                continue
+            # A gate takes the next drive of its own function
+            stronger = next_drive(db, master)
+            if stronger:
+                print("eco_split: %s %d um routed, slew %s ns, driver %s (%s) becomes %s"
+                      % (name, total / 1000, slew, driver_pin, master, stronger))
+                edits.append("hsu_eco_resize {%s} %s" % (owner[0].getName(), stronger))
                 continue
             print("eco_split: %s %d um routed, too short to split, left" % (name, total / 1000))
             continue
