@@ -382,7 +382,7 @@ they stood at release 1.1.
        stops on a missing or used cell. The groups near the kept edges and
        on the grid stand at the same places in both revisions.
      - the two revisions' applied lists, compared by ``make eco`` in the
-       trial (55 connections, equal), and the narrow base layers' ``frozen``
+       second trial (57 connections, equal), and the narrow base layers' ``frozen``
        (logic) against the base in signoff 9 (passed)
    * - E4
      - ``global_route -start_incremental`` and ``detailed_route`` move
@@ -395,7 +395,8 @@ they stood at release 1.1.
        violation that routing cannot mend joins the next try, and the
        printed list grows by it.
      - ``frozen`` of both changed revisions in the trial (no cell touched,
-       57 nets listed in each, one of them a held net in a violation), and
+       60 nets listed and 60 rerouted in each of the second trial, one of
+       them a held net in a violation), and
        the own clock report of the changed base revision (flag register
        within 300 ps)
    * - E5

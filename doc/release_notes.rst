@@ -19,7 +19,7 @@ to integrate. What 1.2 will change for you:
 * The flag register is made from a spare flop and is not on a scan chain,
   so scan does not test it.
 * Each revision carries 33 groups of 28 spare cells (``spare_*``), 924
-  cells and 10,116 um². The change uses 29 or 30 of them.
+  cells and 10,116 um². The change, as last tried, uses 31 of them.
 * Outlines, keep-out, pins and the pin order do not change.
 
 The state of the work is in ``runs/spares_eco.rst`` and the README.

@@ -591,9 +591,10 @@ stands beside the west pins at each of three heights, one at the north pins
 of the cap stream and one at the south pins east of the south macro row.
 The grid and these edge groups have the same names and places in both
 revisions, and the east columns have the same names. Each revision
-therefore carries 33 groups of 28 cells, 924 cells and 10,116 um², which is
-2.0% of the netlist's 506,000 um² of standard cells after repair in
-signoff 8.
+therefore carries 33 groups of 28 cells, 924 cells and 10,116 um². That is
+2.5% of the scan netlist's 403,511 um² of standard cells, and 1.9% of the
+base's routed standard-cell area in signoff 9 (519,373 um² without the
+spares).
 
 Spare cells are named ``spare_<group>_<cell>_<n>``, with the tie cell
 ``spare_<group>_tie`` and its net ``spare_<group>_low``. The gates, tie

@@ -257,6 +257,29 @@ run with an empty HOME and nothing beside it, passed in 25 min 15 s; the base pl
 21 min 23 s, the narrow's 20 min 36 s. So the shorter placements of CI 10
 were not an effect of its nice level.
 
+CI 12: a fresh clone of commit 4984edd (spare cells, the own checks'
+spare cases, the last-beat flag's bench), run with an empty HOME while two
+sign-off runs and two repair-stage trials of signoff 9's layouts shared
+the machine, passed in 34 min 41 s. The placements took 28 min 54 s and 26
+min 45 s under that load. The new steps: ``eco-bench`` 53 s, and the spare
+case of ``scan-sim-bad`` (9 min 18 s for all three cases, at low priority).
+
+::
+
+    01:04:27  01:05:20   0 min 53 s  eco-bench         passed
+    01:04:27  01:14:30  10 min 03 s  signoff-function  passed
+    01:08:42  01:18:00   9 min 18 s  scan-sim-bad      passed
+    01:08:42  01:37:36  28 min 54 s  place             passed
+    01:37:36  01:38:32   0 min 56 s  check-floorplan   passed
+    ci: make ci passed after 34 min 40 s
+
+CI 13: a fresh clone of commit ef99895 (the spare cells, the change's
+scripts, records and pending list as landed; later commits touch only
+the repair stage's scripts, which CI does not run, and documents), run
+the same way while the base's repair-stage trial shared the machine,
+passed in 35 min 18 s (placements 29 min 24 s and 27 min 25 s, eco-bench
+47 s).
+
 Not reached and not checked
 ---------------------------
 

@@ -60,6 +60,10 @@ signoff 8, narrow        2938394  whole sign-off   +0.330     0.000    +0.021   
 CI 11                    1e870df  CI               -          -        -          -         -     -            ci_time.rst (25 min 15 s)
 signoff 9, base          6004df8  whole sign-off   +0.293     0.000    -0.057     0         0     529,489      spares_eco.rst (27 pass, 2 fail)
 signoff 9, narrow        6004df8  whole sign-off   +0.476     0.000    +0.056     0         0     532,882      spares_eco.rst (29 pass, 1 fail)
-change trial, base       5785e0b  whole sign-off   CAPB_SETUP  0.000    CAPB_HOLD  0         0     CAPB_AREA    spares_eco.rst (CAPB_VERDICT)
-change trial, narrow     5785e0b  whole sign-off   CAPN_SETUP  0.000    CAPN_HOLD  0         0     CAPN_AREA    spares_eco.rst (CAPN_VERDICT)
+change trial 1, base     5785e0b  stopped          -          -        -          -         -     -            spares_eco.rst (no verdict)
+change trial 1, narrow   5785e0b  whole sign-off   +0.474     0.000    +0.056     0         0     532,882      spares_eco.rst (27 pass, 4 fail)
+change trial 2, base     ef99895  whole sign-off   +0.298     0.000    -0.056     0         0     529,489      spares_eco.rst (28 pass, 3 fail)
+change trial 2, narrow   ef99895  whole sign-off   +0.477     0.000    +0.056     0         0     532,882      spares_eco.rst (28 pass, 3 fail)
+CI 12                    4984edd  CI               -          -        -          -         -     -            ci_time.rst (34 min 41 s, loaded)
+CI 13                    ef99895  CI               -          -        -          -         -     -            ci_time.rst (35 min 18 s, loaded)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================

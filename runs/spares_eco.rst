@@ -18,8 +18,8 @@ edges, the same places) and signed off both base layers. The run was
 stopped at 00:53 UTC after the two sign-off runs of the base layers, when it
 had started the change with scripts that later commits replaced (below), so
 its own checks, pin comparison and hand-off views did not run. The own
-checks were run on its layouts afterwards with the scripts of commit
-4984edd (``flow/own_checks.sh``, unchanged since 6004df8 but for comments).
+checks were run on copies of its layouts afterwards; ``flow/own_checks.sh``
+and the checks that it calls were then as at 6004df8.
 
 ::
 
@@ -44,8 +44,8 @@ differ from signoff 8's.
 * Base hold. No hold repair ran after the route step's global route, and
   the repair stage on the routed layout moved 13 port registers to other
   leaves and delayed 7 branches in its first round. The two endpoints
-  missed only after those moves; the stage's own search on the routed
-  layout before them found none under +0.05 ns.
+  missed only after those moves: in the trials below, the stage's hold
+  search on the routed layout before them found none under +0.05 ns.
 * Base slew. The repair stage found the slew pins on the layout before its
   first round and never again; the two pins at 0.772 ns appeared with that
   round's new routes.
@@ -56,7 +56,7 @@ differ from signoff 8's.
   ``g3_1`` stands among these registers. Whether it moved their leaf was
   not traced.
 
-Own checks on signoff 9's layouts (commit 4984edd's scripts):
+Own checks on signoff 9's layouts:
 
 ==========================  ===============  ===============  ==========================================
 Check                       Base             Narrow           Note
@@ -77,44 +77,71 @@ signoff 8), as finding D1 asked. On the narrow revision a repair buffer
 made from a delay cell drives one address pin, and the repair stage left
 the net as too short to split.
 
-The change on signoff 9's layouts (trial)
------------------------------------------
+The change on signoff 9's layouts (two trials)
+----------------------------------------------
 
 ``make -j2 eco`` ran in the development checkout on copies of signoff 9's
-base layers with the scripts of commit 5785e0b, 4 threads for each
-revision. ``choose.py`` picked the compare group ``g3_1`` (136 um from the
-twenty grid registers on average), the port group ``n0`` (44 um from
-``cap_data[30]``) and a buffer chain ``g3_1 g3_2 g4_3 m3 n0``: 29 spare
-cells and 55 connections. Both revisions applied the same list.
+base layers, 4 threads for each revision, then ``signoff run`` on both
+changed revisions (without ``--record``, so ``record`` fails for want of a
+row in ``runs/signoff.csv``).
 
-==============================  ==============  ==============
-Step                            Base            Narrow
-==============================  ==============  ==============
-Nets listed by ``apply.py``     56              56
-Held nets in violations         1 (``_29666_``) 1 (``u_caps.zone[8]``)
-Nets routed (second try)        57, clean       57, clean
-New wiring                      7,651 um        7,170 um
-Detailed route, second try      93 s            88 s
-==============================  ==============  ==============
+============================  ===========================  ===========================
+Item                          Trial 1 (5785e0b)            Trial 2 (ef99895)
+============================  ===========================  ===========================
+Compare group                 ``g3_1``, 136 um from the    the same
+                              twenty grid registers
+Buffer chain                  ``g3_1 g3_2 g4_3 m3 n0``     ``g3_1 g4_1 g4_2 g4_3 m3
+                              (straight-line hops)         n0`` (hops round the
+                                                           macros, 350 to 610 um)
+Spare cells, connections      29, 55                       31, 57 (the port's former
+                                                           tie cell ties a spare)
+Nets routed, base / narrow    57 / 57                      60 / 60
+Held nets in a violation      ``_29666_`` /                the same two nets
+                              ``u_caps.zone[8]``
+New wiring, base / narrow     7,651 / 7,170 um             7,347 / 6,826 um
+============================  ===========================  ===========================
 
-The first try left a met1 spacing violation against one held net in each
-revision, which routing cannot mend; that net joined the second try.
+The first try of each revision left a met1 spacing violation against one
+held net, which routing cannot mend; that net joined the second try, which
+routed clean in about 90 s. Both revisions applied the same list.
 
-Sign-off of the changed revisions, with the configurations of commit
-5785e0b: CAP_LAST_SUMMARY
+Sign-off of the changed revisions (trial 1's base run stopped without a
+verdict, its log ending after ``placement``; every check up to it had
+passed)::
+
+    trial 1  SIGNOFF FAIL garrya_hsu_narrow_cap_last (not signed off): 27 passed; failed: clocks, electrical, goals, record
+    trial 2  SIGNOFF FAIL garrya_hsu_cap_last (not signed off): 28 passed; failed: record; open: slack, electrical
+    trial 2  SIGNOFF FAIL garrya_hsu_narrow_cap_last (not signed off): 28 passed; failed: record; open: clocks, electrical
+
+In trial 2 both revisions gave ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` 0 and ``nets_rerouted`` 60, the
+length of the printed list, so ``goals`` passed. Setup at ss is +0.298 ns
+(base) and +0.477 ns (narrow), against +0.293 and +0.476 ns on their base
+layers.
 
 What passed shows the change itself to be sound: ``frozen`` (ports, base
-layers, pins, pin order, outline, no cell added, removed, resized or
-moved, via4 and met5 unchanged), ``equiv`` against the patched synthesis,
-``rtl`` and ``bench`` on the patched copy, ``antenna``, ``drc`` and ``lvs``
-of the spliced wiring. The chain failed ``electrical``: the hop from
-``g3_1`` to ``g3_2`` crosses the middle macro row, about 600 um apart and
-about 1,200 um routed, and left 0.91 ns at the next buffer's input (16
-pins over on the chain). ``choose.py`` now measures each hop round the
-macros (commit 68106a8) and takes the channel east of the row instead
-(``g3_1 g4_1 g4_2 g4_3 m3 n0``, hops of 450, 450, 350, 610 and 410 um
-routed); that chain has not been routed yet. The other misses of the
-changed revisions are those of their base layers.
+layers, pins, pin order, outline, via4 and met5 unchanged), ``equiv``
+against the patched synthesis, ``rtl`` and ``bench`` on the patched copy,
+``antenna``, ``drc`` and ``lvs`` of the spliced wiring, and on the base
+``clocks`` (trial 2) and the own clock report (trial 1) with the flag
+register among the north port registers (23 of them, worst -0.177 ns from
+the mean at ss).
+
+Trial 1 failed ``electrical`` on its chain: the hop from ``g3_1`` to
+``g3_2`` crossed the middle macro row, about 600 um apart and about 1,200
+um routed, and left 0.91 ns at the next buffer's input. ``choose.py`` now
+measures hops round the macros (commit 68106a8). Trial 1 also counted the
+port's former tie cell as removed once it had no connection left
+(``cells_removed`` 1); it now ties a spare input.
+
+Trial 2's chain passed, but the compare group's branches overloaded the
+one-drive scan flops of the grid registers: on the base 49 pins over 0.75
+ns, worst ``u_caps.col[4]`` at 0.964 ns (its ``sdfxtp_1`` reaches about
+250 um at ss, and the group stands about 230 um away), 7 on the narrow
+revision. A change that taps ten register pairs 150 to 300 um from the
+nearest group needs either a spare driver near the registers or a denser
+grid where registers cluster; neither is built yet. The other misses of
+the changed revisions are those of their base layers.
 
 Repair-stage trials on signoff 9's routed layouts
 --------------------------------------------------
@@ -122,12 +149,33 @@ Repair-stage trials on signoff 9's routed layouts
 The repair stage now also puts a delay cell in front of any register input
 under +0.05 ns of hold at ff on its own extraction, and ends with a closing
 round that measures slew and hold again on its result (commit 4984edd). A
-short net over its limit gets a ``buf_4`` driver in place of a repair buffer
-or delay cell (commit REPAIR_COMMIT). Both were run on copies of signoff 9's
-``5_3_fillcell.odb`` with 4 threads; neither layout was finished or signed
-off.
+short net over its limit gets a ``buf_4`` driver in place of a weaker
+buffer or delay cell (commit 0c74288), or a gate's next drive strength
+(commit 0846bda). The stage was run on copies of signoff 9's
+``5_3_fillcell.odb`` with 4 threads (the closing passes of the base with
+6).
 
-REPAIR_RESULTS
+Narrow revision (scripts of commit 0c74288). Round 1 split 14 nets, made
+three drivers stronger (among them the ``dlymetal6s2s_1`` on
+``u_mem_dist1.u_macro/addr0[0]``, 0.368 ns on the stage's extraction) and
+put one delay cell on ``u_pixin.p0_data[47]`` (+0.048 ns). The clock
+search found nothing to move in rounds 1 and 2 (``u_caps.field[0]``,
+``u_caps.row[3]`` and ``u_caps.active`` stay over 0.27 ns). The closing
+round found one net over its limit, an SRAM address net at 0.293 ns behind
+a ``buf_4``, and no hold under +0.05 ns. The layout was not finished.
+
+Base revision. The first run stopped in its second round: its apply
+script was edited while it ran. The second run (commit 4984edd's scripts,
+with 0c74288's stronger drivers) moved 13, 3 and 0 port registers in its
+three clock rounds; the closing round then found exactly sign-off's hold
+miss (-0.057 ns at ``u_pixout.pix_out_data[108]``, setup slack 11.5 ns)
+and stopped with signal 11, which commit c92fc62 mends. Run again by hand
+on the stage's result with the mended script, the closing round put delay
+cells on five register inputs (the two misses and three scan inputs under
++0.05 ns) and found three nets over their limits, all too short to split,
+two of them behind ``nor2_1`` gates (the 0.772 ns pins). A second closing
+pass with commit 0846bda's scripts gave those gates their next drive.
+REPAIR_BASE_RESULT
 
 Against signoff 8
 -----------------
@@ -146,7 +194,11 @@ Power, base / narrow                   92.47 / 94.05 mW     93.12 / 93.72 mW
 Spare cells                            none                 924, 10,116 um²
 =====================================  ===================  ===================
 
-Not run: the own checks' clock reports and floorplan checks of the changed
-revisions are in the table above only where named; the pin comparison and
-the hand-off views of the changed revisions; a whole ``make signoff`` with
-the repair-stage changes.
+The own checks also ran on trial 1's changed layouts: every one passed on
+the base (the flag register among the north port registers), and the
+narrow revision missed the clock report at ss and the SRAM pin, as its
+base layers do.
+
+Not run: the pin comparison and the hand-off views of the changed
+revisions, the own checks on trial 2's layouts, and a whole ``make
+signoff`` with the repair-stage changes and the second chain.
