@@ -340,8 +340,11 @@ they stood at release 1.1.
      - The path is ``pix_in_data[64]`` to ``u_pixin.p0_data[64]``. The
        flow's last hold repair runs at global route on estimated
        parasitics, where this endpoint had at least +0.15 ns; no hold
-       repair runs after routing, and the routed extraction took about
-       0.13 ns of it.
+       repair ran after routing, and the routed extraction took about
+       0.13 ns of it. The repair stage now puts a delay cell in front of
+       any register input under +0.05 ns at ff on its own extraction; on a
+       copy of signoff 9's routed base it took hold from -0.057 to +0.074
+       ns (``runs/spares_eco.rst``), not yet in a whole build.
      - ``runs/paths_signoff8.rst`` (signoff 8's reports)
    * - E1
      - The floorplan check fails any flop without scan and any scan flop

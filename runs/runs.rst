@@ -64,6 +64,7 @@ change trial 1, base     5785e0b  stopped          -          -        -        
 change trial 1, narrow   5785e0b  whole sign-off   +0.474     0.000    +0.056     0         0     532,882      spares_eco.rst (27 pass, 4 fail)
 change trial 2, base     ef99895  whole sign-off   +0.298     0.000    -0.056     0         0     529,489      spares_eco.rst (28 pass, 3 fail)
 change trial 2, narrow   ef99895  whole sign-off   +0.477     0.000    +0.056     0         0     532,882      spares_eco.rst (28 pass, 3 fail)
+repair trial, base       0846bda  partial signoff  +0.295     0.000    +0.074     0         -     -            spares_eco.rst (4 of 4 pass)
 CI 12                    4984edd  CI               -          -        -          -         -     -            ci_time.rst (34 min 41 s, loaded)
 CI 13                    ef99895  CI               -          -        -          -         -     -            ci_time.rst (35 min 18 s, loaded)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================

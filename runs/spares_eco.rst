@@ -175,7 +175,20 @@ cells on five register inputs (the two misses and three scan inputs under
 +0.05 ns) and found three nets over their limits, all too short to split,
 two of them behind ``nor2_1`` gates (the 0.772 ns pins). A second closing
 pass with commit 0846bda's scripts gave those gates their next drive.
-REPAIR_BASE_RESULT
+The layout was then finished (ORFS ``do-finish`` and ``do-gds``, 7
+threads) and judged by ``signoff run --only slack,electrical,clocks,antenna``
+with the base configuration::
+
+    PASS  antenna      1 of 1 items passed, 182 s
+    PASS  electrical   19 of 19 items passed, 223 s
+    PASS  slack        42 of 42 items passed, 224 s
+    PASS  clocks       16 of 16 items passed, 387 s
+
+Hold at ff is +0.074 ns (-0.057 ns in signoff 9), setup at ss +0.295 ns,
+port skew 0.261 ns, and the worst SRAM address pin 0.234 ns at ss. The
+other checks were not run on this layout. The closing pass was run by hand
+in two steps here; ``flow/eco.sh`` runs it once, with the hold delays and
+the stronger drivers together, and that has not run on a whole build.
 
 Against signoff 8
 -----------------
