@@ -32,6 +32,12 @@ The misses, as printed::
     garrya_hsu  electrical  fail slew/func/ss_100C_1v60: 2 pins over; worst place11948/A 0.7722 ns (at most 0.75), _62360_/Y 0.7722 ns (at most 0.75)
     garrya_hsu_narrow  clocks  fail port_skew/func/ss_100C_1v60/clk_pix: 0.65293 ns (at most 0.5), u_caps.field[0]$_SDFFE_PP0P_/CLK at 6.141, mean 5.489; 1 of 397 port registers over
 
+.. image:: pictures/base_spares_small.png
+   :alt: Signoff 9's base: macros in grey, standard cells in green, the 33 spare groups in orange with their names
+
+.. image:: pictures/narrow_spares_small.png
+   :alt: Signoff 9's narrow revision with the same spare groups; the east columns follow the moved edge
+
 Everything that the spare cells could have upset passed on both: ``drc``,
 ``lvs``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``constrained``,
 ``gatesim``, ``placement``, ``antenna``, and ``frozen`` (logic, ports, pin
@@ -100,6 +106,9 @@ Held nets in a violation      ``_29666_`` /                the same two nets
                               ``u_caps.zone[8]``
 New wiring, base / narrow     7,651 / 7,170 um             7,347 / 6,826 um
 ============================  ===========================  ===========================
+
+.. image:: pictures/narrow_cap_last_small.png
+   :alt: Trial 2 on the narrow revision: the cells in use in red, the changed nets in blue, from the compare group g3_1 up the channel east of the middle macro row to the port group n0
 
 The first try of each revision left a met1 spacing violation against one
 held net, which routing cannot mend; that net joined the second try, which
