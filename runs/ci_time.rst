@@ -280,6 +280,21 @@ the same way while the base's repair-stage trial shared the machine,
 passed in 35 min 18 s (placements 29 min 24 s and 27 min 25 s, eco-bench
 47 s).
 
+CI 14: a fresh clone of commit e97bd44 (the landed state), run alone on
+the machine with an empty HOME, passed in 34 min 14 s. The placements took
+27 min 24 s (base) and 25 min 33 s (narrow), against 21 min 23 s and 20
+min 36 s in CI 11 without spare cells; the cause of the difference was not
+looked into.
+
+::
+
+    02:40:09  02:40:39   0 min 30 s  eco-bench         passed
+    02:40:09  02:47:16   7 min 07 s  signoff-function  passed
+    02:45:26  02:52:21   6 min 55 s  scan-sim-bad      passed
+    02:45:26  03:12:50  27 min 24 s  place             passed
+    03:12:50  03:14:22   1 min 32 s  early             passed
+    ci: make ci passed after 34 min 14 s
+
 Not reached and not checked
 ---------------------------
 

@@ -67,4 +67,5 @@ change trial 2, narrow   ef99895  whole sign-off   +0.477     0.000    +0.056   
 repair trial, base       0846bda  partial signoff  +0.295     0.000    +0.074     0         -     -            spares_eco.rst (4 of 4 pass)
 CI 12                    4984edd  CI               -          -        -          -         -     -            ci_time.rst (34 min 41 s, loaded)
 CI 13                    ef99895  CI               -          -        -          -         -     -            ci_time.rst (35 min 18 s, loaded)
+CI 14                    e97bd44  CI               -          -        -          -         -     -            ci_time.rst (34 min 14 s)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
