@@ -44,7 +44,7 @@ clock_find() {
 # Routing every net again from the guides, tried on the base of signoff 6,
 # left 33 nets over an antenna rule.
 apply() {
-  export ECO_DB=$1 ECO_EDITS=$2 ECO_CLOCK_MOVES=$3
+  export ECO_DB=$1 ECO_EDITS=$2 ECO_CLOCK_MOVES=$3 ECO_APPLY_ROUND=$4
   : > "$ECO_DIR/drop_pins.txt"
   for try in 1 2 3 4; do
     log=$ECO_DIR/apply_${4}_$try.log

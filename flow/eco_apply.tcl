@@ -47,8 +47,11 @@ proc hsu_eco_split {net location loads} {
   # half the route. Without it, one such net on signoff 6's base broke the
   # antenna rule on met3 (ratio 457, limit 400).
   set dbnet [sta::sta_to_db_net [get_nets $net]]
+  # named by round: the closing round's first diode met round 1's name,
+  # and dbInst_create gave NULL (a trial on signoff 9's narrow revision)
   set diode [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] \
-    eco_slew_diode_$::count]
+    eco_slew_diode_$::env(ECO_APPLY_ROUND)_$::count]
+  if {$diode eq "NULL"} { error "eco_apply: diode eco_slew_diode_$::env(ECO_APPLY_ROUND)_$::count exists already" }
   lassign $location x y
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

@@ -175,8 +175,8 @@ foreach {edge spec} $eco_edges {
 
 set rpt [open $::env(ECO_DIR)/clock_moves_$eco_round.rpt w]
 set moves [open $::env(ECO_DIR)/clock_moves_$eco_round.tcl w]
-puts $rpt [format "eco_clock_find: target %.3f ns, keep %.3f ns, reach %.0f um, %d a net" \
-  $eco_clock_target $eco_clock_keep $eco_clock_reach $eco_clock_per_net]
+puts $rpt [format "eco_clock_find: target %.3f ns, keep %.3f ns, reach %.0f um (%.0f um for what is left), %d a net" \
+  $eco_clock_target $eco_clock_keep $eco_clock_reach [expr {[info exists ::env(ECO_CLOCK_FAR_REACH)] ? $::env(ECO_CLOCK_FAR_REACH) : 120.0}] $eco_clock_per_net]
 dict for {clock mean} $eco_means {
   puts $rpt [format "mean %s %.3f ns" $clock $mean]
 }
@@ -375,6 +375,64 @@ foreach item [lsort -integer -decreasing -index 0 $order] {
   }
 }
 
+# Last, a port register that neither a near leaf nor a branch brought
+# within the keep goes to the best leaf of its source within
+# ECO_CLOCK_FAR_REACH (120 um), if that lands it within the target. In
+# signoff 9's narrow revision the three late cap stream registers
+# (u_caps.field[0] +0.63 ns, row[3] +0.36, active +0.36) had leaves 17 to
+# 67 um away that arrive 0.2 to 0.4 ns earlier, each landing at +0.14 to
+# +0.21 ns, where the keep of 0.20 ns and the reach of 60 um left them.
+# A leaf below a branch taken above is left out, since that branch moves.
+set eco_clock_far_reach [expr {[info exists ::env(ECO_CLOCK_FAR_REACH)] ? $::env(ECO_CLOCK_FAR_REACH) : 120.0}]
+set far_moves 0
+foreach item [lsort -real -decreasing -index 0 $over] {
+  set inst [lindex $item 1]
+  if {[dict exists $singles $inst]} { continue }
+  lassign [dict get $eco_registers $inst] clock arrival dbpin
+  set own [[$dbpin getNet] getName]
+  set covered 0
+  foreach buffer [dict keys $taken] {
+    if {[dict exists $branch_nets $buffer $own]} { set covered 1; break }
+  }
+  if {$covered} { continue }
+  set mean [dict get $eco_means $clock]
+  set offset [expr {$arrival - $mean}]
+  set own_source [lindex [dict get $eco_leaf_info $own] 0]
+  lassign [[$dbpin getInst] getLocation] rx ry
+  set best ""
+  set best_offset $offset
+  dict for {name info} $eco_leaf_info {
+    if {$name eq $own} { continue }
+    lassign $info source leaf_mean places
+    if {$source ne $own_source} { continue }
+    if {[dict exists $added $name] && [dict get $added $name] >= $eco_clock_per_net} { continue }
+    set moving 0
+    foreach buffer [dict keys $taken] {
+      if {[dict exists $branch_nets $buffer $name]} { set moving 1; break }
+    }
+    if {$moving} { continue }
+    set reach 1e12
+    foreach place $places {
+      lassign $place x y
+      set reach [expr {min($reach, (abs($x - $rx) + abs($y - $ry)) / double($eco_dbu))}]
+    }
+    if {$reach > $eco_clock_far_reach} { continue }
+    set estimate [expr {$leaf_mean - $mean + 0.0002 * $reach}]
+    if {abs($estimate) < abs($best_offset)} {
+      set best [list far $name $reach]
+      set best_offset $estimate
+    }
+  }
+  if {$best eq "" || abs($best_offset) > $eco_clock_target} { continue }
+  lassign $best kind name reach
+  dict incr added $name
+  dict set singles $inst 1
+  incr far_moves
+  puts $rpt [format "move   %-9s %+.3f -> %+.3f %s from %s to %s (%s, %.0f um)" \
+    [dict get $eco_ports $inst] $offset $best_offset $inst $own $name $kind $reach]
+  puts $moves [list hsu_eco_clock_move [$dbpin getName] $name]
+}
+
 # What stays over the target
 set left 0
 foreach item [lsort -real -decreasing -index 0 $over] {
@@ -392,7 +450,7 @@ foreach item [lsort -real -decreasing -index 0 $over] {
   incr left
 }
 close $moves
-set summary "eco_clock_find: round $eco_round, [dict size $singles] port registers moved, $branches branches moved or delayed, $left left over [format %.3f $eco_clock_target] ns"
+set summary "eco_clock_find: round $eco_round, [dict size $singles] port registers moved ($far_moves from farther), $branches branches moved or delayed, $left left over [format %.3f $eco_clock_target] ns"
 puts $rpt $summary
 close $rpt
 puts $summary

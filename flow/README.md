@@ -86,7 +86,11 @@ side by side.
   clock's register mean moves to a leaf net of its own ungated tree within
   `ECO_CLOCK_REACH` (60 um) whose registers arrive nearer the mean, at
   most three to a net; a leaf whose port registers are all early gets a
-  `clkbuf_16` at its root. `eco_apply.tcl` makes the moves with the slew
+  `clkbuf_16` at its root. A port register that neither brings within
+  `ECO_CLOCK_KEEP` (0.20 ns) goes last to the best leaf within
+  `ECO_CLOCK_FAR_REACH` (120 um) that lands it within the target: on
+  signoff 9's narrow revision three late cap stream registers (up to +0.63
+  ns) had leaves 16 to 67 um away that land them at +0.19 to +0.21 ns. `eco_apply.tcl` makes the moves with the slew
   splits, and `eco.sh` measures and moves again on the result, up to
   `ECO_CLOCK_ROUNDS` (3) rounds. Only leaf nets are touched: moves up the
   tree (`ECO_CLOCK_UP=1`) rerouted upper clock nets up to 0.44 ns slower in
