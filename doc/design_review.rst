@@ -239,9 +239,11 @@ Findings on the landed design
        four near pins and a fifth 440 um away. In signoff 5 both revisions
        pass: worst 115.05 ps (base) and 127.59 ps (narrow) at tt; in
        signoff 7 109.87 ps and 122.05 ps, in signoff 8 108.51 ps and 122.05
-       ps. The repair stage's clock moves go only to leaves within 60 um,
-       at most three to a net: a trial that moved up to nine registers from
-       100 um onto a leaf reached 191.63 ps (``runs/closure.rst``).
+       ps. The repair stage's clock moves go to leaves within 60 um, and a
+       port register that no near leaf or branch brings within 0.20 ns of
+       the mean to the best leaf within 120 um, at most three to a net: a
+       trial that moved up to nine registers from 100 um onto a leaf
+       reached 191.63 ps (``runs/closure.rst``).
      - ``clocks`` (signoff 5, signoff 7, signoff 8)
    * - C6
      - The SRAM address and mask pins were timed at slews up to 0.75 ns,
@@ -295,6 +297,19 @@ The findings D1 to D3 come from reading release 1.1 (signoff 8). E1 to E5
 come from working the plan for spare cells and the cap stream's last-beat
 flag through the flow, the sign-off configuration and the own checks as
 they stood at release 1.1.
+
+Signoff 10 (release 1.2, ``make signoff`` in a fresh clone of cf2d45b,
+``runs/spares_eco.rst``) is a covering run of every row below besides the
+runs that each row names: SIGNOFF PASS on both base layers and both
+changed revisions. There ``electrical`` passed on all four layouts and the
+own SRAM pin check gave 0.229 ns on each (D1, with the ``tool:`` row kept);
+the repair stage's hold delays left base hold at +0.066 ns and narrow hold
+at +0.063 ns at ff (D3); the own scan checks passed on all four layouts
+with 924 spares left out by name (E1); ``equiv`` of both changed revisions
+passed against the patched copy's own synthesis and of both base layers
+against the unpatched one (E2); the two revisions applied the same 40
+connections (E3); ``goals`` passed with ``nets_rerouted`` 44 and 45, the
+printed lists (E4); and ``frozen`` passed with via4 and met5 held (E5).
 
 .. list-table::
    :header-rows: 1

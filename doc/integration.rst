@@ -109,7 +109,8 @@ comparison holds.
 
 The block has one supply pair: ``VDD`` feeds the standard cells and the
 SRAMs (their ``vccd1``), ``VSS`` is the common ground. Power and static
-drop of the signed-off layouts of the release build signoff 8 (sign-off's
+drop of the delivered layouts of the release build signoff 10, the changed
+revisions of release 1.2 (sign-off's
 ``power`` and ``ir`` checks: the bench's workload run, mode ``func``, at
 tt_025C_1v80, 13.333 ns and 20 ns clocks; the SRAMs' figures come from their
 typical-only Liberty and are estimates):
@@ -117,12 +118,12 @@ typical-only Liberty and are estimates):
 ===================================  =================  =================
 Figure                               Base               Narrow
 ===================================  =================  =================
-Total, all on ``VDD`` (1.80 V)       92.47 mW           94.05 mW
-Current into ``VDD``                 51.4 mA            52.2 mA
+Total, all on ``VDD`` (1.80 V)       93.14 mW           93.73 mW
+Current into ``VDD``                 51.7 mA            52.1 mA
 SRAM macros (estimate)               54.79 mW           54.79 mW
-Clock network                        16.01 mW           17.85 mW
-Registers                            16.16 mW           16.27 mW
-Combinational logic                  5.50 mW            5.13 mW
+Clock network                        16.69 mW           17.60 mW
+Registers                            16.16 mW           16.26 mW
+Combinational logic                  5.50 mW            5.08 mW
 Leakage, inside the rows above       0.117 mW           0.117 mW
 Static drop, ``VDD``                 0.035% (0.634 mV)  0.035% (0.634 mV)
 Static drop, ``VSS``                 0.034% (0.617 mV)  0.034% (0.617 mV)
@@ -142,16 +143,18 @@ slower with ``scan_en`` and ``test_mode`` both high. ``test_mode`` bypasses the
 reset synchronizers, so the test controller drives ``rst_pix_n`` and
 ``rst_apb_n`` directly during test. Spare cells are not on the chains.
 
-Spare cells and the coming cap beat format
-------------------------------------------
+Spare cells and the cap beat format of release 1.2
+--------------------------------------------------
 
 From release 1.2 both revisions carry 33 groups of spare cells in their
 base layers (924 cells, 10,116 um² in each, named ``spare_*``), so that a
 late change of function can be made in metal only. Their inputs are tied
-low and their outputs are open. They draw leakage only.
+low and their outputs are open. They draw leakage only. Release 1.2's
+change uses 24 of them (listed in the release notes), the same in both
+revisions, and 900 are left.
 
 Release 1.2 uses them for a last-beat flag on the cap stream. The backlight
-driver will see this beat format:
+driver sees this beat format:
 
 =========  ==================================================
 Bits       Field
@@ -167,8 +170,8 @@ Bits       Field
 On a grid of one zone, bits 31 and 30 are both 1. A stream cut off by the
 next update never sends its flagged beat. ``cap_data[30]`` keeps the cap
 port budget (7.3 ns output delay, counted from the ``clk_pix`` register
-mean). Release 1.2 is not yet signed off; until then release 1.1, whose
-bit 30 is always 0, is the one to integrate.
+mean). Release 1.2 (signoff 10) is the release to integrate; in release
+1.1 bit 30 is always 0.
 
 Views
 -----
@@ -270,7 +273,8 @@ capacitance.
 
 The SRAMs have a typical-corner view only, derated in the SDC. A figure whose
 path runs through an SRAM is an estimate. Among the figures below that is the
-latest ``clk_pix`` arrival, which is at an SRAM's clock pin.
+base's latest ``clk_pix`` arrival, which is at an SRAM's clock pin; the
+generator labels the row an estimate in both tables.
 
 Model check
 ~~~~~~~~~~~
@@ -281,11 +285,12 @@ the routed database and its SPEF. It fails where a setup, hold or clock
 arrival differs from flat timing without derates by more than 5 ps, or where
 a clock-to-output comes out more than 5 ps earlier or 100 ps later.
 
-The figures below come from the signed-off layouts of the release build
-signoff 8 (``make signoff`` in a fresh clone of commit 2938394, see the
-release notes), with the parasitics that ``make handoff`` extracted from
-them, printed by ``runs/scripts/integration_tables.py`` from its check;
-``make handoff`` passed every check of both revisions in that run (26
+The figures below come from the delivered layouts of the release build
+signoff 10 (``make signoff`` in a fresh clone of commit cf2d45b, see the
+release notes): the changed revisions ``base_cap_last`` and
+``narrow_cap_last``, with the parasitics that ``make handoff`` extracted
+from them, printed by ``runs/scripts/integration_tables.py`` from its
+check; ``make handoff`` passed every check of both revisions in that run (26
 figures of each model within tolerance of flat timing, each abstract's pins
 against its database, and the pin comparison of the final databases and of
 the abstracts: 463 signal pins, 141 supply shapes). Setup and hold are the
@@ -301,19 +306,19 @@ Base revision:
 Figure (ns)                             ss      ss      ss       ff      ff      ff
                                         model   flat    derated  model   flat    derated
 ======================================  ======  ======  =======  ======  ======  =======
-``pix_in_data[0]`` setup, ``clk_pix``   -3.971  -3.971   -3.657  -1.650  -1.650   -1.530
-``pix_in_data[0]`` hold, ``clk_pix``     4.263   4.263    4.583   1.707   1.707    1.829
-``cap_ready`` setup, ``clk_pix``        -1.258  -1.258   -0.789  -0.675  -0.675   -0.505
-``cap_ready`` hold, ``clk_pix``          3.747   3.747    4.095   1.518   1.518    1.655
-``apb_pwdata[0]`` setup, ``clk_apb``     0.579   0.579    0.840   0.024   0.024    0.109
-``apb_pwdata[0]`` hold, ``clk_apb``      1.058   1.058    1.241   0.451   0.452    0.515
-``clk_pix`` to ``pix_out_data[0]``       6.737   6.720    7.056   2.535   2.522    2.648
-``clk_pix`` to ``cap_valid``             7.472   7.413    7.784   2.761   2.737    2.874
-``clk_apb`` to ``apb_prdata[0]``         3.826   3.809    3.999   1.305   1.291    1.355
-``clk_pix`` arrival, earliest            5.418   5.418    5.147   2.050   2.050    1.948
-``clk_pix`` arrival, latest (estimate)   5.959   5.960    6.258   2.290   2.290    2.405
-``clk_apb`` arrival, earliest            2.335   2.335    2.219   0.860   0.860    0.817
-``clk_apb`` arrival, latest              2.748   2.748    2.885   1.021   1.021    1.072
+``pix_in_data[0]`` setup, ``clk_pix``   -4.102  -4.102   -3.778  -1.692  -1.692   -1.570
+``pix_in_data[0]`` hold, ``clk_pix``     4.386   4.386    4.717   1.750   1.750    1.876
+``cap_ready`` setup, ``clk_pix``        -1.107  -1.107   -0.629  -0.637  -0.637   -0.462
+``cap_ready`` hold, ``clk_pix``          3.392   3.392    3.753   1.367   1.367    1.509
+``apb_pwdata[0]`` setup, ``clk_apb``     0.491   0.491    0.729  -0.014  -0.014    0.071
+``apb_pwdata[0]`` hold, ``clk_apb``      1.280   1.280    1.454   0.522   0.522    0.585
+``clk_pix`` to ``pix_out_data[0]``       6.798   6.781    7.120   2.556   2.543    2.670
+``clk_pix`` to ``cap_valid``             7.309   7.253    7.616   2.704   2.680    2.814
+``clk_apb`` to ``apb_prdata[0]``         4.213   4.196    4.406   1.439   1.425    1.496
+``clk_pix`` arrival, earliest            5.079   5.079    4.825   1.960   1.960    1.862
+``clk_pix`` arrival, latest (estimate)   6.082   6.082    6.386   2.327   2.326    2.443
+``clk_apb`` arrival, earliest            2.461   2.461    2.338   0.912   0.912    0.867
+``clk_apb`` arrival, latest              2.669   2.669    2.802   0.977   0.977    1.026
 ======================================  ======  ======  =======  ======  ======  =======
 
 Narrow revision:
@@ -322,22 +327,22 @@ Narrow revision:
 Figure (ns)                             ss      ss      ss       ff      ff      ff
                                         model   flat    derated  model   flat    derated
 ======================================  ======  ======  =======  ======  ======  =======
-``pix_in_data[0]`` setup, ``clk_pix``   -3.035  -3.035   -2.669  -1.325  -1.325   -1.189
-``pix_in_data[0]`` hold, ``clk_pix``     3.564   3.564    3.925   1.433   1.433    1.569
-``cap_ready`` setup, ``clk_pix``        -0.865  -0.865   -0.385  -0.509  -0.509   -0.332
-``cap_ready`` hold, ``clk_pix``          3.621   3.621    3.964   1.469   1.469    1.598
-``apb_pwdata[0]`` setup, ``clk_apb``     0.176   0.176    0.410  -0.089  -0.089   -0.008
-``apb_pwdata[0]`` hold, ``clk_apb``      1.709   1.709    1.878   0.670   0.670    0.732
-``clk_pix`` to ``pix_out_data[0]``       6.614   6.585    6.914   2.468   2.455    2.578
-``clk_pix`` to ``cap_valid``             6.650   6.593    6.923   2.461   2.437    2.559
-``clk_apb`` to ``apb_prdata[0]``         4.045   4.028    4.230   1.386   1.376    1.444
-``clk_pix`` arrival, earliest            5.112   5.112    4.856   1.918   1.918    1.822
-``clk_pix`` arrival, latest (estimate)   5.816   5.816    6.107   2.227   2.227    2.338
-``clk_apb`` arrival, earliest            2.554   2.554    2.426   0.939   0.939    0.892
-``clk_apb`` arrival, latest              2.698   2.698    2.833   1.017   1.017    1.068
+``pix_in_data[0]`` setup, ``clk_pix``   -3.903  -3.903   -3.588  -1.603  -1.603   -1.484
+``pix_in_data[0]`` hold, ``clk_pix``     4.239   4.239    4.558   1.673   1.673    1.795
+``cap_ready`` setup, ``clk_pix``        -0.988  -0.988   -0.505  -0.569  -0.569   -0.392
+``cap_ready`` hold, ``clk_pix``          3.902   3.902    4.226   1.590   1.590    1.711
+``apb_pwdata[0]`` setup, ``clk_apb``     0.337   0.337    0.584  -0.011  -0.011    0.077
+``apb_pwdata[0]`` hold, ``clk_apb``      1.483   1.483    1.667   0.566   0.566    0.634
+``clk_pix`` to ``pix_out_data[0]``       6.680   6.649    6.982   2.480   2.467    2.590
+``clk_pix`` to ``cap_valid``             6.622   6.566    6.894   2.449   2.425    2.546
+``clk_apb`` to ``apb_prdata[0]``         4.213   4.196    4.406   1.462   1.448    1.521
+``clk_pix`` arrival, earliest            5.085   5.085    4.830   1.905   1.905    1.809
+``clk_pix`` arrival, latest (estimate)   6.002   6.002    6.302   2.276   2.276    2.390
+``clk_apb`` arrival, earliest            2.504   2.504    2.379   0.918   0.918    0.873
+``clk_apb`` arrival, latest              2.700   2.700    2.835   1.033   1.033    1.085
 ======================================  ======  ======  =======  ======  ======  =======
 
-The latest ``clk_pix`` arrival is at an SRAM clock pin in both revisions
-(base: ``u_mem_dist1`` at ss, ``u_mem_dist3`` at ff; narrow: ``u_mem_acc``
-at ss, ``u_mem_dist3`` at ff), so it is an estimate. Every figure that rests on the
+The latest ``clk_pix`` arrival of the base is at an SRAM clock pin
+(``u_mem_zone`` at ss and ff), so it is an estimate; the narrow
+revision's is at a register. Every figure that rests on the
 SRAMs' typical-only view is an estimate.

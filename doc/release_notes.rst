@@ -1,28 +1,117 @@
 Release notes
 =============
 
-Release 1.2 (in progress, not released)
----------------------------------------
+Release 1.2
+-----------
 
-Release 1.2 will carry spare cells in the base layers of both revisions
-and one change of function made in metal only, the last-beat flag of the
-cap stream. It is not released: the first build of the new base layers,
-signoff 9, did not pass sign-off, and release 1.1 below stays the release
-to integrate. What 1.2 will change for you:
+Release 1.2 is commit cf2d45b as built and signed off by the release build
+"signoff 10": ``make signoff SIGNOFF_ARGS=--record`` from start to end in a
+fresh clone of that commit, beside the locked limits, with nothing run by
+hand (28 December 2026, 05:17 to 08:55 UTC; record in
+``runs/spares_eco.rst``). It delivers the changed revisions
+``garrya_hsu_cap_last`` (base outline) and ``garrya_hsu_narrow_cap_last``
+(narrow outline): the base layers of both revisions with spare cells, and
+on them one change of function made in metal only, the last-beat flag of
+the cap stream. Later commits change only documents, run records and the
+pictures.
+
+Verdicts of the sign-off command in that run::
+
+    SIGNOFF PASS garrya_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS garrya_hsu_narrow: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS garrya_hsu_cap_last: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS garrya_hsu_narrow_cap_last: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Both modes (``func``, ``shift``) at every corner. In the same run every own
+check passed on all four layouts, the pin comparison of the two changed
+revisions passed, and ``make handoff`` built every view of both changed
+revisions and passed its model check, so ``make signoff`` ended without
+error.
+
+What changes for you against release 1.1:
 
 * ``cap_data`` bit 30 is 1 on the beat of the last zone of the clamped
   grid (zone ``ZONE_COLS * ZONE_ROWS - 1``) and 0 on every other beat. On
   a grid of one zone, bits 31 and 30 are both 1 on its single beat. A
   stream that the next update cuts off never sends the flagged beat, so a
   beat with bit 31 that follows no beat with bit 30 means that the caps
-  before it are incomplete. Bits 29:26 stay 0.
-* The flag register is made from a spare flop and is not on a scan chain,
-  so scan does not test it.
-* Each revision carries 33 groups of 28 spare cells (``spare_*``), 924
-  cells and 10,116 um². The change, as last tried, uses 31 of them.
-* Outlines, keep-out, pins and the pin order do not change.
+  before it are incomplete. Bits 29:26 stay 0. The beat table is in the
+  integration notes.
+* ``cap_data[30]`` is driven by a flag register made from a spare flop,
+  clocked from a leaf of the ``clk_pix`` tree beside the north port
+  registers. It keeps the cap port budget (7.3 ns output delay at ss,
+  hold at ff) and is not on a scan chain, so scan does not test it.
+* Each revision carries 33 groups of 28 spare cells (``spare_*``, 924
+  cells, 10,116 um²); the change uses 24 of them (16 in group ``g3_1``:
+  six XNOR, three NAND, two NOR, two OR, two AND and the buffer; the
+  buffer of each of ``g4_1``, ``g4_2``, ``g4_3`` and ``m3``; and ``n0``'s
+  flop, mux, buffer and one NAND input), so 900 are left for later
+  changes, the same in both revisions: 27 groups untouched and the rest of
+  the six groups in use.
+* Sign-off configurations of the delivered revisions:
+  ``signoff/garrya_hsu_cap_last.toml`` and
+  ``signoff/garrya_hsu_narrow_cap_last.toml``. Their views come from
+  ``make handoff HANDOFF_REVISIONS="base_cap_last narrow_cap_last"``.
+* Outlines, keep-out, pins, pin order and supply straps do not change;
+  every cell keeps its master and place (``frozen``: no cell added,
+  removed, resized or moved), and only mcon, met1 to met4 and their vias
+  change (via4 and met5 held).
+* The base layers were rebuilt with the spare cells: the repair stage on
+  the routed layout now also mends hold at ff and moves late port
+  registers' clock pins further (see the review record, D3 and C7), so
+  timing figures differ from release 1.1 (table below).
 
-The state of the work is in ``runs/spares_eco.rst`` and the README.
+Figures
+~~~~~~~
+
+============================================  ==========================  ==========================
+Figure                                        Value                       Run
+============================================  ==========================  ==========================
+Bench runs passing, patched copy              16 of 16 items              signoff 10 (bench)
+Throughput, latency, update                   4.0 pixels/clock, 9         signoff 10 (bench)
+                                              clocks, 10,799 clocks
+Utilization without / with spares, base       41.87% / 42.05%             signoff 10 (floorplan check)
+The same, narrow                              47.85% / 48.05%             signoff 10 (floorplan check)
+Setup / hold, routed, base, changed           +0.295 / +0.068 ns          signoff 10 (slack)
+Setup / hold, routed, narrow, changed         +0.464 / +0.063 ns          signoff 10 (slack)
+Port skew at ss, base / narrow, changed       0.264 / 0.279 ns            signoff 10 (clocks)
+Own clock report, worst port register, ss     +0.261 / +0.251 ns          signoff 10 (own clock report)
+Clock pin slew at tt, base / narrow           141.44 / 113.69 ps          signoff 10 (clocks)
+Slew and capacitance pins over                none                        signoff 10 (electrical)
+SRAM address and mask pins at ss (own)        0.229 / 0.229 ns            signoff 10 (own SRAM pin check)
+IR drop, DRC, LVS, antenna                    0.035%, clean, clean,       signoff 10 (all four)
+                                              clean
+Power, base / narrow, changed                 93.14 / 93.73 mW            signoff 10 (power)
+Change: cells added, removed, resized, moved  0, 0, 0, 0                  signoff 10 (frozen, goals)
+Change: nets rerouted, base / narrow          44 / 45                     signoff 10 (goals)
+Pins compared                                 463 signal pins, 141        signoff 10 (compare_pins)
+                                              supply shapes
+Mutants, all / control                        93.3% / 85.0%               signoff 10 (mutants)
+Coverage, lines / branches, patched copy      99.66% / 99.10%             signoff 10 (coverage)
+============================================  ==========================  ==========================
+
+Known misses
+~~~~~~~~~~~~
+
+* SRAM timing rests on the macros' typical-corner view, derated by 10%.
+  Every SRAM timing figure, among them the latest ``clk_pix`` insertion
+  delay, is an estimate. The SRAM address and mask pins are held to the
+  specification's 0.30 ns by the project's own check only: the SDC cannot
+  state a slew limit on a pin (OpenSTA, STA-0100), and ``signoff/pending``
+  keeps a ``tool:`` row for it.
+* CI takes 25 to 45 minutes, against an aim of 20 (``runs/ci_time.rst``).
+* Five mutant survivors are argued equivalent and still count against the
+  mutant scores (``runs/mutants.rst``).
+
+Not run
+~~~~~~~
+
+* Density is not checked by sign-off's DRC; the SRAM macros are black
+  boxes in DRC and LVS (the kit's).
+* IR drop is static, with every met5 pin at its ideal supply.
+* The SRAMs' slow and fast corners are not characterized.
+* Scan does not reach the flag register, and no test pattern set was
+  made for the changed revisions.
 
 Release 1.1
 -----------

@@ -68,4 +68,11 @@ repair trial, base       0846bda  partial signoff  +0.295     0.000    +0.074   
 CI 12                    4984edd  CI               -          -        -          -         -     -            ci_time.rst (34 min 41 s, loaded)
 CI 13                    ef99895  CI               -          -        -          -         -     -            ci_time.rst (35 min 18 s, loaded)
 CI 14                    e97bd44  CI               -          -        -          -         -     -            ci_time.rst (34 min 14 s)
+change trials 3-5        cf2d45b  partial signoff  -          -        -          -         -     -            spares_eco.rst (trial)
+rehearsal, base          cf2d45b  whole sign-off   +0.295     0.000    +0.066     0         0     529,565      spares_eco.rst (29 pass)
+rehearsal, narrow        cf2d45b  partial signoff  -          -        +0.063     0         0     532,917      spares_eco.rst (killed in drc)
+signoff 10, base         cf2d45b  whole sign-off   +0.295     0.000    +0.066     0         0     529,565      spares_eco.rst (29 pass)
+signoff 10, narrow       cf2d45b  whole sign-off   +0.468     0.000    +0.063     0         0     532,917      spares_eco.rst (30 pass)
+signoff 10, base change  cf2d45b  whole sign-off   +0.295     0.000    +0.068     0         0     529,565      spares_eco.rst (30 pass)
+signoff 10, narrow chg.  cf2d45b  whole sign-off   +0.464     0.000    +0.063     0         0     532,917      spares_eco.rst (30 pass)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================

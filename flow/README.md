@@ -125,5 +125,5 @@ the base layers as they were.
 | Patched copy | `eco-copy` | copies `rtl/`, `tb/`, `model/`, `tests/` and `doc/` to `build/eco/cap_last/src` and applies `cap_last.patch` |
 | Synthesis | `eco-synth` | synthesizes the copy under `eco/cap_last/config.mk` in `build/eco/cap_last/flow`; this netlist is `files.synth` of both changed revisions |
 | Bench | `eco-bench` | the copy's testbench (CI) |
-| Choice | `eco-choose` | `choose.py` picks the spare cells and connections once, on both routed base layers, and writes `build/eco/cap_last/list.txt` |
+| Choice | `eco-choose` | `choose.py` picks the spare cells and connections once, on both routed base layers, and writes `build/eco/cap_last/list.txt`. The flag is the product of ten bit compares of the grid registers; nets of the base logic that equal a product of compares are found by evaluating the registers' cone on all 2^20 values with the library's cell functions, and the cover of compares (base nets or register pairs through spare XNORs) with the least worst estimated tap slew at ss is taken; the four worst register taps drive a spare OR or AND used as buffer |
 | Change | `eco` | for each revision `eco.sh` makes the listed connections (`apply.py`), routes the changed nets alone with every other net held as special wiring in a session read from the DEF (`route.py`), copies their wiring into the edited database (`splice.py`), and ORFS finishes it as `FLOW_VARIANT` `base_cap_last` or `narrow_cap_last`; the two revisions' applied lists must be equal |
