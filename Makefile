@@ -8,11 +8,10 @@ NARROW_CONFIG := signoff/garrya_hsu_narrow.toml
 SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-function ci-layout model-test cases fourstate fourstate-bad bench signoff-function early layouts \
-        signoff own-checks own-checks-cap-last early-narrow
+        signoff own-checks early-narrow
 
 include flow/flow.mk
 include flow/handoff.mk
-include eco/cap_last/eco.mk
 
 # model and its replay cases
 model-test:
@@ -58,31 +57,22 @@ early: $(PLACED_ODB)
 early-narrow: $(PLACED_NARROW_ODB)
 	signoff run $(NARROW_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_NARROW_ODB) --out build/signoff_early_narrow
 
-# Build and sign off the base layers of both revisions, make the last-beat
-# flag on each by a metal-only change, and sign off the changed revisions.
-# Run the own checks on all four layouts, compare the changed revisions'
-# pins and build their hand-off views; fail if any step does. The change
-# runs beside the base layers' sign-off, and the own checks beside the
-# changed revisions'.
+# Build and sign off both revisions from a clean checkout, side by side, run
+# the own checks on both layouts beside the two sign-off runs, compare the
+# revisions' pins and build their hand-off views; fail if any step does.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the runs.
-SIGNOFF_STEPS := signoff_full signoff_narrow eco signoff_cap_last signoff_narrow_cap_last \
-                 own_checks compare_pins handoff
+SIGNOFF_STEPS := signoff_full signoff_narrow own_checks compare_pins handoff
 signoff_run = ( signoff run $(1) -j 7 $(SIGNOFF_ARGS) --out build/$(2) > build/$(2).log 2>&1; \
   echo $$? > build/$(2).exit )
 
 signoff:
-	$(MAKE) -j3 final final-narrow eco-synth
+	$(MAKE) -j2 final final-narrow
 	$(call signoff_run,$(CONFIG),signoff_full) & $(call signoff_run,$(NARROW_CONFIG),signoff_narrow) & \
-	  ( $(MAKE) -j2 eco > build/eco.log 2>&1; echo $$? > build/eco.exit ) & wait
-	cat build/signoff_full.log build/signoff_narrow.log build/eco.log
-	$(call signoff_run,$(ECO_CONFIG),signoff_cap_last) & \
-	  $(call signoff_run,$(ECO_NARROW_CONFIG),signoff_narrow_cap_last) & \
-	  ( $(MAKE) -j2 own-checks own-checks-cap-last > build/own_checks.log 2>&1; echo $$? > build/own_checks.exit ) & \
-	  wait
-	cat build/signoff_cap_last.log build/signoff_narrow_cap_last.log build/own_checks.log
-	$(MAKE) compare-pins compare-pins-selftest COMPARE_BASE=$(ECO_FINAL_ODB) COMPARE_NARROW=$(ECO_FINAL_NARROW_ODB) \
-	  SELFTEST_BASE=$(ECO_FINAL_ODB) SELFTEST_NARROW=$(ECO_FINAL_NARROW_ODB); echo $$? > build/compare_pins.exit
-	$(MAKE) -j4 handoff HANDOFF_REVISIONS="base_cap_last narrow_cap_last"; echo $$? > build/handoff.exit
+	  ( $(MAKE) own-checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.exit ) & wait
+	cat build/signoff_full.log build/signoff_narrow.log build/own_checks.log
+	$(MAKE) compare-pins compare-pins-selftest SELFTEST_BASE=$(FINAL_ODB) SELFTEST_NARROW=$(FINAL_NARROW_ODB); \
+	  echo $$? > build/compare_pins.exit
+	$(MAKE) -j4 handoff; echo $$? > build/handoff.exit
 	@for step in $(SIGNOFF_STEPS); do echo "signoff: $$step exit $$(cat build/$$step.exit)"; done
 	@for step in $(SIGNOFF_STEPS); do test "$$(cat build/$$step.exit)" = 0 || exit 1; done
 
@@ -93,15 +83,6 @@ own-checks: $(FINAL_GDS) $(FINAL_NARROW_GDS)
 	flow/own_checks.sh narrow $(HSU_RESULTS)/narrow $(HSU_OBJECTS)/narrow/vars.tcl $(HSU_WORK)/sram/lib build/own_checks/narrow || status=1; \
 	exit $$status
 
-# The changed revisions keep their base layers' settings.
-own-checks-cap-last: $(ECO_FINAL_GDS) $(ECO_FINAL_NARROW_GDS)
-	status=0; \
-	flow/own_checks.sh base_cap_last $(HSU_RESULTS)/base_cap_last $(HSU_OBJECTS)/base/vars.tcl $(HSU_WORK)/sram/lib \
-	  build/own_checks/base_cap_last || status=1; \
-	flow/own_checks.sh narrow_cap_last $(HSU_RESULTS)/narrow_cap_last $(HSU_OBJECTS)/narrow/vars.tcl $(HSU_WORK)/sram/lib \
-	  build/own_checks/narrow_cap_last || status=1; \
-	exit $$status
-
 # both revisions placed side by side from the one scan-inserted netlist
 layouts: $(HSU_SCAN_V)
 	$(MAKE) -j2 place place-narrow
@@ -109,7 +90,7 @@ layouts: $(HSU_SCAN_V)
 # continuous integration
 # Each step runs in its own make, prints its start, end and elapsed time,
 # and adds a line to build/ci_steps.txt for the summary at the end.
-CI_FUNCTION := signoff-function model-test fourstate-bad eco-bench
+CI_FUNCTION := signoff-function model-test fourstate-bad
 CI_LAYOUT   := synth scan place place-narrow early early-narrow check-floorplan compare-pins-selftest \
                fourstate scan-sim scan-sim-bad
 CI_STEPS    := $(addprefix ci-step-,$(CI_LAYOUT) $(CI_FUNCTION))

@@ -23,7 +23,7 @@ East   ``pix_out_hs``     out  1      ``pix_in_hs`` delayed 9 clocks
 East   ``pix_out_vs``     out  1      ``pix_in_vs`` delayed 9 clocks
 East   ``pix_out_data``   out  160    four pixels, gain lifted on object pixels
 North  ``cap_valid``      out  1      cap beat valid
-North  ``cap_data``       out  32     zone cap beat
+North  ``cap_data``       out  32     zone cap beat, bit 30 on the last zone
 North  ``cap_ready``      in   1      backlight driver accepts the beat
 South  ``clk_apb``        in   1      APB clock, 20 ns, asynchronous
 South  ``rst_apb_n``      in   1      APB-domain reset, active low
@@ -93,9 +93,10 @@ Offset   Register        Bits    Field                                   Reset
 =======  ==============  ======  ======================================  ========
 
 Bits not listed read 0 and ignore writes. Values outside the stated ranges
-are stored but give results that this page does not define, except that zone
-indices are always clamped to the grid, so no setting reaches an unwritten
-memory word. Zero chamfer weights and a zero seed threshold are allowed.
+are stored but give results that this page does not define, except that the
+zone grid is clamped to 1 to 32 columns and 1 to 18 rows and zone indices are
+always clamped to the grid, so no setting reaches an unwritten memory word.
+Zero chamfer weights and a zero seed threshold are allowed.
 
 
 Where requests meet
@@ -129,8 +130,9 @@ Pixel traffic while the APB domain is in reset
 
 Cap stream across the next update
   The beat on the port completes. The rest of the old stream is dropped and
-  ``STREAM_RESTART`` is set. The stream starts at zone 0 when the new update
-  succeeds, and is not sent if it is abandoned.
+  ``STREAM_RESTART`` is set. The dropped part holds the last beat, so the old
+  stream never shows bit 30 of ``cap_data``. The stream starts at zone 0 when
+  the new update succeeds, and is not sent if it is abandoned.
 
 Commit and frame start in the same cycle
   Whether a set that arrives in the clock of a frame start is taken by that

@@ -210,7 +210,9 @@ sequential divider), writes the zone memory, and raises ``update_done``.
 ``u_caps`` (``hsu_cap_stream``) starts the stream at ``prepare_done`` (wired
 to its ``update_done`` port), stops it after the beat on the port at
 ``update_start`` (raising ``ev_restart`` when beats were left), and drives
-``cap_valid`` and ``cap_data``.
+``cap_valid`` and ``cap_data``. It latches the clamped grid at the start of
+the stream. ``grid_end``, the last column of the last row, sets bit 30 of the
+beat it loads and also ends the stream.
 
 ``u_line`` (``hsu_lift_line``) copies the lane set from ``config_set`` at
 ``update_done``, and before each line reads the 15 distance words of its cell

@@ -170,7 +170,11 @@ Zones
 ~~~~~
 
 The zone grid has ``ZONE_COLS`` x ``ZONE_ROWS`` zones (up to 32 x 18) of
-``ZONE_W`` x ``ZONE_H`` pixels (each at least 16). An in-frame pixel
+``ZONE_W`` x ``ZONE_H`` pixels (each at least 16). The grid is clamped to
+that size: a ``ZONE_COLS`` of 0 is taken as 1 and one above 32 as 32, and a
+``ZONE_ROWS`` of 0 is taken as 1 and one above 18 as 18. Everywhere else in
+this specification ``ZONE_COLS`` and ``ZONE_ROWS`` are the clamped values.
+An in-frame pixel
 ``(x, y)`` lies in zone column ``min(x / ZONE_W, ZONE_COLS - 1)`` and zone row
 ``min(y / ZONE_H, ZONE_ROWS - 1)`` (integer division). A cell *overlaps* every
 zone that holds one of its in-frame pixels, so a cell overlaps at most two
@@ -254,15 +258,20 @@ Cap stream
 After each successful update the block sends one beat for each zone of the
 grid, in zone order ``z = 0, 1, ...``, on ``cap_valid`` and ``cap_data``:
 
-=========  ==============================
+=========  ==================================================
 Bits       Field
-=========  ==============================
+=========  ==================================================
 31         1 for zone 0, else 0
-30:26      0
+30         1 for zone ``ZONE_COLS * ZONE_ROWS - 1``, else 0
+29:26      0
 25:16      zone number ``z``
 15:10      0
 9:0        cap
-=========  ==============================
+=========  ==================================================
+
+Bit 30 marks the last beat of a stream, so you can find the end of a set of
+caps without reading the grid registers. On a grid of one zone, bits 31 and
+30 are both 1 on its single beat.
 
 A beat is transferred on a rising edge where ``cap_valid`` and ``cap_ready``
 are both high. Once ``cap_valid`` is high it stays high, with ``cap_data``
@@ -273,6 +282,10 @@ When an update starts while a stream is still sending, the beat on the port
 is completed and no further beat of the old stream is sent. If that drops at
 least one beat, the sticky ``STREAM_RESTART`` bit is set. If the new update succeeds, its stream starts
 again at zone 0.
+
+A stream that is cut in this way never sends its beat with bit 30 set. When
+you see bit 31 on a beat that does not follow a beat with bit 30, the set of
+caps before it is incomplete.
 
 Blanking schedule
 ~~~~~~~~~~~~~~~~~
@@ -634,5 +647,5 @@ revisions are built from that file.
 The spare cells (instance names starting with ``spare_``) are placed after
 the chains are stitched and must stay free for metal-only changes, so they
 are left out of the chains, and the floorplan check and the scan shift check
-leave them out by name. A register that a later metal-only change makes from
-a spare flop is not tested by scan.
+leave them out by name. Every other flop is on a chain, the cap stream's
+last-beat flag register among them.

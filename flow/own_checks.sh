@@ -2,7 +2,7 @@
 # Own checks of a final layout
 set -uo pipefail
 
-revision=${1:?usage: own_checks.sh base|narrow[_cap_last] RESULTS_DIR VARS_TCL SRAM_LIB_DIR OUT_DIR}
+revision=${1:?usage: own_checks.sh base|narrow RESULTS_DIR VARS_TCL SRAM_LIB_DIR OUT_DIR}
 results=${2:?}
 vars=${3:?}
 sram_libs=${4:?}

@@ -9,6 +9,8 @@ import numpy as np
 LATENCY = 9
 DISTANCE_MAX = 15
 PREPARE_CLOCKS = 64
+ZONE_COLS_MAX = 32
+ZONE_ROWS_MAX = 18
 STATUS_BITS = {"GEOMETRY": 0, "LATE": 1, "STREAM_RESTART": 2, "EMPTY_FRAME": 3}
 MAP_USED_BIT = 4
 LINE_END, VS_RISE, VS_FALL, LINE_START = range(4)
@@ -83,6 +85,11 @@ class Settings:
             cap_curve=tuple(int(v) & 0x3FF for v in self.cap_curve),
             lift_limit=tuple(int(v) & 0x3FFF for v in self.lift_limit),
         )
+
+    def clamped(self):
+        """Return the set with its zone grid clamped to 1..32 columns and 1..18 rows."""
+        return replace(self, zone_cols=min(max(self.zone_cols, 1), ZONE_COLS_MAX),
+                       zone_rows=min(max(self.zone_rows, 1), ZONE_ROWS_MAX))
 
     def register_writes(self, commit=True):
         """Return the APB writes (address, data) that program this set."""
@@ -270,8 +277,8 @@ def cap_and_lift(level, dmin, settings, frac_bits=GAIN_FRAC_BITS):
     return cap, lift
 
 
-def cap_beat(zone, cap):
-    return (1 << 31 if zone == 0 else 0) | zone << 16 | cap
+def cap_beat(zone, cap, last=False):
+    return (1 << 31 if zone == 0 else 0) | (1 << 30 if last else 0) | zone << 16 | cap
 
 
 @dataclass
@@ -295,7 +302,8 @@ class Map:
     @property
     def caps(self):
         flat = self.zone_cap.reshape(-1).tolist()
-        return [cap_beat(z, cap) for z, cap in enumerate(flat)]
+        last = self.settings.zone_cols * self.settings.zone_rows - 1
+        return [cap_beat(z, cap, z == last) for z, cap in enumerate(flat)]
 
     def lift_at(self, y, x):
         """Interpolated lift L at pixels (y, x), both integer arrays."""
@@ -323,7 +331,7 @@ def _corner_axis(position, size, recip, count, frac_bits):
 
 def build_map(bright_image, settings, frac_bits=GAIN_FRAC_BITS):
     """Run the map pipeline on the in-frame brightness (height x width) of a built frame."""
-    s = settings
+    s = settings.clamped()
     height = s.height
     cell_max, cell_sum, mean = cell_statistics(bright_image, height)
     level = detect(cell_max, mean, s.bright, s.dark)

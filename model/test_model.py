@@ -222,7 +222,7 @@ def star_gain_end_to_end():
     image[5, 2] = m.pack_pixels(1000, 600, 0, 0)
     result, data = play([image, image], s, frac_bits=10)
     assert result.frame_count == 2 and result.map_used == 1
-    assert result.caps == [0x8000_0000 | 512, 1 << 16 | 1023] * 2
+    assert result.caps == [0x8000_0000 | 512, 0x4000_0000 | 1 << 16 | 1023] * 2
     assert result.updates[0].map.zone_lift[0].tolist() == [1200, 1024]
 
     # tx and ty are negative here, so L is the lift of zone 0
@@ -282,7 +282,7 @@ def enable_off_keeps_gains():
     image = ground(64, 128)
     image[1:3, 1:3] = m.pack_pixels(500, 1000, 20, 20)
     result, data = play([image, image], s)
-    assert result.caps == [0x8000_0000 | 1023, 1 << 16 | 1023] * 2
+    assert result.caps == [0x8000_0000 | 1023, 0x4000_0000 | 1 << 16 | 1023] * 2
     assert (result.data == data).all()
 
 
@@ -487,6 +487,83 @@ def cap_stream_restart():
     # the next update starts 7127 clocks after the first stream, during its third beat
     assert len(result.caps) == 3 + 4
     assert result.caps[3] == 0x8000_0000 | 1023 and result.caps[2] == 2 << 16 | 1023
+
+
+def beat_fields(beat):
+    return beat >> 31, beat >> 30 & 1, beat >> 16 & 0x3FF, beat & 0x3FF
+
+
+def check_stream(beats, cols, rows):
+    """Check one whole stream of a cols x rows grid, zone order and both flags."""
+    zones = cols * rows
+    assert len(beats) == zones, f"{len(beats)} beats for {cols} x {rows}"
+    for z, beat in enumerate(beats):
+        first, last, zone, _ = beat_fields(beat)
+        assert zone == z and first == (z == 0) and last == (z == zones - 1), f"zone {z}: {beat:08x}"
+        assert beat & 0x3C00_FC00 == 0, f"zone {z}: {beat:08x}"
+
+
+def grid_settings(cols, rows):
+    return star_settings(zone_cols=cols, zone_rows=rows, zone_w=16, zone_h=16,
+                         recip_w=4096, recip_h=4096)
+
+
+@test
+def last_beat_flag():
+    image = ground(64, 128)
+    image[1:3, 1:3] = m.pack_pixels(500, 600, 20, 20)
+    for cols, rows in [(1, 1), (7, 5), (32, 18), (1, 18), (32, 1)]:
+        result, _ = play([image, image], grid_settings(cols, rows))
+        zones = cols * rows
+        print(f"    {cols} x {rows}: {len(result.caps)} beats, flagged "
+              f"{[n for n, b in enumerate(result.caps) if b >> 30 & 1]}")
+        check_stream(result.caps[:zones], cols, rows)
+        check_stream(result.caps[zones:], cols, rows)
+
+    # one zone carries both flags
+    result, _ = play([image], grid_settings(1, 1))
+    assert result.caps == [0xC000_0000 | 512]
+
+
+@test
+def last_beat_flag_clamped_grid():
+    image = ground(64, 128)
+    image[1:3, 1:3] = m.pack_pixels(500, 600, 20, 20)
+    for cols, rows, used in [(0, 0, (1, 1)), (0, 5, (1, 5)), (7, 0, (7, 1)), (33, 18, (32, 18)),
+                             (63, 31, (32, 18)), (40, 19, (32, 18)), (64, 2, (1, 2))]:
+        result, _ = play([image, image], grid_settings(cols, rows))
+        reference, _ = play([image, image], grid_settings(*used))
+        print(f"    {cols} x {rows} as {used[0]} x {used[1]}: {len(result.caps)} beats")
+        zones = used[0] * used[1]
+        check_stream(result.caps[:zones], *used)
+        check_stream(result.caps[zones:], *used)
+        assert result.caps == reference.caps and (result.data == reference.data).all()
+
+
+@test
+def last_beat_never_sent_from_a_cut_stream():
+    s = grid_settings(7, 5)
+    image = ground(64, 128)
+    image[1:3, 1:3] = m.pack_pixels(500, 600, 20, 20)
+
+    # find the clock of the second update relative to the first stream
+    whole, _ = play([image] * 2, s)
+    gap = whole.updates[1].start - whole.updates[0].ready
+    check_stream(whole.caps[:35], 7, 5)
+
+    # beat n transfers at ready + n * spacing, so 34 sent needs ceil(gap / spacing) = 33
+    for sent, spacing in [(34, -(-gap // 33)), (3, -(-gap // 2)), (2, gap)]:
+        assert -(-gap // spacing) + 1 == sent
+        result, _ = play([image] * 2, s, beat_clocks=spacing)
+        print(f"    spacing {spacing}: {sent} of 35 beats before the next update")
+        assert result.sticky() == {"STREAM_RESTART"}
+        assert result.caps[:sent] == whole.caps[:sent]
+        assert not any(b >> 30 & 1 for b in result.caps[:sent])
+        check_stream(result.caps[sent:], 7, 5)
+
+    # the flagged beat on the port when the next update starts completes
+    result, _ = play([image] * 2, s, beat_clocks=-(-gap // 34))
+    assert result.sticky() == set() and result.caps == whole.caps
 
 
 @test

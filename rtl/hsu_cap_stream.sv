@@ -62,11 +62,13 @@ module hsu_cap_stream
   // next-state logic; as a kept net it only enables the registers.
   (* keep *) logic load;
   logic        row_end;
+  logic        grid_end;
   logic        word_end;
   logic [9:0]  cap;
 
   assign load = active & word_valid & (~cap_valid | cap_ready) & ~update_start;
   assign row_end = (col == grid_last_col);
+  assign grid_end = row_end & (row == grid_last_row);
   assign word_end = row_end | (field == 2'd2);
 
   always_comb begin
@@ -113,7 +115,7 @@ module hsu_cap_stream
         word_valid <= 1'b0;
       end else if (update_start) begin
         active <= 1'b0;
-      end else if (load & row_end & (row == grid_last_row)) begin
+      end else if (load & grid_end) begin
         active <= 1'b0;
       end
 
@@ -143,7 +145,7 @@ module hsu_cap_stream
       word <= caps_rdata[29:0];
     end
     if (load) begin
-      cap_data <= {(zone == 10'd0), 5'b00000, zone, 6'b000000, cap};
+      cap_data <= {(zone == 10'd0), grid_end, 4'b0000, zone, 6'b000000, cap};
     end
   end
 

@@ -133,8 +133,8 @@ reason = "The status in flight. It is held while the request is open and capture
 # structure
 [[allow]]
 what = "constant_output"
-names = ["cap_data[10]", "cap_data[11]", "cap_data[12]", "cap_data[13]", "cap_data[14]", "cap_data[15]", "cap_data[26]", "cap_data[27]", "cap_data[28]", "cap_data[29]", "cap_data[30]"]
-reason = "A cap beat carries zeros in bits 15:10 and 30:26, as the interface defines."
+names = ["cap_data[10]", "cap_data[11]", "cap_data[12]", "cap_data[13]", "cap_data[14]", "cap_data[15]", "cap_data[26]", "cap_data[27]", "cap_data[28]", "cap_data[29]"]
+reason = "A cap beat carries zeros in bits 15:10 and 29:26, as the interface defines."
 
 [[allow]]
 what = "unread_input"

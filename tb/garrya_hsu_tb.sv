@@ -11,6 +11,7 @@ module garrya_hsu_tb;
 
   // run options
   string test = "workload";
+  string cases_dir = "tests/cases/";
   int seed = 1;
   real period_pix = 13.333;
   real watchdog_us = 30000.0;
@@ -158,6 +159,13 @@ module garrya_hsu_tb;
   int ready_period = 30;
   int ready_percent = 50;
   int ready_hold = 0;
+  int ready_stop = 0;
+
+  // stream ends seen at the port
+  bit last_taken = 0;
+  bit stream_open = 0;
+  int streams_ended = 0;
+  int streams_cut = 0;
 
   // figures
   longint in_de_count = 0;
@@ -312,11 +320,20 @@ module garrya_hsu_tb;
     end else if (rst_now) begin
       if (cap_valid) fail("cap_valid high in pixel reset");
       cap_pending = 0;
+      last_taken = 0;
+      stream_open = 0;
     end else begin
       if (cap_pending && (!cap_valid || cap_data != cap_prev))
         fail($sformatf("cap beat 0x%08h withdrawn or changed before its transfer", cap_prev));
       if (cap_valid && !cap_pending) begin
         bit ok [$];
+
+        // only zone 0 of a new stream may follow a beat with the last-beat flag
+        if (last_taken && !cap_data[31])
+          fail($sformatf("cap beat 0x%08h follows the last beat of a stream but is not zone 0", cap_data));
+        if (cap_data[31] && stream_open) streams_cut++;
+        stream_open = !cap_data[30];
+        last_taken = 0;
         foreach (worlds[i]) ok.push_back(worlds[i].cap_beat(cap_data, pclk));
         judge(ok, "cap stream");
         if (worlds[0].last_update_clocks != last_upd_seen) begin
@@ -324,7 +341,13 @@ module garrya_hsu_tb;
           if (last_upd_seen > update_clocks_max) update_clocks_max = last_upd_seen;
         end
       end
-      if (cap_valid && cap_ready) beats_seen.push_back(cap_data);
+      if (cap_valid && cap_ready) begin
+        beats_seen.push_back(cap_data);
+        if (cap_data[30]) begin
+          last_taken = 1;
+          streams_ended++;
+        end
+      end
       cap_pending = cap_valid && !cap_ready;
       cap_prev = cap_data;
     end
@@ -385,7 +408,8 @@ module garrya_hsu_tb;
     end
   end
 
-  // cap_ready patterns: 0 always, 1 one slot in ready_period clocks, 2 random, 3 held low
+  // cap_ready patterns: 0 always, 1 one slot in ready_period clocks, 2 random, 3 held low,
+  // 4 high until ready_stop beats have been taken
   always @(negedge clk_pix) begin
     case (ready_mode)
       0: cap_ready = 1'b1;
@@ -399,6 +423,7 @@ module garrya_hsu_tb;
           if ($urandom % 400 == 0) ready_hold = 20 + $urandom % 180;
         end
       end
+      4: cap_ready = (beats_seen.size() < ready_stop);
       default: cap_ready = 1'b0;
     endcase
   end
@@ -827,7 +852,8 @@ module garrya_hsu_tb;
     task automatic settle(int clocks = 200);
       sync();
       pix_wait(clocks);
-      note($sformatf("longest update %0d clocks, %0d cap beats", update_clocks_max, beats_seen.size()));
+      note($sformatf("longest update %0d clocks, %0d cap beats, %0d streams ended, %0d cut", update_clocks_max,
+                     beats_seen.size(), streams_ended, streams_cut));
       foreach (worlds[i]) begin
         if (worlds[i].stream.size() > 0)
           fail($sformatf("%0d cap beats still expected at the end", worlds[i].stream.size()));
@@ -942,11 +968,11 @@ module garrya_hsu_tb;
       int fd;
       string line;
       logic [31:0] st;
-      load_hex({"tests/cases/", name, ".stim"}, stim);
-      load_hex({"tests/cases/", name, ".expect"}, case_expect);
-      load_hex({"tests/cases/", name, ".caps"}, caps);
-      load_hex({"tests/cases/", name, ".status"}, status);
-      fd = $fopen({"tests/cases/", name, ".apb"}, "r");
+      load_hex({cases_dir, name, ".stim"}, stim);
+      load_hex({cases_dir, name, ".expect"}, case_expect);
+      load_hex({cases_dir, name, ".caps"}, caps);
+      load_hex({cases_dir, name, ".status"}, status);
+      fd = $fopen({cases_dir, name, ".apb"}, "r");
       if (fd == 0) begin
         fail({"cannot open the APB file of case ", name});
         return;
@@ -1360,9 +1386,29 @@ module garrya_hsu_tb;
     // ---------------------------------------------------------------------------
     // a slow cap stream across the next frame and into the next update
 
+    task automatic wait_update_start();
+      while (!worlds[0].upd_busy) @(posedge clk_pix);
+    endtask
+
+    // two frames on a new zone grid, each followed by its whole stream
+    task automatic stream_grid(hsu_config_t s, int zw, int zh, int cols, int rows);
+      hsu_config_t g = with_grid(s, zw, zh, cols, rows);
+      write_set(g);
+      commit();
+      raster(128, 64, vblank_for(g));
+      note($sformatf("stream: ZONE_COLS %0d, ZONE_ROWS %0d, %0d x %0d zones", cols, rows, grid_cols(g),
+                     grid_rows(g)));
+      frame();
+      frame();
+    endtask
+
     task automatic test_stream();
       hsu_config_t s = base_set(128, 64);
+      hsu_config_t g;
       int vb;
+      int ended;
+      int cut;
+      logic [31:0] st;
       watchdog_us = 6000.0;
       s = with_grid(s, 16, 16, 32, 18);
       s.bright = 500;
@@ -1412,6 +1458,51 @@ module garrya_hsu_tb;
       rd(12'h004);
       settle(vb);
       expect_count("stream restarts", worlds[0].n_restart, 1);
+
+      // last-beat flag on odd and clamped grids
+      ready_mode = 0;
+      ended = streams_ended;
+      cut = streams_cut;
+      stream_grid(s, 20, 16, 7, 5);
+      stream_grid(s, 16, 16, 0, 0);
+      stream_grid(s, 16, 16, 63, 3);
+      stream_grid(s, 24, 16, 5, 31);
+      stream_grid(s, 16, 16, 33, 19);
+      expect_count("streams ended with the last-beat flag", streams_ended - ended, 10);
+      expect_count("streams cut", streams_cut - cut, 0);
+      clear_status();
+
+      // Hold zone 33 of a 7 x 5 stream, then the flagged zone 34, across the next
+      // update. Release cap_ready 200 clocks after it starts, well past the cut.
+      g = with_grid(s, 20, 16, 7, 5);
+      write_set(g);
+      commit();
+      raster(128, 64, vblank_for(g));
+      frame();
+      for (int taken = 33; taken <= 34; taken++) begin
+        ended = streams_ended;
+        cut = streams_cut;
+        ready_stop = beats_seen.size() + taken;
+        ready_mode = 4;
+        frame();
+        note($sformatf("stream: zone %0d of 35 held on the port", taken));
+        fork
+          frame();
+          begin
+            wait_update_start();
+            pix_wait(200);
+            ready_mode = 0;
+          end
+        join
+        rd_value(12'h004, st);
+        if (st[2] != (taken == 33))
+          fail($sformatf("STREAM_RESTART %0d after holding zone %0d across the update", st[2], taken));
+        expect_count("streams ended with the last-beat flag", streams_ended - ended, (taken == 33) ? 1 : 2);
+        expect_count("streams cut", streams_cut - cut, (taken == 33) ? 1 : 0);
+        clear_status();
+      end
+      settle(vb);
+      expect_count("stream restarts", worlds[0].n_restart, 2);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1998,6 +2089,7 @@ module garrya_hsu_tb;
     bench b = new;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
     void'($urandom(seed));
     b.clear_image(1152, 544);
     w.pixel_reset_assert(0.0);

@@ -10,6 +10,8 @@ package hsu_ref_pkg;
   localparam int MAX_COLS = 128;
   localparam int MAX_ZR = 32;
   localparam int MAX_ZC = 64;
+  localparam int ZONE_COLS_MAX = 32;
+  localparam int ZONE_ROWS_MAX = 18;
   localparam real NEVER = 1.0e30;
 
   // clock periods, set by the testbench
@@ -79,6 +81,15 @@ package hsu_ref_pkg;
     return (int'(c.height_units) + 1) / 2;
   endfunction
 
+  // zone grid as the block uses it, ZONE_COLS and ZONE_ROWS clamped
+  function automatic int grid_cols(hsu_config_t c);
+    return imin(ZONE_COLS_MAX, imax(1, int'(c.zone_cols)));
+  endfunction
+
+  function automatic int grid_rows(hsu_config_t c);
+    return imin(ZONE_ROWS_MAX, imax(1, int'(c.zone_rows)));
+  endfunction
+
   // Shortest update the flush allows, halved so that a faster update is still
   // accepted, and the preparation.
   function automatic int update_floor(hsu_config_t c);
@@ -90,7 +101,7 @@ package hsu_ref_pkg;
   function automatic int update_limit(hsu_config_t c);
     int cols = frame_cols(c);
     int rows = frame_rows(c);
-    int zones = imax(1, int'(c.zone_cols)) * imax(1, int'(c.zone_rows));
+    int zones = grid_cols(c) * grid_rows(c);
     return imin(13500, 2 * (4 * (4 * cols + 16) + rows * (cols + 8)) + 40 * zones + PREPARE + 301);
   endfunction
 
@@ -192,8 +203,8 @@ package hsu_ref_pkg;
       width = 16 * cols;
       height = 8 * int'(c.height_units);
       half = c.height_units[0];
-      zcols = imax(1, int'(c.zone_cols));
-      zrows = imax(1, int'(c.zone_rows));
+      zcols = grid_cols(c);
+      zrows = grid_rows(c);
       zw = imax(1, int'(c.zone_w));
       zh = imax(1, int'(c.zone_h));
       a = int'(c.weight_a);
@@ -298,7 +309,7 @@ package hsu_ref_pkg;
             else if (capped == 0) lift[j][i] = lim;
             else lift[j][i] = imin((lvl << F) / capped, lim);
           end
-          beats.push_back({(z == 0), 5'd0, 10'(z), 6'd0, 10'(cap[j][i])});
+          beats.push_back({(z == 0), (z == zcols * zrows - 1), 4'd0, 10'(z), 6'd0, 10'(cap[j][i])});
           sig = sig * 31 + cap[j][i] * 7 + lift[j][i] + (dark[j][i] ? 5 : 0);
         end
       for (int r = 0; r < rows; r++)
@@ -426,6 +437,7 @@ package hsu_ref_pkg;
     int work_clocks;
     int upd_limit;
     logic [31:0] stream [$];
+    int stream_zones;
     logic [31:0] grace [$];
     longint grace_until;
     bit stream_due;
@@ -469,6 +481,7 @@ package hsu_ref_pkg;
       upd_limit = 0;
       grace_until = 0;
       due_clk = 0;
+      stream_zones = 0;
       foreach (ring[i]) ring[i] = '0;
       regs = CONFIG_RESET;
       held = CONFIG_RESET;
@@ -532,6 +545,7 @@ package hsu_ref_pkg;
       w.work_clocks = work_clocks;
       w.upd_limit = upd_limit;
       w.stream = stream;
+      w.stream_zones = stream_zones;
       w.grace = grace;
       w.grace_until = grace_until;
       w.stream_due = stream_due;
@@ -793,6 +807,7 @@ package hsu_ref_pkg;
       ready_map = upd_map;
       upd_busy = 0;
       stream = upd_map.beats;
+      stream_zones = upd_map.zcols * upd_map.zrows;
       n_updates++;
     endfunction
 
@@ -960,6 +975,23 @@ package hsu_ref_pkg;
       ring[clk & 15] = o;
     endfunction
 
+    // The flags of a beat against the grid of its stream. Bit 30 is set on zone
+    // ZONE_COLS * ZONE_ROWS - 1 of the clamped grid and nowhere else.
+    function bit beat_flags_ok(logic [31:0] beat);
+      int zone = int'(beat[25:16]);
+      bit last = (zone == stream_zones - 1);
+      if (beat[30] != last) begin
+        why = $sformatf("cap beat 0x%08h: last-beat flag (bit 30) %0d on zone %0d of a %0d-zone grid",
+                        beat, beat[30], zone, stream_zones);
+        return 0;
+      end
+      if (beat[29:26] != 4'd0 || beat[15:10] != 6'd0) begin
+        why = $sformatf("cap beat 0x%08h: bits 29:26 or 15:10 not 0", beat);
+        return 0;
+      end
+      return 1;
+    endfunction
+
     // a new beat on the cap port
     function bit cap_beat(logic [31:0] beat, longint clk);
       logic [31:0] e;
@@ -980,6 +1012,7 @@ package hsu_ref_pkg;
       e = stream.pop_front();
       stream_due = 0;
       n_beats++;
+      if (!beat_flags_ok(beat)) return 0;
       why = $sformatf("cap beat 0x%08h, expected 0x%08h", beat, e);
       return beat == e;
     endfunction
