@@ -333,13 +333,13 @@ printed lists (E4); and ``frozen`` passed with via4 and met5 held (E5).
        stays as the check of 0.30 ns, with a ``tool:`` row in
        ``signoff/pending``. The SDCs and the reason now say so. The flow
        drives the pins to 0.25 ns (run-time Liberty), so that they keep
-       margin after extraction. In signoff 9 the base's worst pin was 0.261
-       ns. On the narrow revision a repair buffer made from a delay cell
-       drove one pin to 0.365 ns over 51 um; the repair stage now gives
-       such a short net a ``buf_4`` driver, not yet built through, and the
-       miss stands in ``signoff/pending``.
-     - ``electrical`` and the own SRAM pin check on signoff 9's base layers
-       and the trial change on them (``runs/spares_eco.rst``)
+       margin after extraction. In signoff 9 a repair buffer made from a
+       delay cell drove one narrow pin to 0.365 ns over 51 um; the repair
+       stage now gives such a short net a ``buf_4`` driver. In signoff 10
+       the worst pin was 0.229 ns on both revisions, and only the
+       ``tool:`` row stands in ``signoff/pending``.
+     - ``electrical`` and the own SRAM pin check of signoff 10
+       (``runs/spares_eco.rst``)
    * - D2
      - The base's setup slack fell from +0.616 to +0.314 ns with the split
        trees and was not traced.

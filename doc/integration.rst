@@ -143,18 +143,10 @@ slower with ``scan_en`` and ``test_mode`` both high. ``test_mode`` bypasses the
 reset synchronizers, so the test controller drives ``rst_pix_n`` and
 ``rst_apb_n`` directly during test. Spare cells are not on the chains.
 
-Spare cells and the cap beat format of release 1.2
---------------------------------------------------
+Cap beat format and spare cells
+------------------------------
 
-From release 1.2 both revisions carry 33 groups of spare cells in their
-base layers (924 cells, 10,116 um² in each, named ``spare_*``), so that a
-late change of function can be made in metal only. Their inputs are tied
-low and their outputs are open. They draw leakage only. Release 1.2's
-change uses 24 of them (listed in the release notes), the same in both
-revisions, and 900 are left.
-
-Release 1.2 uses them for a last-beat flag on the cap stream. The backlight
-driver sees this beat format:
+The backlight driver sees this beat format on ``cap_data``:
 
 =========  ==================================================
 Bits       Field
@@ -170,8 +162,15 @@ Bits       Field
 On a grid of one zone, bits 31 and 30 are both 1. A stream cut off by the
 next update never sends its flagged beat. ``cap_data[30]`` keeps the cap
 port budget (7.3 ns output delay, counted from the ``clk_pix`` register
-mean). Release 1.2 (signoff 10) is the release to integrate; in release
-1.1 bit 30 is always 0.
+mean). In release 1.1 bit 30 is always 0. Release 1.2 added the flag as a
+metal-only change on spare cells. From release 2.0 the flag is in the RTL,
+and its register is an ordinary port register on the scan chains.
+
+Both revisions carry 33 groups of spare cells in their base layers (924
+cells, 10,116 um² in each, named ``spare_*``), so that a late change of
+function can be made in metal only. Their inputs are tied low and their
+outputs are open, so they draw leakage only. From release 2.0 none of them
+is used.
 
 Views
 -----

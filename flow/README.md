@@ -19,7 +19,6 @@ side by side.
 | Pictures | `pictures` | the congestion map and routed layout that the final report draws, scaled into `runs/pictures` with ImageMagick |
 | Checks | `check-floorplan`, `own-checks`, `compare-pins` | the floorplan check on both placed databases, the own checks of each routed revision (below), the pin comparison of the two |
 | Views | `handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order of each revision (`handoff.mk`); `HANDOFF_REVISIONS` names the two revisions, base first |
-| Metal-only change | `eco`, `eco-synth`, `eco-bench` | the cap stream's last-beat flag on both revisions' routed base layers from spare cells (`eco/cap_last/eco.mk`, below) |
 
 ## Hook scripts
 
@@ -99,7 +98,7 @@ side by side.
 ## Own checks
 
 `make own-checks` runs `own_checks.sh` on each routed revision. `make
-signoff` runs it after the sign-off command. Each check is seen to fail on a
+signoff` runs it beside the two sign-off runs. Each check is seen to fail on a
 bad input made at test time.
 
 | Check | Script | Bad input |
@@ -114,16 +113,6 @@ bad input made at test time.
 To bring the flow up on another top, run `make place HSU_RTL_FILES=path/to/top.sv`.
 Another SDC is given with `HSU_SDC=...`.
 
-## Metal-only change: the cap stream's last-beat flag
-
-`eco/cap_last/` holds the change made on the routed base layers of both
-revisions. The frozen RTL and scripts are not touched, so `make` rebuilds
-the base layers as they were.
-
-| Step | Target | What it does |
-|---|---|---|
-| Patched copy | `eco-copy` | copies `rtl/`, `tb/`, `model/`, `tests/` and `doc/` to `build/eco/cap_last/src` and applies `cap_last.patch` |
-| Synthesis | `eco-synth` | synthesizes the copy under `eco/cap_last/config.mk` in `build/eco/cap_last/flow`; this netlist is `files.synth` of both changed revisions |
-| Bench | `eco-bench` | the copy's testbench (CI) |
-| Choice | `eco-choose` | `choose.py` picks the spare cells and connections once, on both routed base layers, and writes `build/eco/cap_last/list.txt`. The flag is the product of ten bit compares of the grid registers; nets of the base logic that equal a product of compares are found by evaluating the registers' cone on all 2^20 values with the library's cell functions, and the cover of compares (base nets or register pairs through spare XNORs) with the least worst estimated tap slew at ss is taken; the four worst register taps drive a spare OR or AND used as buffer |
-| Change | `eco` | for each revision `eco.sh` makes the listed connections (`apply.py`), routes the changed nets alone with every other net held as special wiring in a session read from the DEF (`route.py`), copies their wiring into the edited database (`splice.py`), and ORFS finishes it as `FLOW_VARIANT` `base_cap_last` or `narrow_cap_last`; the two revisions' applied lists must be equal |
+Release 1.2 made the cap stream's last-beat flag as a metal-only change on
+spare cells with scripts that are no longer in the repository (commit
+4b47105 has them). The flag is now in the RTL.
