@@ -648,83 +648,91 @@ module garrya_hsu
 
   // memories
   hsu_sram_256x32 u_mem_acc (
-    .clk   (clk_pix),
-    .cs    (acc_cs),
-    .we    (acc_we),
-    .wmask (acc_wmask),
-    .addr  (acc_addr),
-    .wdata (acc_wdata),
-    .rdata (acc_rdata)
+    .clk     (clk_pix),
+    .scan_en (scan_en),
+    .cs      (acc_cs),
+    .we      (acc_we),
+    .wmask   (acc_wmask),
+    .addr    (acc_addr),
+    .wdata   (acc_wdata),
+    .rdata   (acc_rdata)
   );
 
   hsu_sram_256x32 u_mem_dil0 (
-    .clk   (clk_pix),
-    .cs    (dil0_cs),
-    .we    (dil0_we),
-    .wmask (dil0_wmask),
-    .addr  (dil0_addr),
-    .wdata (dil0_wdata),
-    .rdata (dil0_rdata)
+    .clk     (clk_pix),
+    .scan_en (scan_en),
+    .cs      (dil0_cs),
+    .we      (dil0_we),
+    .wmask   (dil0_wmask),
+    .addr    (dil0_addr),
+    .wdata   (dil0_wdata),
+    .rdata   (dil0_rdata)
   );
 
   hsu_sram_256x32 u_mem_dil1 (
-    .clk   (clk_pix),
-    .cs    (dil1_cs),
-    .we    (dil1_we),
-    .wmask (dil1_wmask),
-    .addr  (dil1_addr),
-    .wdata (dil1_wdata),
-    .rdata (dil1_rdata)
+    .clk     (clk_pix),
+    .scan_en (scan_en),
+    .cs      (dil1_cs),
+    .we      (dil1_we),
+    .wmask   (dil1_wmask),
+    .addr    (dil1_addr),
+    .wdata   (dil1_wdata),
+    .rdata   (dil1_rdata)
   );
 
   hsu_sram_512x32 u_mem_dist0 (
-    .clk   (clk_pix),
-    .cs    (dist0_cs),
-    .we    (dist0_we),
-    .wmask (dist0_wmask),
-    .addr  (dist0_addr),
-    .wdata (dist0_wdata),
-    .rdata (dist0_rdata)
+    .clk     (clk_pix),
+    .scan_en (scan_en),
+    .cs      (dist0_cs),
+    .we      (dist0_we),
+    .wmask   (dist0_wmask),
+    .addr    (dist0_addr),
+    .wdata   (dist0_wdata),
+    .rdata   (dist0_rdata)
   );
 
   hsu_sram_512x32 u_mem_dist1 (
-    .clk   (clk_pix),
-    .cs    (dist1_cs),
-    .we    (dist1_we),
-    .wmask (dist1_wmask),
-    .addr  (dist1_addr),
-    .wdata (dist1_wdata),
-    .rdata (dist1_rdata)
+    .clk     (clk_pix),
+    .scan_en (scan_en),
+    .cs      (dist1_cs),
+    .we      (dist1_we),
+    .wmask   (dist1_wmask),
+    .addr    (dist1_addr),
+    .wdata   (dist1_wdata),
+    .rdata   (dist1_rdata)
   );
 
   hsu_sram_512x32 u_mem_dist2 (
-    .clk   (clk_pix),
-    .cs    (dist2_cs),
-    .we    (dist2_we),
-    .wmask (dist2_wmask),
-    .addr  (dist2_addr),
-    .wdata (dist2_wdata),
-    .rdata (dist2_rdata)
+    .clk     (clk_pix),
+    .scan_en (scan_en),
+    .cs      (dist2_cs),
+    .we      (dist2_we),
+    .wmask   (dist2_wmask),
+    .addr    (dist2_addr),
+    .wdata   (dist2_wdata),
+    .rdata   (dist2_rdata)
   );
 
   hsu_sram_512x32 u_mem_dist3 (
-    .clk   (clk_pix),
-    .cs    (dist3_cs),
-    .we    (dist3_we),
-    .wmask (dist3_wmask),
-    .addr  (dist3_addr),
-    .wdata (dist3_wdata),
-    .rdata (dist3_rdata)
+    .clk     (clk_pix),
+    .scan_en (scan_en),
+    .cs      (dist3_cs),
+    .we      (dist3_we),
+    .wmask   (dist3_wmask),
+    .addr    (dist3_addr),
+    .wdata   (dist3_wdata),
+    .rdata   (dist3_rdata)
   );
 
   hsu_sram_512x32 u_mem_zone (
-    .clk   (clk_pix),
-    .cs    (zone_cs),
-    .we    (zone_we),
-    .wmask (zone_wmask),
-    .addr  (zone_addr),
-    .wdata (zone_wdata),
-    .rdata (zone_rdata)
+    .clk     (clk_pix),
+    .scan_en (scan_en),
+    .cs      (zone_cs),
+    .we      (zone_we),
+    .wmask   (zone_wmask),
+    .addr    (zone_addr),
+    .wdata   (zone_wdata),
+    .rdata   (zone_rdata)
   );
 
 endmodule

@@ -2,6 +2,7 @@
 
 module hsu_sram_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        cs,
   input  logic        we,
   input  logic [3:0]  wmask,
@@ -10,14 +11,25 @@ module hsu_sram_512x32 (
   output logic [31:0] rdata
 );
 
+  logic        macro_clk;
   logic        read_q;
   logic [31:0] dout;
   logic [31:0] rdata_q;
   logic [31:0] unused_dout1;
 
+  // Clock the macro only on an access
+  // The macro draws its clock power on every edge, selected or not. The
+  // read and capture registers below stay on the free clock.
+  hsu_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (cs),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
   // use port 0 only
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (~cs),
     .web0   (~we),
     .wmask0 (wmask),
