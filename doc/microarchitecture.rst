@@ -158,13 +158,18 @@ Memory wrappers
 ---------------
 
 ``hsu_sram_256x32`` (``addr`` 8 bits) and ``hsu_sram_512x32`` (``addr`` 9
-bits) have ``clk``, ``cs``, ``we``, ``wmask`` (4), ``addr``, ``wdata`` (32)
-and ``rdata`` (32). The macro registers its inputs on the rising edge. A read
-requested in cycle ``n`` (``cs`` high, ``we`` low) returns its word on
-``rdata`` in cycle ``n+2`` and holds it until the next read returns. The
-macro is instance ``u_macro`` and the capture register ``rdata_q``. The
-macro has a typical-corner Liberty view only, which the SDC derates by 10%,
-so its timing figures are estimates.
+bits) have ``clk``, ``scan_en``, ``cs``, ``we``, ``wmask`` (4), ``addr``,
+``wdata`` (32) and ``rdata`` (32). The macro registers its inputs on the
+rising edge. A read requested in cycle ``n`` (``cs`` high, ``we`` low)
+returns its word on ``rdata`` in cycle ``n+2`` and holds it until the next
+read returns. The macro is instance ``u_macro`` and the capture register
+``rdata_q``. The macro has a typical-corner Liberty view only, which the SDC
+derates by 10%, so its timing figures are estimates.
+
+From release 2.0 the macro's ``clk0`` is gated by ``cs`` through the
+wrapper's clock gate ``u_clock_gate``, because the macro draws the same clock
+power on every edge whether it is selected or not. The read flag ``read_q``
+and the capture register ``rdata_q`` stay on the free clock.
 
 Memory ports belong to one unit each. Other users reach them through that
 unit:
@@ -226,6 +231,35 @@ The lanes (``hsu_lane``, parameter ``LANE`` 0 to 3) compute ``x``, ``i0`` and
 ``fx`` incrementally, select the interval, interpolate, and multiply.
 
 
+Clock gates
+-----------
+
+``hsu_clock_gate`` instantiates ``sky130_fd_sc_hd__sdlclkp_1`` (``GATE`` =
+``enable``, ``SCE`` = ``scan_en``). ``u_detect``, ``u_dilate``,
+``u_distance`` and ``u_zone`` each run their state on one gate (``u_gate``)
+that is open while the unit has work. ``u_regs`` gates its register file and
+held set, and ``u_link`` its ``config_set``.
+
+From release 2.0 the register banks below load on every edge of their own
+gated clock, and the enable that used to hold them is the gate's enable.
+``tx_q`` keeps its asynchronous reset.
+
+=====================================  ===================================  ======================================
+Gate                                   Enable                               Registers
+=====================================  ===================================  ======================================
+``u_line.g_entry[e].u_gate``, e 0-31   ``entry_write[e]``                   ``left_q[e]``, ``delta_q[e]`` (21 bits)
+``u_line.g_flags[w].u_gate``, w 0-14   ``map_take & (map_recv_q == w)``     ``zero_flags_q[8w+7:8w]``
+``u_lane0-3.u_tx_gate``                ``pix_active``                       ``tx_q`` (29 bits)
+``u_mem_*.u_clock_gate``               ``cs``                               the macro's ``clk0``
+=====================================  ===================================  ======================================
+
+The pixel stages P0 to T2, the lanes' data stages L1 to L5 and every
+register at a port stay on the free clock. They load on every clock, and a
+gate in front of a port register would move its clock arrival. The
+accumulators of ``u_stats`` also stay on the free clock, because they load
+on every clock and have no enable to move to a gate.
+
+
 APB domain and crossings
 ------------------------
 
@@ -258,5 +292,3 @@ values.
 
 ``hsu_sync`` holds ``meta_q`` then ``sync_q``. ``hsu_reset_sync`` has the same
 two registers, asynchronous assert, and ``test_mode`` selecting the raw reset.
-``hsu_clock_gate`` instantiates ``sky130_fd_sc_hd__sdlclkp_1`` (``GATE`` =
-``enable``, ``SCE`` = ``scan_en``).

@@ -253,6 +253,7 @@ module garrya_hsu
   ) u_lane0 (
     .clk            (clk_pix),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .lane_set       (lane_set),
     .frame_uses_map (frame_uses_map),
     .pix_active     (pix_active),
@@ -272,6 +273,7 @@ module garrya_hsu
   ) u_lane1 (
     .clk            (clk_pix),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .lane_set       (lane_set),
     .frame_uses_map (frame_uses_map),
     .pix_active     (pix_active),
@@ -291,6 +293,7 @@ module garrya_hsu
   ) u_lane2 (
     .clk            (clk_pix),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .lane_set       (lane_set),
     .frame_uses_map (frame_uses_map),
     .pix_active     (pix_active),
@@ -310,6 +313,7 @@ module garrya_hsu
   ) u_lane3 (
     .clk            (clk_pix),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .lane_set       (lane_set),
     .frame_uses_map (frame_uses_map),
     .pix_active     (pix_active),
@@ -577,6 +581,7 @@ module garrya_hsu
   hsu_lift_line u_line (
     .clk            (clk_pix),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .config_set     (config_set),
     .update_done    (update_done),
     .frame_uses_map (frame_uses_map),

@@ -7,6 +7,7 @@ module hsu_lane
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // set that built the map
   input  hsu_config_t                    lane_set,
@@ -39,6 +40,7 @@ module hsu_lane
   logic [TX_BITS-1:0]              step;
   logic                            line_first;
   logic                            cell_inside;
+  logic                            tx_clk;
   logic [TX_BITS-1:0]              tx_q;
   logic                            inside_q;
   logic [6:0]                      cell_q;
@@ -84,16 +86,28 @@ module hsu_lane
   // place the pixel in the lane set's geometry
   assign cell_inside = (pix_t[8:2] < lane_set.width_cells) & (pix_y[10:3] < lane_set.height_units);
 
+  // clock the position only on the clocks of a line
+  hsu_clock_gate u_tx_gate (
+    .clk     (clk),
+    .enable  (pix_active),
+    .scan_en (scan_en),
+    .gclk    (tx_clk)
+  );
+
+  always_ff @(posedge tx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_q <= '0;
+    end else begin
+      tx_q <= line_first ? tx_start[LANE] : tx_q + step;
+    end
+  end
+
   // follow the pixel into stage T2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_q <= '0;
       inside_q <= 1'b0;
       cell_q <= '0;
     end else begin
-      if (pix_active) begin
-        tx_q <= line_first ? tx_start[LANE] : tx_q + step;
-      end
       inside_q <= frame_uses_map & pix_in_frame & cell_inside;
       cell_q <= pix_t[8:2];
     end

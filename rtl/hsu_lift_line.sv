@@ -5,6 +5,7 @@ module hsu_lift_line
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // set of the current frame
   input  hsu_config_t                config_set,
@@ -392,11 +393,19 @@ module hsu_lift_line
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 15; w++) begin
-      if (map_take & (map_recv_q == 4'(w))) begin
-        zero_flags_q[8*w +: 8] <= nibble_zero;
-      end
+  // clock each group of eight flags only on its word
+  for (genvar w = 0; w < 15; w++) begin : g_flags
+    logic flags_clk;
+
+    hsu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (map_take & (map_recv_q == 4'(w))),
+      .scan_en (scan_en),
+      .gclk    (flags_clk)
+    );
+
+    always_ff @(posedge flags_clk) begin
+      zero_flags_q[8*w +: 8] <= nibble_zero;
     end
   end
 
@@ -572,12 +581,20 @@ module hsu_lift_line
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 32; e++) begin
-      if (entry_write[e]) begin
-        left_q[e] <= left_sum[LB-1:0];
-        delta_q[e] <= delta_sum;
-      end
+  // clock each entry only when it is written
+  for (genvar e = 0; e < 32; e++) begin : g_entry
+    logic entry_clk;
+
+    hsu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_write[e]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      left_q[e] <= left_sum[LB-1:0];
+      delta_q[e] <= delta_sum;
     end
   end
 
