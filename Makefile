@@ -50,6 +50,15 @@ scan-sim-bad:
 	tests/scan/run_bad.sh $(NETLIST) build/scan_sim/bad_open 7 open
 	tests/scan/run_bad.sh $(NETLIST) build/scan_sim/bad_spare 3 spare
 
+# SRAM clocks only on accesses, on the workload run
+.PHONY: sram-clock sram-clock-bad
+sram-clock:
+	tests/sram_clock/run.sh build/sram_clock/check
+
+# show the SRAM clock check failing with one macro's clock left free running
+sram-clock-bad:
+	tests/sram_clock/run_bad.sh build/sram_clock/bad u_mem_dist1
+
 # constraints and taps on the placed revisions
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff_early
@@ -90,7 +99,7 @@ layouts: $(HSU_SCAN_V)
 # continuous integration
 # Each step runs in its own make, prints its start, end and elapsed time,
 # and adds a line to build/ci_steps.txt for the summary at the end.
-CI_FUNCTION := signoff-function model-test fourstate-bad
+CI_FUNCTION := signoff-function model-test fourstate-bad sram-clock sram-clock-bad
 CI_LAYOUT   := synth scan place place-narrow early early-narrow check-floorplan compare-pins-selftest \
                fourstate scan-sim scan-sim-bad
 CI_STEPS    := $(addprefix ci-step-,$(CI_LAYOUT) $(CI_FUNCTION))
