@@ -1,4 +1,4 @@
-# Capture registers at the macro outputs
+# Capture registers and clock gates at the macros
 
 source [file join $::env(HSU_FLOW) plan.tcl]
 
@@ -41,3 +41,79 @@ foreach entry $captured {
   $flop setPlacementStatus FIRM
 }
 puts "capture: [llength $captured] capture flops placed at their dout0 pins (FIRM during global placement)"
+
+# Fix each SRAM clock gate beside its macro's clk0 pin
+# The gated clock then runs a few microns to its one load. The gate takes
+# the free sites nearest the pin, in rows that the taps' halo has already
+# cut back from the macros, clear of the taps, the capture flops and hard
+# blockages, and stays FIRM until capture_release.tcl frees it with the
+# flops.
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { continue }
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc hsu::sites_free {x y w h obstacles} {
+  foreach box $obstacles {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $w > $x0 && $y < $y1 && $y + $h > $y0} { return 0 }
+  }
+  return 1
+}
+
+set gates [hsu::macro_clock_gates]
+foreach entry $gates {
+  lassign $entry gate macro pin
+  set pin_box [$pin getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set w [[$gate getMaster] getWidth]
+  set h [[$gate getMaster] getHeight]
+
+  # Rank the rows by the nearest place that they offer
+  set ranked {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $w} { continue }
+    set x [expr {max([$box xMin], min([$box xMax] - $w, $px - $w / 2))}]
+    set cost [expr {abs($x + $w / 2 - $px) + abs([$box yMin] + $h / 2 - $py)}]
+    lappend ranked [list $cost $row]
+  }
+
+  # Walk each row outwards from that place to the first free sites
+  set best ""
+  foreach item [lsort -integer -index 0 $ranked] {
+    lassign $item floor row
+    if {$best ne "" && $floor >= [lindex $best 0]} { break }
+    set box [$row getBBox]
+    set step [[$row getSite] getWidth]
+    set x0 [expr {max([$box xMin], min([$box xMax] - $w, $px - $w / 2))}]
+    set x0 [expr {[$box xMin] + (($x0 - [$box xMin]) / $step) * $step}]
+    set y [$box yMin]
+    for {set k 0} {$k < 200} {incr k} {
+      set x [expr {$x0 + ($k % 2 ? 1 : -1) * (($k + 1) / 2) * $step}]
+      if {$x < [$box xMin] || $x + $w > [$box xMax]} { continue }
+      if {![hsu::sites_free $x $y $w $h $obstacles]} { continue }
+      set cost [expr {abs($x + $w / 2 - $px) + abs($y + $h / 2 - $py)}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x $y [$row getOrient]] }
+      break
+    }
+  }
+  if {$best eq ""} { error "capture: no free row for [$gate getName] near [$macro getName]/clk0" }
+  lassign $best cost x y orient
+  $gate setOrient $orient
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  lappend obstacles [list $x $y [expr {$x + $w}] [expr {$y + $h}]]
+  puts [format "capture: %s at (%.2f, %.2f), %.1f um from %s/clk0 (FIRM during global placement)" \
+    [$gate getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$cost / double($dbu)}] \
+    [$macro getName]]
+}
+puts "capture: [llength $gates] SRAM clock gates placed beside their clk0 pins"

@@ -1,4 +1,4 @@
-# Capture registers released
+# Capture registers and clock gates released
 
 source [file join $::env(HSU_FLOW) plan.tcl]
 
@@ -9,6 +9,13 @@ foreach entry $captured {
   [lindex $entry 0] setPlacementStatus PLACED
 }
 puts "capture: [llength $captured] capture flops released to the detailed placer"
+
+# Hand the SRAM clock gates to it too
+set gates [hsu::macro_clock_gates]
+foreach entry $gates {
+  [lindex $entry 0] setPlacementStatus PLACED
+}
+puts "capture: [llength $gates] SRAM clock gates released to the detailed placer"
 
 # Spare cells for metal-only changes, in the revisions only
 # The scan stage reuses this file, and its netlist must not hold them.

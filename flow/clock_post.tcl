@@ -1,5 +1,7 @@
 # Macro clocks, port budgets and repair after the tree
 
+source [file join $::env(HSU_FLOW) plan.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -32,9 +34,13 @@ while {[llength $nets]} {
 puts "clock_post: [llength $leaves] leaf nets below $::hsu_trunk_tap"
 
 # Hang each macro's clock pin on the nearest leaf
+# Behind an SRAM clock gate, the gate's CLK pin takes the clk0 pin's place.
 set hung {}
 foreach name $::hsu_macro_clocks {
-  set pin [[$block findInst $name] findITerm clk0]
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "clock_post: no instance for $name" }
+  set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
   lassign [hsu_center [$pin getBBox]] px py
   set best ""
   set best_distance 1e18
@@ -50,7 +56,7 @@ foreach name $::hsu_macro_clocks {
       }
     }
   }
-  if {$best eq ""} { error "clock_post: no leaf for $name/clk0" }
+  if {$best eq ""} { error "clock_post: no leaf for $name" }
   $pin connect $best
   lappend hung [list $name [$best getName] {*}$best_xy $best_distance]
 }
@@ -64,11 +70,20 @@ foreach name $::hsu_macro_clocks {
 estimate_parasitics -placement
 foreach entry $hung {
   lassign $entry name leaf bx by distance
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $leaf -load_pins [get_pins $name/clk0] \
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $leaf -load_pins [get_pins $name] \
     -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
     -buffer_name clkmacro -net_name clkmacro
-  puts [format "clock_post: %s/clk0 on %s through its own buffer, %.0f um from the leaf's driver" \
+  puts [format "clock_post: %s on %s through its own buffer, %.0f um from the leaf's driver" \
     $name $leaf [expr {$distance / double($dbu)}]]
+}
+
+# Report each SRAM clock gate's distance to its clk0 pin
+foreach entry [hsu::macro_clock_gates] {
+  lassign $entry gate macro pin
+  lassign [hsu_center [[$gate findITerm GCLK] getBBox]] gx gy
+  lassign [hsu_center [$pin getBBox]] px py
+  puts [format "clock_post: %s drives %s/clk0 from %.1f um" [$gate getName] [$macro getName] \
+    [expr {(abs($gx - $px) + abs($gy - $py)) / double($dbu)}]]
 }
 
 # Take the tree builder's non-default rules off the clock nets
@@ -392,3 +407,29 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Report each macro's read path and clock gate enable
+# The read data leaves after the falling edge of clk0, so an SRAM clock
+# gate's delay comes off the read path's margin.
+proc hsu_worst_path {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { return [list "" ""] }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+set gate_of {}
+foreach entry [hsu::macro_clock_gates] { dict set gate_of [[lindex $entry 1] getName] [lindex $entry 0] }
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set name [$inst getName]
+  lassign [hsu_worst_path -through [get_pins $name/dout0*] -path_delay max -corner slow] slack end
+  if {$slack eq ""} { error "clock_post: no read path through $name/dout0" }
+  puts [format "clock_post: read path of %s at ss: slack %.3f ns at %s" $name $slack $end]
+  if {![dict exists $gate_of $name]} { continue }
+  set gate [[dict get $gate_of $name] getName]
+  lassign [hsu_worst_path -to [get_pins $gate/GATE] -path_delay max -corner slow] setup
+  lassign [hsu_worst_path -to [get_pins $gate/GATE] -path_delay min -corner fast] hold
+  if {$setup eq "" || $hold eq ""} { error "clock_post: $gate/GATE is not timed" }
+  puts [format "clock_post: %s enable at ss: setup slack %.3f ns; at ff: hold slack %.3f ns; clk0 slew %.3f ns at ss" \
+    $gate $setup $hold [get_property [get_pins $name/clk0] slew_max]]
+}

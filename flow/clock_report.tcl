@@ -75,7 +75,17 @@ foreach pin [all_registers -clock_pins] {
 }
 foreach pin [get_pins u_mem_*.u_macro/clk0] {
   set latency [clock_latency $pin clk_pix]
-  if {$latency ne ""} { dict set macros [get_full_name $pin] [list clk_pix $latency] }
+  if {$latency eq ""} { continue }
+  # an SRAM clock gate in front of clk0, and the clock at its CLK pin
+  set gate {}
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} {
+    set name [[$driver getInst] getName]
+    set gate_latency [clock_latency [get_pins $name/CLK] clk_pix]
+    if {$gate_latency eq ""} { continue }
+    set gate [list $name $gate_latency]
+  }
+  dict set macros [get_full_name $pin] [list clk_pix $latency $gate]
 }
 if {![dict size $registers]} { fail_read "no register clock pin has a propagated clock arrival" }
 
@@ -151,9 +161,15 @@ foreach {edge spec} $edges {
 
 # Macro clock pins against the register mean
 dict for {name entry} $macros {
-  lassign $entry clock latency
-  say [format "%-10s %-8s %s latency %.3f, %+.3f from the mean" macro $clock $name $latency \
+  lassign $entry clock latency gate
+  set line [format "%-10s %-8s %s latency %.3f, %+.3f from the mean" macro $clock $name $latency \
     [expr {$latency - [dict get $means $clock]}]]
+  if {[llength $gate]} {
+    lassign $gate gate_name gate_latency
+    append line [format " behind %s (CLK %.3f, %+.3f from the mean)" $gate_name $gate_latency \
+      [expr {$gate_latency - [dict get $means $clock]}]]
+  }
+  say $line
 }
 if {[dict size $macros] != 8} {
   say "clock_report: FAIL [dict size $macros] macro clock pins have a clock arrival, not 8"

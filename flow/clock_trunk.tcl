@@ -8,19 +8,40 @@ set dbu [$block getDbUnitsPerMicron]
 # Take the macros' clock pins off clk_pix
 # The tree builder would give them a macro tree of their own, clocked well
 # ahead of the registers. clock_post.tcl hangs each one on a leaf of the
-# register tree instead.
+# register tree instead. Behind an SRAM clock gate it is the gate's CLK pin
+# that comes off, so that the builder neither reaches the macro nor builds
+# the gate a tree of its own.
+set gated {}
+foreach entry [hsu::macro_clock_gates] {
+  dict set gated [[lindex $entry 1] getName] [lindex $entry 0]
+}
 set ::hsu_macro_clocks {}
+set gate_clocks 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set pin [$inst findITerm clk0]
   set net [$pin getNet]
-  if {$net eq "NULL" || [$net getName] ne "clk_pix"} {
-    error "clock_trunk: [$inst getName]/clk0 is not on clk_pix"
+  if {$net ne "NULL" && [$net getName] eq "clk_pix"} {
+    $pin disconnect
+    lappend ::hsu_macro_clocks [$inst getName]/clk0
+    continue
   }
-  $pin disconnect
-  lappend ::hsu_macro_clocks [$inst getName]
+  if {[dict exists $gated [$inst getName]]} {
+    set gate [dict get $gated [$inst getName]]
+    set pin [$gate findITerm CLK]
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getName] eq "clk_pix"} {
+      $pin disconnect
+      [[$gate findITerm GCLK] getNet] setSigType CLOCK
+      lappend ::hsu_macro_clocks [$gate getName]/CLK
+      incr gate_clocks
+      continue
+    }
+  }
+  error "clock_trunk: [$inst getName]/clk0 is not on clk_pix, nor behind a clock gate on it"
 }
-puts "clock_trunk: [llength $::hsu_macro_clocks] macro clock pins taken off clk_pix"
+puts "clock_trunk: [llength $::hsu_macro_clocks] macro clock pins taken off clk_pix,\
+  $gate_clocks of them through their SRAM clock gates"
 
 # Find the tap at the corridor's centre
 # It lies midway across the core, halfway up the channel between the south
@@ -124,19 +145,31 @@ if {[info exists ::env(HSU_CLOCK_SPLIT)] && $::env(HSU_CLOCK_SPLIT) eq "1"} {
     $split_y [llength $north_pins] $tap_x $north_y [llength $south_pins]]
 }
 
-# Drive every clock gate's tree from its strongest size
+# Drive every register bank's clock gate from its strongest size
 # The RTL instantiates sdlclkp_1. Its output runs to the root of its tree,
 # which the tree builder puts at the middle of the gate's registers: the
 # zone unit's gate drove a 250 um wire there at 0.94 ns at the slow corner.
 set gates 0
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach inst [$block getInsts] {
+  if {[lsearch -exact [dict values $gated] $inst] >= 0} { continue }
   if {[string match sky130_fd_sc_hd__sdlclkp_\[12\] [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
     incr gates
   }
 }
 puts "clock_trunk: $gates clock gates sized up to sdlclkp_4"
+
+# Keep the SRAM clock gates at sdlclkp_1
+# Each drives one clk0 pin (6.9 fF) over a few microns. With about 9 fF
+# the sdlclkp_1 edge is 0.16 ns at ss and 0.10 ns at tt, inside the clock
+# pin bars of 0.23 ns and 150 ps, and its delay of about 0.3 ns at ss is
+# the shortest of the three sizes. The larger ones only add internal power.
+set macro_gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_1]
+dict for {name gate} $gated {
+  if {[[$gate getMaster] getName] ne [$macro_gate_master getName]} { $gate swapMaster $macro_gate_master }
+}
+puts "clock_trunk: [dict size $gated] SRAM clock gates kept at sdlclkp_1"
 
 # Buffer clk_apb at its pin
 # The pin on the south edge otherwise drives the wire to its tree's root,

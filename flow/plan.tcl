@@ -161,3 +161,22 @@ proc hsu::capture_flops {} {
   }
   return $found
 }
+
+# The SRAM clock gates: for each macro whose clk0 a clock gate drives, and
+# drives alone, that gate. Returns a list of {gate macro clk0_iterm}.
+proc hsu::macro_clock_gates {} {
+  set found {}
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} { continue }
+    set pin [$macro findITerm clk0]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { continue }
+    set net [$pin getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"} { continue }
+    set gate [$driver getInst]
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} { continue }
+    lappend found [list $gate $macro $pin]
+  }
+  return $found
+}

@@ -36,26 +36,35 @@ side by side.
   a macro's sides and 6.2 um from its top and bottom edges, outside the
   global-route cell that the edge crosses, which has no vertical track.
 - `channels.tcl` (PRE_GLOBAL_PLACE, both revisions) puts soft blockages over
-  the gaps between macros and places the capture flops at their macros'
-  `dout0` pins. `capture.tcl` alone serves the scan stage.
-- `capture_release.tcl` (POST_GLOBAL_PLACE) hands the capture flops to the
-  detailed placer, and in the revisions sources `spares.tcl`, which places
-  33 groups of 28 spare cells on a 450 um grid and beside the kept edges'
-  port registers (the specification's floorplan section gives the
-  contents and the pitch). The gates and tie nets are dont_touch.
-- `clock_trunk.tcl` (PRE_CTS) takes the macros' clock pins off clk_pix,
-  builds the trunk from the west pin to the corridor's centre, sizes the
-  clock gates up to `sdlclkp_4` and buffers clk_apb at its pin. With
+  the gaps between macros, places the capture flops at their macros'
+  `dout0` pins and puts each SRAM clock gate on the free sites nearest its
+  macro's `clk0` pin, clear of the taps and capture flops. Both stay FIRM
+  through global placement. `capture.tcl` alone serves the scan stage.
+- `capture_release.tcl` (POST_GLOBAL_PLACE) hands the capture flops and the
+  SRAM clock gates to the detailed placer, and in the revisions sources
+  `spares.tcl`, which places 33 groups of 28 spare cells on a 450 um grid
+  and beside the kept edges' port registers (the specification's
+  floorplan section gives the contents and the pitch). The gates and tie
+  nets are dont_touch.
+- `clock_trunk.tcl` (PRE_CTS) takes the macros' clock pins off clk_pix
+  (where an SRAM clock gate drives `clk0`, the gate's `CLK` pin comes off
+  instead, and any other `clk0` stops the step), builds the trunk from the
+  west pin to the corridor's centre, sizes the register banks' clock gates
+  up to `sdlclkp_4`, keeps the SRAM clock gates at `sdlclkp_1` (one
+  `clk0` pin over a few microns) and buffers clk_apb at its pin. With
   `HSU_CLOCK_SPLIT=1` (the base's default; 0 for the narrow revision, see
   `config.mk` and `runs/closure.rst`) the registers north of the middle
   macro row get a tap and a tree of their own, so that no branch crosses
   the row twice.
-- `clock_post.tcl` (POST_CTS) hangs each macro's clock pin on the nearest
-  leaf of the register tree, moves tree buffers over 300 um from their
+- `clock_post.tcl` (POST_CTS) hangs each macro's clock pin, or its clock
+  gate's `CLK` pin, on the nearest leaf of the register tree through a
+  `clkbuf_8` of its own, moves tree buffers over 300 um from their
   loads midway back, gives tree nets over 0.40 ns at ss a copy of their
   driver for the further half of their loads, delays early port leaves,
   splits slow clock pins (one buffer for each group within 100 um), reads the SDC again with the tree built, buffers
-  nets over 600 um and repairs setup and hold.
+  nets over 600 um and repairs setup and hold. It ends by printing each
+  macro's read path slack at ss and, for a gated macro, the gate's
+  enable slack and the `clk0` slew.
 - `route_pre.tcl` (PRE_GLOBAL_ROUTE) sets the layer adjustments, lets the
   global router end with any overflow left (incremental reroutes get 5
   rounds), snaps the supply shapes and pins to the 5 nm grid, then routes
