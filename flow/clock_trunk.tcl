@@ -160,16 +160,19 @@ foreach inst [$block getInsts] {
 }
 puts "clock_trunk: $gates clock gates sized up to sdlclkp_4"
 
-# Keep the SRAM clock gates at sdlclkp_1
-# Each drives one clk0 pin (6.9 fF) over a few microns. With about 9 fF
-# the sdlclkp_1 edge is 0.16 ns at ss and 0.10 ns at tt, inside the clock
-# pin bars of 0.23 ns and 150 ps, and its delay of about 0.3 ns at ss is
-# the shortest of the three sizes. The larger ones only add internal power.
-set macro_gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_1]
+# Size the SRAM clock gates for their one clk0 pin
+# Each drives 6.9 fF of clk0 and 1 to 4 fF of wire, since the detailed
+# placer moves a gate up to 26 um from the site beside its pin. On the tree
+# step's estimate sdlclkp_1 brought clk0 to 0.257 ns at ss and 161 ps at tt
+# (in the macro's slew thresholds), over the clock pin bars of 0.23 ns and
+# 150 ps. sdlclkp_2 gives at most 0.165 ns and 98 ps, which leaves room for
+# the routed wire, while sdlclkp_4 gains little more for nearly twice the
+# output switching energy.
+set macro_gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_2]
 dict for {name gate} $gated {
   if {[[$gate getMaster] getName] ne [$macro_gate_master getName]} { $gate swapMaster $macro_gate_master }
 }
-puts "clock_trunk: [dict size $gated] SRAM clock gates kept at sdlclkp_1"
+puts "clock_trunk: [dict size $gated] SRAM clock gates sized to [$macro_gate_master getName]"
 
 # Buffer clk_apb at its pin
 # The pin on the south edge otherwise drives the wire to its tree's root,

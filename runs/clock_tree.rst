@@ -121,3 +121,64 @@ first repair stage on the routed layout (``eco.tcl``, replaced by
 ``eco.sh`` in commit fe9bb2e) also split pins over 0.21 ns there; the
 present stage splits no clock pin, and its clock moves go only to leaves
 within 60 um, at most three to a net.
+
+SRAM clock gates
+----------------
+
+Each SRAM wrapper clocks its macro through a ``sdlclkp`` enabled by the
+chip select, so a macro that is not accessed sees no edge. The gate is put
+on the free sites nearest the macro's ``clk0`` pin before global placement
+(``flow/capture.tcl``) and held FIRM until the capture flops are released.
+In the tree step its ``CLK`` pin, not ``clk0``, comes off ``clk_pix``, so
+that the tree builder neither reaches the macro nor builds the gate a tree
+of its own. Afterwards ``CLK`` is hung on the nearest register leaf through
+a ``clkbuf_8`` of its own, as ``clk0`` was.
+
+After global placement the gates sat 6.8 to 10.1 um from their pins. The
+detailed placer's improvement pass then moved four of them by 8 to 11 um,
+so that the gated net runs 4.9 to 25.5 um from ``GCLK`` to ``clk0`` and
+carries 0.8 to 4.4 fF of wire besides the pin's 6.9 fF. The gate was sized
+on that load, on the tree step's estimate of the base. The slews are read
+at ``clk0`` in the macro's 10 to 90% thresholds, which give 1.33 times the
+cells' 20 to 80% figure.
+
+============  ===============  ===============  ==================
+Gate          clk0 slew, ss    clk0 slew, tt    Delay, ss
+============  ===============  ===============  ==================
+sdlclkp_1     0.188-0.257 ns   117-161 ps       (not measured)
+sdlclkp_2     0.130-0.165 ns   76-98 ps         0.329-0.364 ns
+sdlclkp_4     0.110-0.128 ns   60-72 ps         (not measured)
+============  ===============  ===============  ==================
+
+``sdlclkp_1`` misses the clock pin bars (150 ps at tt, about 0.23 ns at ss)
+on the macro whose gate moved furthest, so the flow uses ``sdlclkp_2``,
+which leaves room for the routed wire. ``sdlclkp_4`` gains little more for
+nearly twice the output switching energy.
+
+The figures of the base's tree step (``4_1_cts.log`` and the own clock
+report on ``4_cts.odb`` with estimated parasitics), against signoff 10:
+
+==========================================  ===================  ===================
+Figure, base, tree step                     Signoff 10           SRAM clock gates
+==========================================  ===================  ===================
+Setup / hold after repair                   +0.109 / +0.142 ns   +0.169 / +0.132 ns
+Hold buffers inserted                       721                  790
+Worst clock net load slew, ss               0.508 ns             0.562 ns
+Port leaves delayed                         36                   47
+clk_pix register mean, ss                   5.846 ns             6.019 ns
+Read path slack, ss (eight macros)          +4.17 to +4.60 ns    +3.69 to +4.25 ns
+clk0 against the register mean, ss          +0.16 to +0.47 ns    +0.23 to +0.90 ns
+clk0 slew, tt                               79-162 ps            76-98 ps
+Macro input hold, ff, worst                 +0.154 ns            +0.151 ns
+Gate enable, setup at ss / hold at ff       (no gate)            +6.73 / +0.32 ns
+Own clock report, ss                        FAIL, west inputs    FAIL, east outputs
+                                            +0.304 ns            -0.325 ns
+Own clock report, ff                        pass                 pass
+==========================================  ===================  ===================
+
+The gate adds about 0.35 ns to each macro's clock at ss, and the read path
+loses that much. OpenSTA infers the gating checks at each gate's enable,
+and they pass with margin, so the SDC is unchanged. Both tree-step clock
+reports fail at ss on a port group. The repair stage on the routed layout
+judges the port registers, so neither figure is final. Not run here: the
+narrow revision, routing, the repair stage and sign-off.

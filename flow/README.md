@@ -50,7 +50,7 @@ side by side.
   (where an SRAM clock gate drives `clk0`, the gate's `CLK` pin comes off
   instead, and any other `clk0` stops the step), builds the trunk from the
   west pin to the corridor's centre, sizes the register banks' clock gates
-  up to `sdlclkp_4`, keeps the SRAM clock gates at `sdlclkp_1` (one
+  up to `sdlclkp_4`, sizes the SRAM clock gates to `sdlclkp_2` (one
   `clk0` pin over a few microns) and buffers clk_apb at its pin. With
   `HSU_CLOCK_SPLIT=1` (the base's default; 0 for the narrow revision, see
   `config.mk` and `runs/closure.rst`) the registers north of the middle
