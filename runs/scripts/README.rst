@@ -83,3 +83,15 @@ Verilator updates a sequential table primitive at once, so a shift
 register on one clock passes its input to every stage on one edge, and the
 bench fails at once. The cell models run without delays, so the activity
 holds no glitches, as in the sign-off.
+
+To see the run fail on bad inputs, give a database and, optionally, the
+folder of a finished run of it::
+
+    runs/scripts/power_stage_bad.sh build/flow/results/sky130hd/garrya_hsu/base/4_cts.odb \
+      build/power/bad build/power/base_cts
+
+The first case moves the port ``pix_out_data[0]`` onto the net of
+``pix_out_data[1]``, and the bench must fail. The second reads the finished
+run's SAIF at the testbench's top instead of the design, and the annotated
+share must fall under 95%. The script ends with the count of cases that
+failed as they must, and exits 1 if one was not caught.
