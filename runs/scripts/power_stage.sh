@@ -127,7 +127,7 @@ else
 
   # Compile the bench on the netlist. Cell models run without delays, so
   # the activity holds no glitches.
-  echo "power_stage: compiling with $build_jobs build jobs and $sim_threads simulation threads"
+  echo "power_stage: compiling (build jobs $build_jobs, simulation threads $sim_threads)"
   start=$SECONDS
   (cd "$bench" && timeout 3600 verilator --binary --timing --timescale "$timescale" \
     -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
@@ -169,7 +169,7 @@ awk -v top="$top" '
   || stop "no single top instance $top in the SAIF"
 
 # measure
-echo "power_stage: measuring power with $sta_threads threads"
+echo "power_stage: measuring power (threads $sta_threads)"
 start=$SECONDS
 POWER_DB=$db POWER_SDC=$sdc POWER_SPEF=$spef POWER_SAIF=$out/design.saif POWER_SCOPE=$scope \
   POWER_OUT=$out openroad -no_init -no_splash -exit -threads "$sta_threads" "$scripts/power_report.tcl" \
