@@ -8,6 +8,11 @@ synth = "build/flow/results/sky130hd/garrya_hsu/scan/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/garrya_hsu/base/6_final.odb"
 gds = "build/flow/results/sky130hd/garrya_hsu/base/6_final.gds"
 
+# power of release 2.0, on the testbench's workload run
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
 # modes
 [[mode]]
 name = "func"

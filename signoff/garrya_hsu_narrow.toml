@@ -19,6 +19,11 @@ reason = "The narrow revision is the base's scan-inserted netlist in an outline 
 figure = "die_area_um2"
 max = 5250335
 
+# power of release 2.0, on the testbench's workload run
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
 # modes
 [[mode]]
 name = "func"
