@@ -75,4 +75,11 @@ signoff 10, base         cf2d45b  whole sign-off   +0.295     0.000    +0.066   
 signoff 10, narrow       cf2d45b  whole sign-off   +0.468     0.000    +0.063     0         0     532,917      spares_eco.rst (30 pass)
 signoff 10, base change  cf2d45b  whole sign-off   +0.295     0.000    +0.068     0         0     529,565      spares_eco.rst (30 pass)
 signoff 10, narrow chg.  cf2d45b  whole sign-off   +0.464     0.000    +0.063     0         0     532,917      spares_eco.rst (30 pass)
+CI 15                    a9b0c80  CI               -          -        -          -         -     -            ci_time.rst (43 min 06 s, loaded)
+power stage, signoff 10  4b47105  tree, routed     -          -        -          -         -     -            power_stage.rst (93.18, 93.35 mW)
+lever 1, base            ac2199d  clock tree       +0.169     -        +0.132     -         -     -            power.rst (79.83 mW)
+lever 2, base            e7fb152  clock tree       +0.070     -        +0.149     -         -     -            power.rst (74.77 mW)
+lever 2, narrow          e7fb152  clock tree       +0.508     -        +0.148     -         -     -            power.rst (not measured)
+lever 3, base            c4abdd9  clock tree       +0.074     -        +0.149     -         -     -            power.rst (LEVER3_TOT mW)
+CI 16                    cee4fd8  CI               -          -        -          -         -     -            ci_time.rst (31 min 20 s, loaded)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
