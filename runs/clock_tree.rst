@@ -182,3 +182,32 @@ and they pass with margin, so the SDC is unchanged. Both tree-step clock
 reports fail at ss on a port group. The repair stage on the routed layout
 judges the port registers, so neither figure is final. Not run here: the
 narrow revision, routing, the repair stage and sign-off.
+
+Leaf sizes
+----------
+
+After the tree is built, each ``clk_pix`` leaf that clocks no pixel, cap or
+APB port register gets the smallest ``clkbuf`` that keeps its sinks under
+0.175 ns at ss on the estimate, and a register over 100 um from its leaf's
+driver first moves to the nearest leaf of the same root (51 of 58 moved).
+The target allows for the growth that routing gave the worst clock pin of
+signoff 10 (183 to 227 ps at ss, 121.7 to 141.4 ps at tt), which would
+bring 0.175 ns to about 135 ps at tt. On the same placement as the SRAM
+clock gates, 335 of the 456 leaves that were sized came down from
+``clkbuf_16`` (324 to ``clkbuf_8``, 10 to ``clkbuf_4``, 1 to ``clkbuf_2``):
+
+=========================================  ===================  ===================
+Figure, base, tree step                    SRAM clock gates     Leaf sizes
+=========================================  ===================  ===================
+Setup / hold after repair                  +0.169 / +0.132 ns   +0.156 / +0.132 ns
+Hold buffers inserted                      790                  786
+Worst register clock pin, ss / tt          185.3 / 122.1 ps     185.3 / 122.1 ps
+Clock group power, tt (SDC clocks only)    28.5 mW              25.8 mW
+Own clock report, ss                       FAIL, -0.325 ns      FAIL, -0.331 ns
+Own clock report, ff                       pass                 pass
+=========================================  ===================  ===================
+
+The worst clock pin lies on a port leaf, which keeps its ``clkbuf_16``.
+The power figure is OpenSTA's clock group with the default activity, not
+the workload's. Not run here: the narrow revision, routing, the repair
+stage, sign-off and the workload power.
