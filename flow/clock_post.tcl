@@ -281,177 +281,183 @@ foreach net [$block getNets] {
 }
 puts [format "clock_post: worst clock net load slew %.3f ns at the slow corner after copying" $worst_tree]
 
-# Collect the clk_pix register leaves and their roots
-# A leaf's root is the net below the nearest plain buffer or clock gate
-# above it, so that leaves of one root share the builder's tree and the
-# gating. The clk_apb tree is left as built.
-proc hsu_is_register {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isSequential] && ![$master isBlock] && ![string match *sdlclkp* [$master getName]]}]
-}
-set leaf_root {}
-set visited {}
-set nets [list [list [$block findNet clk_pix] clk_pix]]
-while {[llength $nets]} {
-  set next {}
-  foreach entry $nets {
-    lassign $entry net root
-    if {[dict exists $visited [$net getName]]} { continue }
-    dict set visited [$net getName] 1
-    set registers 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[hsu_is_register $inst]} { incr registers; continue }
-      set clock_buffer [regexp {__clk(buf|inv)_} $master]
-      set gate [expr {[string match *sdlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"}]
-      if {!$clock_buffer && !$gate && ![regexp {__buf_} $master]} { continue }
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
-        lappend next [list [$output getNet] [expr {$clock_buffer ? $root : [[$output getNet] getName]}]]
+# Size the leaves to their load (HSU_LEAF_SIZING=1)
+# Off as release 2.0 was built: a routed trial must first show the clock
+# pin slew bar held with the smaller leaves (runs/clock_tree.rst).
+if {[info exists ::env(HSU_LEAF_SIZING)] && $::env(HSU_LEAF_SIZING) eq "1"} {
+
+  # Collect the clk_pix register leaves and their roots
+  # A leaf's root is the net below the nearest plain buffer or clock gate
+  # above it, so that leaves of one root share the builder's tree and the
+  # gating. The clk_apb tree is left as built.
+  proc hsu_is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock] && ![string match *sdlclkp* [$master getName]]}]
+  }
+  set leaf_root {}
+  set visited {}
+  set nets [list [list [$block findNet clk_pix] clk_pix]]
+  while {[llength $nets]} {
+    set next {}
+    foreach entry $nets {
+      lassign $entry net root
+      if {[dict exists $visited [$net getName]]} { continue }
+      dict set visited [$net getName] 1
+      set registers 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[hsu_is_register $inst]} { incr registers; continue }
+        set clock_buffer [regexp {__clk(buf|inv)_} $master]
+        set gate [expr {[string match *sdlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"}]
+        if {!$clock_buffer && !$gate && ![regexp {__buf_} $master]} { continue }
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+          lappend next [list [$output getNet] [expr {$clock_buffer ? $root : [[$output getNet] getName]}]]
+        }
+      }
+      if {$registers > 0 && $driver ne "" && [string match *clkbuf* [[$driver getMaster] getName]]} {
+        dict set leaf_root [$net getName] $root
       }
     }
-    if {$registers > 0 && $driver ne "" && [string match *clkbuf* [[$driver getMaster] getName]]} {
-      dict set leaf_root [$net getName] $root
+    set nets $next
+  }
+
+  # Mark the leaves of pixel, cap and APB port registers
+  set port_names {}
+  foreach pin [get_fanout -from [get_ports {pix_in_* cap_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}] \
+                 -endpoints_only -flat] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL"} { dict set port_names [$inst getName] 1 }
+  }
+  foreach pin [get_fanin -to [get_ports {pix_out_* cap_valid cap_data[*] apb_prdata[*] apb_pready apb_pslverr}] \
+                 -startpoints_only -flat] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL"} { dict set port_names [$inst getName] 1 }
+  }
+  set sized_leaves {}
+  set port_leaves 0
+  dict for {name root} $leaf_root {
+    set port 0
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $port_names [[$iterm getInst] getName]]} { set port 1 }
     }
+    if {$port} { incr port_leaves } else { lappend sized_leaves $name }
   }
-  set nets $next
-}
+  puts "clock_post: [dict size $leaf_root] clk_pix register leaves, $port_leaves of them clock port registers"
 
-# Mark the leaves of pixel, cap and APB port registers
-set port_names {}
-foreach pin [get_fanout -from [get_ports {pix_in_* cap_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}] \
-               -endpoints_only -flat] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst ne "NULL"} { dict set port_names [$inst getName] 1 }
-}
-foreach pin [get_fanin -to [get_ports {pix_out_* cap_valid cap_data[*] apb_prdata[*] apb_pready apb_pslverr}] \
-               -startpoints_only -flat] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst ne "NULL"} { dict set port_names [$inst getName] 1 }
-}
-set sized_leaves {}
-set port_leaves 0
-dict for {name root} $leaf_root {
-  set port 0
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {[$iterm isInputSignal] && [dict exists $port_names [[$iterm getInst] getName]]} { set port 1 }
-  }
-  if {$port} { incr port_leaves } else { lappend sized_leaves $name }
-}
-puts "clock_post: [dict size $leaf_root] clk_pix register leaves, $port_leaves of them clock port registers"
-
-# Move registers off distant leaf drivers
-# The builder's clusters reach 420 um across, and routing slows the edges
-# at their far ends well past the estimate: a register 281 um from its
-# clkbuf_16 went from 183 to 227 ps at ss. A register over 100 um from its
-# leaf's driver moves to the nearest leaf of the same root, unless either
-# leaf clocks a port register, the nearer leaf would pass 24 sinks, or the
-# move would leave its own leaf empty.
-set reach [expr {100 * $dbu}]
-set drivers {}
-set sinks {}
-foreach name $sized_leaves {
-  set net [$block findNet $name]
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { dict set drivers $name [hsu_center [[$iterm getInst] getBBox]] } else { incr count }
-  }
-  dict set sinks $name $count
-}
-set moved_registers 0
-set far_registers 0
-foreach name $sized_leaves {
-  lassign [dict get $drivers $name] dx dy
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {![$iterm isInputSignal] || ![hsu_is_register [$iterm getInst]]} { continue }
-    lassign [hsu_center [[$iterm getInst] getBBox]] rx ry
-    set distance [expr {abs($rx - $dx) + abs($ry - $dy)}]
-    if {$distance <= $reach} { continue }
-    incr far_registers
-    set best ""
-    foreach other $sized_leaves {
-      if {$other eq $name || [dict get $leaf_root $other] ne [dict get $leaf_root $name]} { continue }
-      if {[dict get $sinks $other] >= 24} { continue }
-      lassign [dict get $drivers $other] ox oy
-      set other_distance [expr {abs($rx - $ox) + abs($ry - $oy)}]
-      if {$other_distance < $distance} { set best $other; set distance $other_distance }
-    }
-    if {$best eq "" || [dict get $sinks $name] <= 1} { continue }
-    $iterm disconnect
-    $iterm connect [$block findNet $best]
-    dict incr sinks $name -1
-    dict incr sinks $best
-    incr moved_registers
-  }
-}
-puts "clock_post: $far_registers registers over 100 um from their leaf driver, $moved_registers moved to a nearer leaf"
-
-# Size the leaves that clock no port register to their load
-# Every sink must stay under 0.175 ns at ss on the estimate. Routing took
-# a leaf pin from 183 to 227 ps at ss and from 121.7 to 141.4 ps at tt, so
-# 0.175 ns here should reach about 135 ps at tt once routed, 15 ps under
-# the 150 ps bar even at that growth, which came from a long branch of the
-# kind moved away above. Sizes are tried from clkbuf_8 down, and the
-# smallest that keeps the target stays. Smaller leaves load their parents
-# less, so a leaf sized early stays within the target.
-set leaf_target 0.175
-proc hsu_leaf_slew {name} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets $name]] {
-    if {[get_property $pin direction] eq "input"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
-  }
-  return $worst
-}
-proc hsu_leaf_driver {name} {
-  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  error "clock_post: leaf $name has no driver"
-}
-global_connect
-estimate_parasitics -placement
-foreach name $sized_leaves {
-  set inst [hsu_leaf_driver $name]
-  set chosen [$inst getMaster]
-  foreach size {8 4 2 1} {
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
-    $inst swapMaster $master
-    if {[hsu_leaf_slew $name] >= $leaf_target} { break }
-    set chosen $master
-  }
-  if {[$inst getMaster] ne $chosen} { $inst swapMaster $chosen }
-}
-
-# Size up leaves that a fresh estimate finds over the target
-# The slew read while a leaf is tried can fall short of the one on a new
-# estimate: a clkbuf_8 below u_zone's gate passed its trial and then read
-# 0.265 ns.
-set larger {1 2 2 4 4 8 8 16}
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  set raised 0
+  # Move registers off distant leaf drivers
+  # The builder's clusters reach 420 um across, and routing slows the edges
+  # at their far ends well past the estimate: a register 281 um from its
+  # clkbuf_16 went from 183 to 227 ps at ss. A register over 100 um from its
+  # leaf's driver moves to the nearest leaf of the same root, unless either
+  # leaf clocks a port register, the nearer leaf would pass 24 sinks, or the
+  # move would leave its own leaf empty.
+  set reach [expr {100 * $dbu}]
+  set drivers {}
+  set sinks {}
   foreach name $sized_leaves {
-    if {[hsu_leaf_slew $name] < $leaf_target} { continue }
-    set inst [hsu_leaf_driver $name]
-    regexp {clkbuf_(\d+)$} [[$inst getMaster] getName] -> size
-    if {$size == 16} { continue }
-    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[dict get $larger $size]]
-    incr raised
+    set net [$block findNet $name]
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers $name [hsu_center [[$iterm getInst] getBBox]] } else { incr count }
+    }
+    dict set sinks $name $count
   }
-  puts "clock_post: round $round, $raised leaves sized up to keep the target"
-  if {$raised == 0} { break }
+  set moved_registers 0
+  set far_registers 0
+  foreach name $sized_leaves {
+    lassign [dict get $drivers $name] dx dy
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isInputSignal] || ![hsu_is_register [$iterm getInst]]} { continue }
+      lassign [hsu_center [[$iterm getInst] getBBox]] rx ry
+      set distance [expr {abs($rx - $dx) + abs($ry - $dy)}]
+      if {$distance <= $reach} { continue }
+      incr far_registers
+      set best ""
+      foreach other $sized_leaves {
+        if {$other eq $name || [dict get $leaf_root $other] ne [dict get $leaf_root $name]} { continue }
+        if {[dict get $sinks $other] >= 24} { continue }
+        lassign [dict get $drivers $other] ox oy
+        set other_distance [expr {abs($rx - $ox) + abs($ry - $oy)}]
+        if {$other_distance < $distance} { set best $other; set distance $other_distance }
+      }
+      if {$best eq "" || [dict get $sinks $name] <= 1} { continue }
+      $iterm disconnect
+      $iterm connect [$block findNet $best]
+      dict incr sinks $name -1
+      dict incr sinks $best
+      incr moved_registers
+    }
+  }
+  puts "clock_post: $far_registers registers over 100 um from their leaf driver, $moved_registers moved to a nearer leaf"
+
+  # Size the leaves that clock no port register to their load
+  # Every sink must stay under 0.175 ns at ss on the estimate. Routing took
+  # a leaf pin from 183 to 227 ps at ss and from 121.7 to 141.4 ps at tt, so
+  # 0.175 ns here should reach about 135 ps at tt once routed, 15 ps under
+  # the 150 ps bar even at that growth, which came from a long branch of the
+  # kind moved away above. Sizes are tried from clkbuf_8 down, and the
+  # smallest that keeps the target stays. Smaller leaves load their parents
+  # less, so a leaf sized early stays within the target.
+  set leaf_target 0.175
+  proc hsu_leaf_slew {name} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+      if {[get_property $pin direction] eq "input"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    }
+    return $worst
+  }
+  proc hsu_leaf_driver {name} {
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "clock_post: leaf $name has no driver"
+  }
+  global_connect
+  estimate_parasitics -placement
+  foreach name $sized_leaves {
+    set inst [hsu_leaf_driver $name]
+    set chosen [$inst getMaster]
+    foreach size {8 4 2 1} {
+      set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+      $inst swapMaster $master
+      if {[hsu_leaf_slew $name] >= $leaf_target} { break }
+      set chosen $master
+    }
+    if {[$inst getMaster] ne $chosen} { $inst swapMaster $chosen }
+  }
+
+  # Size up leaves that a fresh estimate finds over the target
+  # The slew read while a leaf is tried can fall short of the one on a new
+  # estimate: a clkbuf_8 below u_zone's gate passed its trial and then read
+  # 0.265 ns.
+  set larger {1 2 2 4 4 8 8 16}
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set raised 0
+    foreach name $sized_leaves {
+      if {[hsu_leaf_slew $name] < $leaf_target} { continue }
+      set inst [hsu_leaf_driver $name]
+      regexp {clkbuf_(\d+)$} [[$inst getMaster] getName] -> size
+      if {$size == 16} { continue }
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[dict get $larger $size]]
+      incr raised
+    }
+    puts "clock_post: round $round, $raised leaves sized up to keep the target"
+    if {$raised == 0} { break }
+  }
+  set leaf_sizes {}
+  set worst_leaf 0.0
+  foreach name $sized_leaves {
+    dict incr leaf_sizes [string map {sky130_fd_sc_hd__ ""} [[[hsu_leaf_driver $name] getMaster] getName]]
+    set worst_leaf [expr {max($worst_leaf, [hsu_leaf_slew $name])}]
+  }
+  puts [format "clock_post: %d leaves sized (%s), worst sink %.3f ns at ss" \
+    [llength $sized_leaves] [lsort -stride 2 -index 0 $leaf_sizes] $worst_leaf]
 }
-set leaf_sizes {}
-set worst_leaf 0.0
-foreach name $sized_leaves {
-  dict incr leaf_sizes [string map {sky130_fd_sc_hd__ ""} [[[hsu_leaf_driver $name] getMaster] getName]]
-  set worst_leaf [expr {max($worst_leaf, [hsu_leaf_slew $name])}]
-}
-puts [format "clock_post: %d leaves sized (%s), worst sink %.3f ns at ss" \
-  [llength $sized_leaves] [lsort -stride 2 -index 0 $leaf_sizes] $worst_leaf]
 
 # Return a register's rising clock arrival at the slow corner, in ns
 proc hsu_slow_latency {pin} {
