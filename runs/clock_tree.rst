@@ -186,7 +186,8 @@ narrow revision, routing, the repair stage and sign-off.
 Leaf sizes
 ----------
 
-After the tree is built, each ``clk_pix`` leaf that clocks no pixel, cap or
+This step runs only with ``HSU_LEAF_SIZING=1`` (off by default, so that
+``make`` builds release 2.0's tree). After the tree is built, each ``clk_pix`` leaf that clocks no pixel, cap or
 APB port register gets the smallest ``clkbuf`` that keeps its sinks under
 0.175 ns at ss on the estimate, and a register over 100 um from its leaf's
 driver first moves to the nearest leaf of the same root (51 of 58 moved).

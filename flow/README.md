@@ -59,15 +59,18 @@ side by side.
   gate's `CLK` pin, on the nearest leaf of the register tree through a
   `clkbuf_8` of its own, moves tree buffers over 300 um from their
   loads midway back, gives tree nets over 0.40 ns at ss a copy of their
-  driver for the further half of their loads, moves each register over
-  100 um from its leaf's driver to the nearest leaf of the same root, sizes
-  each `clk_pix` leaf that clocks no pixel, cap or APB port register to
-  the smallest `clkbuf` that keeps its sinks under 0.175 ns at ss (port
-  leaves keep `clkbuf_16`), delays early port leaves,
+  driver for the further half of their loads, delays early port leaves,
   splits slow clock pins (one buffer for each group within 100 um), reads the SDC again with the tree built, buffers
   nets over 600 um and repairs setup and hold. It ends by printing each
   macro's read path slack at ss and, for a gated macro, the gate's
   enable slack and the `clk0` slew.
+  With `HSU_LEAF_SIZING=1` in the environment it also moves each register
+  over 100 um from its leaf's driver to the nearest leaf of the same root
+  and sizes each `clk_pix` leaf that clocks no pixel, cap or APB port
+  register to the smallest `clkbuf` that keeps its sinks under 0.175 ns at
+  ss (port leaves keep `clkbuf_16`). It is off by default: release 2.0 was
+  built without it, and it has been measured at the tree step only
+  (`runs/power.rst`).
 - `route_pre.tcl` (PRE_GLOBAL_ROUTE) sets the layer adjustments, lets the
   global router end with any overflow left (incremental reroutes get 5
   rounds), snaps the supply shapes and pins to the 5 nm grid, then routes
