@@ -408,9 +408,20 @@ asynchronous input is bounded by a maximum delay of one pixel clock period.
 
 Clock gates (the library's scan-enabled latch gate behind a wrapper) stop the
 detector, dilation, distance, zone and register units while they are idle.
-They are forced open by ``scan_en``. The memories and their wrappers run on
+They are forced open by ``scan_en``. The memory wrappers' registers run on
 the ungated pixel clock, because the gain lanes read the distance and zone
-memories while those units are idle.
+memories while those units are idle. Each macro's ``clk0`` is gated by its
+wrapper's ``cs``, so the macro sees a clock edge only on an access. Its read
+data leaves after the falling edge of that gated clock and is captured on
+the ungated clock, so the gate's delay (about 0.35 ns at ss) comes out of
+the half cycle that the read has. The lift entries and zero-flag groups of
+the gain line and each lane's position register ``tx_q`` are gated by the
+enables that load them. The pixel stages and every port register stay on
+the ungated clock, because they load on every clock and the port budgets
+count from the register mean.
+
+The block must draw at most 80.0 mW at tt on the testbench's workload run,
+with 5 mW counted for each macro besides its Liberty power.
 
 Each reset has its own two-stage synchronizer, bypassed by ``test_mode`` so
 that scan controls the reset pins directly.
