@@ -424,3 +424,111 @@ printed lists (E4); and ``frozen`` passed with via4 and met5 held (E5).
      - Only mcon, met1, via, met2, via2, met3, via3 and met4 may change.
      - ``frozen`` of both changed revisions in the trial (passed with via4
        and met5 held; listing li1 failed on each new cut's enclosure)
+
+Release 1.2 and release 2.0
+---------------------------
+
+The findings G1 to G4 come from reading release 1.2 (signoff 10). P1 to P5
+come from working the plan for release 2.0 (the last-beat flag in the
+sources, then power recovery) through the RTL, the flow scripts, the run
+records and the sign-off configurations of release 1.2. Signoff 11 is the
+release build of release 2.0 (``runs/release_2_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ``sram_pins`` row in ``signoff/pending`` cited signoff 9 (narrow
+       0.365 ns, over the 0.30 ns limit), and D1 said that the miss stood
+       in the pending list, while signoff 10 measured 0.229 ns on both.
+     - minor
+     - The row and D1 now give the release build's figures, and the row
+       stays only as the ``tool:`` row for the SDC's missing pin limit.
+     - the own SRAM pin check in signoff 11 (S11_SRAM)
+   * - G2
+     - The README gave 403,511 um² of standard cells in its RTL freeze
+       paragraph and 403,233 um² in its table, and coverage of 98.97 and
+       98.21% in one list and 99.66 and 99.10% in another.
+     - minor
+     - 403,233 um² was the scan-inserted netlist at the freeze (fae4ead)
+       and 403,511 um² the one after C3 (ccde269); 98.97 and 98.21% were
+       the first coverage run's. The README now gives each figure once,
+       with its run, and the targets table the release build's.
+     - the README's targets table and RTL freeze section, and
+       ``coverage`` in signoff 11 (S11_COV)
+   * - G3
+     - The base's clock pin slew at tt rose from 108.5 ps (signoff 8) to
+       141.4 ps (signoff 10), 8.6 ps under the 150 ps bar, untraced.
+     - moderate
+     - Traced in ``runs/clock_pin_slew.rst``: the pin
+       ``u_mem_dist3.rdata[30]`` hangs on a leaf ``clkbuf_16`` that the
+       tree builder put 281 um away in a cluster 386 um wide, and routing
+       made that branch 68 fF of met3. The tree step made it; the repair
+       stage changed it by 0.04 ps and no spare group stands beside it.
+       Moving far registers to a nearer leaf is built into the leaf sizing
+       step (``HSU_LEAF_SIZING``), which is off until a routed trial.
+     - ``clocks`` on both revisions of signoff 11 (S11_SLEW), and the trace
+       on signoff 10's databases
+   * - G4
+     - CI took 34 min 14 s (CI 14) against the 20 min aim, its placements
+       about 6 min longer than in CI 11, cause not traced.
+     - minor
+     - Global placement is most of CI, and its time follows the number of
+       routability rounds (10 to 19 with these netlists) and the share of
+       the machine that it gets (``runs/ci_time.rst``). The patched copy's
+       bench is gone from CI. The aim is still not reached.
+     - CI 15, CI 16 and CI 17 (S11_CI)
+   * - P1
+     - A gate in front of each macro's ``clk0`` takes the pin off
+       ``clk_pix`` and stops the trunk step, and a gate driving a long wire
+       to ``clk0`` can break the clock pin slew bar.
+     - serious
+     - ``flow/capture.tcl`` fixes each SRAM clock gate beside its
+       ``clk0`` pin through global placement; ``clock_trunk.tcl`` takes
+       the gate's ``CLK`` off ``clk_pix`` and ``clock_post.tcl`` hangs it
+       on a nearby leaf through a ``clkbuf_8``; the gates are
+       ``sdlclkp_2`` (``clk0`` at most 98 ps at tt at the tree step).
+     - the tree step of both revisions and the own clock report in
+       signoff 11 (S11_P1)
+   * - P2
+     - Gating the pixel stages by DE would hold the last pixel through
+       blanking, and a gated branch would move the port registers' clock.
+     - serious
+     - Only banks with a load enable are gated: 32 lift entries and 15
+       zero-flag groups of ``u_line`` and the lanes' ``tx_q``. ``u_stats``
+       has no enabled accumulator. Pixel stages, lane data stages and port
+       registers stay on the ungated tree.
+     - the locked testbench (``test=blanking`` among its runs) in
+       signoff 11's ``bench`` and ``gatesim``, and the own clock report
+       (S11_P2)
+   * - P3
+     - Smaller leaves and fewer levels repeat trials that put port groups
+       0.62 ns early and clock pins at 174 ps at tt.
+     - serious
+     - Port-register leaves keep ``clkbuf_16``; only the others are sized,
+       to 0.175 ns at ss on the estimate (about 135 ps at tt once routed);
+       spacing and levels are unchanged. Measured at the tree step only,
+       so the step is off by default (``HSU_LEAF_SIZING``) and release 2.0
+       is built without it.
+     - the lever 3 tree step (``runs/power.rst``); not routed
+   * - P4
+     - The memory section said that the macros run on the ungated pixel
+       clock.
+     - minor
+     - The specification's clock section now says that the wrappers'
+       registers stay ungated, that ``clk0`` is gated by ``cs``, and that
+       the gate's delay comes out of the read's half cycle.
+     - ``slack`` at ss in signoff 11 (S11_P4); read path slack +3.69 to
+       +4.25 ns at ss at the tree step
+   * - P5
+     - ``cap_data[30]`` stayed in the allowed constant outputs of both
+       base configurations after the flag entered the sources.
+     - minor
+     - Both configurations drop it.
+     - ``structure`` on both revisions in signoff 11 (S11_P5)

@@ -295,6 +295,51 @@ looked into.
     03:12:50  03:14:22   1 min 32 s  early             passed
     ci: make ci passed after 34 min 14 s
 
+Release 2.0: what the placements' time follows
+----------------------------------------------
+
+From commit a9b0c80 the patched copy's bench (``eco-bench``) is gone from
+CI, and from cee4fd8 the SRAM clock check and its bad case run in its place
+(30 s each, beside synthesis). CI 15 (a fresh clone of a9b0c80) and CI 16
+(a fresh clone of cee4fd8) ran with an empty HOME while other runs shared
+the machine (load average 7 to 24), so their totals are not the CI's time
+alone:
+
+=====================  ==============  ==============
+Step                   CI 15           CI 16
+=====================  ==============  ==============
+Synthesis              0 min 55 s      0 min 53 s
+Scan stage             3 min 56 s      2 min 31 s
+Placement, base        36 min 39 s     26 min 32 s
+Placement, narrow      33 min 35 s     25 min 19 s
+Sign-off function      8 min 29 s      4 min 52 s
+Whole run              43 min 06 s     31 min 20 s
+=====================  ==============  ==============
+
+Global placement (``3_3_place_gp``) is most of each placement, and its
+time follows two things. The first is the number of routability rounds,
+which the placer repeats until the estimated congestion stops falling. It
+changes with the netlist, not with the machine: the base took 15 rounds in
+both runs, the narrow revision 17 with a9b0c80's netlist and 10 with
+cee4fd8's (13 each in signoff 10's build). The second is the share of the
+machine that the placer gets. It keeps 1.6 to 1.7 cores busy, and its CPU
+time for the same 15 rounds of the base was 2,856 s in CI 15 and 2,057 s in
+CI 16, so the heavier load of CI 15 cost it about a third more. From the
+logs::
+
+    CI 15 base    [INFO GPL-1001] Global placement finished at iteration 2236
+                  Elapsed time: 31:05.61  CPU time: user 2856.31 sys 280.46 (168%)
+    CI 16 base    [INFO GPL-1001] Global placement finished at iteration 2244
+                  Elapsed time: 21:39.55  CPU time: user 2057.13 sys 188.62 (172%)
+    CI 16 narrow  [INFO GPL-1001] Global placement finished at iteration 1623
+                  Elapsed time: 20:19.63  CPU time: user 1812.55 sys 176.12 (163%)
+
+CI 14's placements (27 and 26 minutes, against 21 in CI 11) are read the
+same way: CI 11's netlist had no spare cells and its machine was not
+recorded, and CI 14's logs are gone, so which of the two moved it cannot be
+told now. CI 17, the run of the landed commit alone on the machine, is
+below.
+
 Not reached and not checked
 ---------------------------
 

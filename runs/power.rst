@@ -35,12 +35,12 @@ Base revision, tree step, estimated parasitics, workload run, in mW:
 ====================  ==========  ==========  ============  ============
 Part                  signoff 10  lever 1     levers 1, 2   levers 1-3
 ====================  ==========  ==========  ============  ============
-SRAM, fixed           40.00       40.00       40.00         LEVER3_SF
-SRAM, Liberty         14.79       0.89        0.89          LEVER3_SL
-Clock network         16.94       17.36       15.54         LEVER3_CK
-Registers             16.14       16.17       13.17         LEVER3_RG
-Combinational         5.32        5.42        5.17          LEVER3_CB
-Total                 93.18       79.83       74.77         LEVER3_TOT
+SRAM, fixed           40.00       40.00       40.00         40.00
+SRAM, Liberty         14.79       0.89        0.89          0.89
+Clock network         16.94       17.36       15.54         14.64
+Registers             16.14       16.17       13.17         13.17
+Combinational         5.32        5.42        5.17          5.17
+Total                 93.18       79.83       74.77         73.87
 ====================  ==========  ==========  ============  ============
 
 Lever 1, the SRAM clock gates (commits e142b53, 058f056, ac2199d), took
@@ -57,7 +57,22 @@ mW in all. The 792 lift and flag flops changed from ``sedfxtp_1`` to
 ``sdfxtp_1``, and synthesis gave 296 fewer cells. ``u_stats`` has no
 accumulator that loads under an enable, so none was gated there.
 
-LEVER3_TEXT
+Lever 3, the right-sized tree (commit ffa4fb5, behind ``HSU_LEAF_SIZING``),
+was built on the same placement as levers 1 and 2 (the placement databases
+are byte-identical). It sized 503 leaves that clock no port register (318
+to ``clkbuf_8``, 7 to ``clkbuf_4``, 29 to ``clkbuf_2``, 149 kept
+``clkbuf_16``) and moved registers over 100 um from their leaf's driver to
+a nearer leaf of the same root. It took 0.90 mW from the clock network and
+nothing else: most of the sized leaves sit below the register banks' and
+units' clock gates, whose clocks are stopped for most of the workload.
+``clkbuf_16`` fell from 1,027 to 673 (13.84 to 10.80 mW), and 377
+``clkbuf_8`` took 2.37 mW. Setup and hold after repair were +0.074 and
++0.149 ns, 1,032 hold buffers, and the port registers' offsets stayed as
+with lever 2. Since levers 1 and 2 already reach the target with 5 mW of
+margin, and the smaller leaves leave less room under the 150 ps clock pin
+slew bar once routed (``runs/clock_pin_slew.rst``), lever 3 stays off by
+default and release 2.0 was built without it. A routed trial has not been
+run.
 
 Accesses of the macros
 ----------------------
@@ -67,18 +82,18 @@ the free clock's edges with each wrapper's ``cs`` high and the edges of the
 macro's ``clk0``. They were equal for every macro, and the workload ran two
 frames (1,262,315 pixel clocks):
 
-==============  ========  ===============  ================
-Macro           Accesses  Per frame        Share of clocks
-==============  ========  ===============  ================
-``u_mem_acc``   520,320   260,160          41.2%
-``u_mem_dil0``  34,476    17,238           2.7%
-``u_mem_dil1``  34,476    17,238           2.7%
-``u_mem_dist0`` 2,492     1,246            0.2%
-``u_mem_dist1`` 2,459     1,230            0.2%
-``u_mem_dist2`` 10,669    5,335            0.85%
-``u_mem_dist3`` 10,467    5,234            0.83%
-``u_mem_zone``  36,536    18,268           2.9%
-==============  ========  ===============  ================
+=================  ==========  ===========  ================
+Macro              Accesses    Per frame    Share of clocks
+=================  ==========  ===========  ================
+``u_mem_acc``      520,320     260,160      41.2%
+``u_mem_dil0``     34,476      17,238       2.7%
+``u_mem_dil1``     34,476      17,238       2.7%
+``u_mem_dist0``    2,492       1,246        0.2%
+``u_mem_dist1``    2,459       1,230        0.2%
+``u_mem_dist2``    10,669      5,335        0.85%
+``u_mem_dist3``    10,467      5,234        0.83%
+``u_mem_zone``     36,536      18,268       2.9%
+=================  ==========  ===========  ================
 
 The Liberty charges ``clk0`` the same energy per edge whether or not the
 macro is selected, so the saving follows the idle share: 0.89 mW is left of
@@ -90,24 +105,23 @@ The tree
 Base revision, tree step, figures from the tree step's log and the own
 clock report on the tree database (placement estimate):
 
-==============================================  ==============  ==============  ==============
-Figure                                          signoff 10      lever 1         levers 1, 2
-==============================================  ==============  ==============  ==============
-``clkbuf_16`` (count, workload mW)              957, 15.13      983, 15.41      1,027, 13.84
-``clkbuf_8`` (count, workload mW)               61, 0.29        75, 0.34        62, 0.24
-Clock gates                                     7 ``sdlclkp_4`` 7 ``sdlclkp_4``, 58 ``sdlclkp_4``,
-                                                                8 ``sdlclkp_2`` 8 ``sdlclkp_2``
-Levels below the trunk, mean                    11.8            12.6            13.9
-``clk_pix`` register mean at ss                 5.86 ns         6.04 ns         6.27 ns
-``clk_pix`` register spread at ss               0.797 ns        0.805 ns        1.332 ns
-Worst port register from the mean, ss           +0.304 ns       -0.325 ns       +0.595 ns
-Worst port register from the mean, ff           +0.131 ns       (pass)          +0.247 ns
-Port leaves delayed                             36              47              11
-Hold buffers after the tree                     721             790             1,044
-Setup / hold after repair                       +0.109 /        +0.169 /        +0.070 /
-                                                +0.142 ns       +0.132 ns       +0.149 ns
-Worst clock net load slew at ss                 0.508 ns        0.562 ns        0.495 ns
-==============================================  ==============  ==============  ==============
+==============================================  ==============  ==============  ==============  ==============
+Figure                                          signoff 10      lever 1         levers 1, 2     levers 1-3
+==============================================  ==============  ==============  ==============  ==============
+``clkbuf_16`` (count, workload mW)              957, 15.13      983, 15.41      1,027, 13.84    673, 10.80
+``clkbuf_8`` (count, workload mW)               61, 0.29        75, 0.34        62, 0.24        377, 2.37
+Clock gates (``sdlclkp``)                       7               15              66              66
+Levels below the trunk, mean                    11.8            12.6            13.9            13.9
+``clk_pix`` register mean at ss                 5.86 ns         6.04 ns         6.27 ns         6.26 ns
+``clk_pix`` register spread at ss               0.797 ns        0.805 ns        1.332 ns        1.322 ns
+Worst port register from the mean, ss           +0.304 ns       -0.325 ns       +0.595 ns       +0.595 ns
+Worst port register from the mean, ff           +0.131 ns       (pass)          +0.247 ns       +0.248 ns
+Port leaves delayed                             36              47              11              11
+Hold buffers after the tree                     721             790             1,044           1,032
+Setup / hold after repair                       +0.109 /        +0.169 /        +0.070 /        +0.074 /
+                                                +0.142 ns       +0.132 ns       +0.149 ns       +0.149 ns
+Worst clock net load slew at ss                 0.508 ns        0.562 ns        0.495 ns        0.495 ns
+==============================================  ==============  ==============  ==============  ==============
 
 With the bank gates, the tree builder balances 58 gated subtrees against
 the free one. It put two delay buffers (``delaybuf_34`` and

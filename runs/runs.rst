@@ -80,6 +80,6 @@ power stage, signoff 10  4b47105  tree, routed     -          -        -        
 lever 1, base            ac2199d  clock tree       +0.169     -        +0.132     -         -     -            power.rst (79.83 mW)
 lever 2, base            e7fb152  clock tree       +0.070     -        +0.149     -         -     -            power.rst (74.77 mW)
 lever 2, narrow          e7fb152  clock tree       +0.508     -        +0.148     -         -     -            power.rst (not measured)
-lever 3, base            c4abdd9  clock tree       +0.074     -        +0.149     -         -     -            power.rst (LEVER3_TOT mW)
+lever 3, base            c4abdd9  clock tree       +0.074     -        +0.149     -         -     -            power.rst (73.87 mW)
 CI 16                    cee4fd8  CI               -          -        -          -         -     -            ci_time.rst (31 min 20 s, loaded)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
