@@ -4,15 +4,17 @@ Design review record
 The plan was checked against the requirements before design work by working
 concrete cases through it. A second set of cases was worked through the plan
 and the requirements later. The findings on the landed design follow in a
-third table, and those on release 1.1 and on the plan for its metal-only
-change in a fourth. Each finding gives the failing case, its severity, the fix (or
+third table, those on release 1.1 and on the plan for its metal-only
+change in a fourth, and those on release 1.2 and on the plan for release
+2.0 in a fifth. Each finding gives the failing case, its severity, the fix (or
 the reason for none) and the testbench run or flow run that covers it.
 Testbench runs are named by their plusargs (``test=NAME``) in the testbench
 guide.
 
 Each finding has an ID whose letter names its table (R for the first cases
-on the plan, S for the second, C for the landed design, D for release 1.1
-and E for the metal-only change). Run records and
+on the plan, S for the second, C for the landed design, D for release 1.1,
+E for the metal-only change, G for release 1.2 and P for the power
+recovery plan). Run records and
 other documents can cite a finding by this ID, and a finding that extends an
 earlier one names it in its fix.
 
@@ -336,10 +338,11 @@ printed lists (E4); and ``frozen`` passed with via4 and met5 held (E5).
        margin after extraction. In signoff 9 a repair buffer made from a
        delay cell drove one narrow pin to 0.365 ns over 51 um; the repair
        stage now gives such a short net a ``buf_4`` driver. In signoff 10
-       the worst pin was 0.229 ns on both revisions, and only the
-       ``tool:`` row stands in ``signoff/pending``.
-     - ``electrical`` and the own SRAM pin check of signoff 10
-       (``runs/spares_eco.rst``)
+       the worst pin was 0.229 ns on both revisions and in signoff 11
+       0.230 ns (base) and 0.233 ns (narrow), and only the ``tool:`` row
+       stands in ``signoff/pending``.
+     - ``electrical`` and the own SRAM pin check of signoff 11
+       (``runs/release_2_0.rst``)
    * - D2
      - The base's setup slack fell from +0.616 to +0.314 ns with the split
        trees and was not traced.
@@ -450,7 +453,7 @@ release build of release 2.0 (``runs/release_2_0.rst``).
      - minor
      - The row and D1 now give the release build's figures, and the row
        stays only as the ``tool:`` row for the SDC's missing pin limit.
-     - the own SRAM pin check in signoff 11 (S11_SRAM)
+     - the own SRAM pin check in signoff 11 (0.230 and 0.233 ns, passed)
    * - G2
      - The README gave 403,511 um² of standard cells in its RTL freeze
        paragraph and 403,233 um² in its table, and coverage of 98.97 and
@@ -461,7 +464,7 @@ release build of release 2.0 (``runs/release_2_0.rst``).
        the first coverage run's. The README now gives each figure once,
        with its run, and the targets table the release build's.
      - the README's targets table and RTL freeze section, and
-       ``coverage`` in signoff 11 (S11_COV)
+       ``coverage`` in signoff 11 (99.66% of lines, 99.10% of branches)
    * - G3
      - The base's clock pin slew at tt rose from 108.5 ps (signoff 8) to
        141.4 ps (signoff 10), 8.6 ps under the 150 ps bar, untraced.
@@ -473,8 +476,8 @@ release build of release 2.0 (``runs/release_2_0.rst``).
        stage changed it by 0.04 ps and no spare group stands beside it.
        Moving far registers to a nearer leaf is built into the leaf sizing
        step (``HSU_LEAF_SIZING``), which is off until a routed trial.
-     - ``clocks`` on both revisions of signoff 11 (S11_SLEW), and the trace
-       on signoff 10's databases
+     - ``clocks`` on both revisions of signoff 11 (124.75 and 133.87 ps at
+       tt, passed), and the trace on signoff 10's databases
    * - G4
      - CI took 34 min 14 s (CI 14) against the 20 min aim, its placements
        about 6 min longer than in CI 11, cause not traced.
@@ -483,7 +486,7 @@ release build of release 2.0 (``runs/release_2_0.rst``).
        routability rounds (10 to 19 with these netlists) and the share of
        the machine that it gets (``runs/ci_time.rst``). The patched copy's
        bench is gone from CI. The aim is still not reached.
-     - CI 15, CI 16 and CI 17 (S11_CI)
+     - CI 15, CI 16 and CI 17 (``runs/ci_time.rst``)
    * - P1
      - A gate in front of each macro's ``clk0`` takes the pin off
        ``clk_pix`` and stops the trunk step, and a gate driving a long wire
@@ -495,7 +498,11 @@ release build of release 2.0 (``runs/release_2_0.rst``).
        on a nearby leaf through a ``clkbuf_8``; the gates are
        ``sdlclkp_2`` (``clk0`` at most 98 ps at tt at the tree step).
      - the tree step of both revisions and the own clock report in
-       signoff 11 (S11_P1)
+       signoff 11: ``clocks`` passed the clock pin slew on both revisions;
+       the narrow port skew and the own clock report failed on a tree
+       branch that crosses the middle macro row twice, a topology that the
+       tree builder chose with the gated subtrees
+       (``runs/release_2_0.rst``)
    * - P2
      - Gating the pixel stages by DE would hold the last pixel through
        blanking, and a gated branch would move the port registers' clock.
@@ -506,7 +513,8 @@ release build of release 2.0 (``runs/release_2_0.rst``).
        registers stay on the ungated tree.
      - the locked testbench (``test=blanking`` among its runs) in
        signoff 11's ``bench`` and ``gatesim``, and the own clock report
-       (S11_P2)
+       (bench and gatesim passed on both revisions; own clock report failed,
+       see P1)
    * - P3
      - Smaller leaves and fewer levels repeat trials that put port groups
        0.62 ns early and clock pins at 174 ps at tt.
@@ -524,11 +532,11 @@ release build of release 2.0 (``runs/release_2_0.rst``).
      - The specification's clock section now says that the wrappers'
        registers stay ungated, that ``clk0`` is gated by ``cs``, and that
        the gate's delay comes out of the read's half cycle.
-     - ``slack`` at ss in signoff 11 (S11_P4); read path slack +3.69 to
-       +4.25 ns at ss at the tree step
+     - ``slack`` at ss in signoff 11 (setup +0.402 and +0.704 ns, passed);
+       read path slack +3.69 to +4.25 ns at ss at the tree step
    * - P5
      - ``cap_data[30]`` stayed in the allowed constant outputs of both
        base configurations after the flag entered the sources.
      - minor
      - Both configurations drop it.
-     - ``structure`` on both revisions in signoff 11 (S11_P5)
+     - ``structure`` on both revisions in signoff 11 (passed)

@@ -129,6 +129,26 @@ Static drop, ``VDD``                 0.035% (0.634 mV)  0.035% (0.634 mV)
 Static drop, ``VSS``                 0.034% (0.617 mV)  0.034% (0.617 mV)
 ===================================  =================  =================
 
+Release 2.0 gates each SRAM macro's clock by its accesses and stops the
+clocks of the register banks that load under an enable (release notes). Its
+release build, signoff 11, is not signed off on the narrow revision, so
+integrate release 1.2 and its figures above. For planning, signoff 11 read
+on the same workload:
+
+===================================  =================  =================
+Figure, signoff 11                   Base               Narrow
+===================================  =================  =================
+Total, all on ``VDD`` (1.80 V)       74.66 mW           74.60 mW
+SRAM macros (estimate)               40.90 mW           40.90 mW
+Clock network                        15.12 mW           15.52 mW
+Registers                            13.19 mW           13.17 mW
+Combinational logic                  5.46 mW            5.02 mW
+Static drop, ``VDD``                 0.026% (0.475 mV)  0.026% (0.475 mV)
+===================================  =================  =================
+
+In release 2.0 scan shift (``scan_en`` high) opens every clock gate, the
+SRAM gates among them, so shift power is that of a free-running clock.
+
 The drop is computed with every met5 pin shape held at its ideal supply
 (70 ``VDD`` and 71 ``VSS`` shapes), so it is the block's own drop only; the
 chip's grid and bumps add theirs. The worst points are at ``u_mem_zone``
@@ -144,7 +164,7 @@ reset synchronizers, so the test controller drives ``rst_pix_n`` and
 ``rst_apb_n`` directly during test. Spare cells are not on the chains.
 
 Cap beat format and spare cells
-------------------------------
+-------------------------------
 
 The backlight driver sees this beat format on ``cap_data``:
 

@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 2.0 (not signed off)
+----------------------------
+
+Release 2.0 is in progress. Its release build "signoff 11" is ``make
+signoff SIGNOFF_ARGS=--record`` from start to end in a fresh clone of commit
+cee4fd8, beside the locked limits, with nothing run by hand (28 December
+2026, 16:45 to 19:03 UTC; record in ``runs/release_2_0.rst``). Later
+commits change only documents, run records, the pictures and the lever 3
+step, which is off by default and leaves ``make``'s layout as built.
+
+Verdicts of the sign-off command in that run::
+
+    SIGNOFF PASS garrya_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL garrya_hsu_narrow (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+
+The narrow revision's ``clocks`` check read its west pixel input registers
+0.874 ns after the register mean at ss (limit 0.5 ns), and the own clock
+report failed at ss on both revisions (base +0.422 ns, limit 0.30 ns). The
+pin comparison and ``make handoff`` passed, and both revisions met the
+80.0 mW power goal. Until both revisions sign off, integrate release 1.2.
+
+What changes for you against release 1.2:
+
+* The last-beat flag of the cap stream is in the RTL. The beat format is
+  the one of release 1.2 (bit 30 on the beat of zone
+  ``ZONE_COLS * ZONE_ROWS - 1``, see the integration notes), and its
+  register is an ordinary ``clk_pix`` port register on a scan chain. The delivered revisions are ``garrya_hsu`` and
+  ``garrya_hsu_narrow`` again; the ``*_cap_last`` revisions are gone.
+* Each SRAM macro's ``clk0`` is gated by its wrapper's ``cs``, so a macro
+  sees a clock edge only on an access. Scan shift (``scan_en`` high) opens
+  every gate, as it opens the units' gates. The gates (``u_mem_*.u_clock_gate``,
+  ``sdlclkp_2``) sit beside each macro's ``clk0`` pin.
+* 51 more clock gates stop the clocks of ``u_line``'s 32 lift entries and
+  15 zero-flag groups and of each lane's ``tx_q`` between their loads.
+* Power on the workload run falls from 93.14 to 74.66 mW (base) and from
+  93.73 to 74.60 mW (narrow), against the target of 80.0 mW; the table by
+  part is in the integration notes.
+* Both revisions still carry 33 groups of 28 spare cells (``spare_*``),
+  and none is used.
+* Outlines, keep-out, pins, pin order and supply straps do not change.
+
 Release 1.2
 -----------
 
@@ -13,7 +54,8 @@ hand (28 December 2026, 05:17 to 08:55 UTC; record in
 (narrow outline): the base layers of both revisions with spare cells, and
 on them one change of function made in metal only, the last-beat flag of
 the cap stream. Later commits change only documents, run records and the
-pictures.
+pictures. Commit 4b47105 holds its records; to rebuild it, run ``make
+signoff`` in a checkout of that commit.
 
 Verdicts of the sign-off command in that run::
 

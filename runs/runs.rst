@@ -82,4 +82,8 @@ lever 2, base            e7fb152  clock tree       +0.070     -        +0.149   
 lever 2, narrow          e7fb152  clock tree       +0.508     -        +0.148     -         -     -            power.rst (not measured)
 lever 3, base            c4abdd9  clock tree       +0.074     -        +0.149     -         -     -            power.rst (73.87 mW)
 CI 16                    cee4fd8  CI               -          -        -          -         -     -            ci_time.rst (31 min 20 s, loaded)
+signoff 11, base         cee4fd8  whole sign-off   +0.402     0.000    +0.095     0         0     524,943      release_2_0.rst (SIGNOFF PASS, 29)
+signoff 11, narrow       cee4fd8  whole sign-off   +0.704     0.000    +0.092     0         0     522,292      release_2_0.rst (29 pass, clocks fail)
+repair trial, narrow     cee4fd8  repair stage     -          -        -          -         -     -            release_2_0.rst (ECO_CLOCK_UP=1)
+CI 17                    1ae3ddc  CI               -          -        -          -         -     -            ci_time.rst (CI17_TIME)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
