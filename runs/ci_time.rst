@@ -337,8 +337,24 @@ logs::
 CI 14's placements (27 and 26 minutes, against 21 in CI 11) are read the
 same way: CI 11's netlist had no spare cells and its machine was not
 recorded, and CI 14's logs are gone, so which of the two moved it cannot be
-told now. CI 17, the run of the landed commit alone on the machine, is
-below.
+told now. CI 17 is a fresh clone of commit 1ae3ddc (the flow and checks that land;
+later commits change documents and records only), run with an empty HOME
+from 19:04 to 19:32 UTC. The release build had ended; a repair-stage trial
+at ``nice 10`` and a sign-off run of four threads shared the machine until
+about 19:28. It passed in 27 min 59 s::
+
+    19:04:25  19:05:27   1 min 02 s  synth             passed
+    19:05:27  19:08:26   2 min 59 s  scan              passed
+    19:08:26  19:29:19  20 min 53 s  place-narrow      passed
+    19:08:26  19:31:04  22 min 38 s  place             passed
+    19:31:04  19:32:24   1 min 20 s  early             passed
+    ci: make ci passed after 27 min 59 s
+
+Its global placements took 18 min 10 s (base, 15 rounds, 1,729 s of CPU)
+and 16 min 35 s (narrow, 10 rounds, 1,509 s), against 21 min 40 s and 20
+min 20 s in CI 16 with the same netlist and the same rounds under more
+load. The 20-minute aim stays out of reach while CI places both revisions
+with routability rounds.
 
 Not reached and not checked
 ---------------------------

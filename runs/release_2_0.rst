@@ -124,7 +124,16 @@ moves up the tree on (``ECO_CLOCK_UP=1``, six moves to a net) hung five
 late branches one level up in its first round and predicted none left, but
 the new routes of the upper nets moved other branches, and after three
 rounds 16 port registers were still over 0.27 ns, as in signoff 7's trial
-of the same setting. NARROW_TRIAL
+of the same setting. Its fourth round's
+measurement left 12, and ``signoff run --only clocks`` on the finished
+trial layout failed worse than signoff 11 in one respect and better in
+none that counts::
+
+    fail port_skew/func/ss_100C_1v60/clk_pix: 0.73918 ns (at most 0.5), u_mem_dist0.rdata[0]$_DFFE_PP_/CLK at 6.177, mean 5.438; 14 of 398 port registers over
+    fail slew/func/tt_025C_1v80: 600.18 ps (at most 150), u_pixin.p0_data[37]$_DFF_PN0_/CLK; 14 of 7662 pins over
+
+Its closing round also found 26 register inputs under 0.05 ns of hold at
+ff, against one in signoff 11. Moves up the tree stay off.
 
 What was not run
 ----------------

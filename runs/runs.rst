@@ -85,5 +85,5 @@ CI 16                    cee4fd8  CI               -          -        -        
 signoff 11, base         cee4fd8  whole sign-off   +0.402     0.000    +0.095     0         0     524,943      release_2_0.rst (SIGNOFF PASS, 29)
 signoff 11, narrow       cee4fd8  whole sign-off   +0.704     0.000    +0.092     0         0     522,292      release_2_0.rst (29 pass, clocks fail)
 repair trial, narrow     cee4fd8  repair stage     -          -        -          -         -     -            release_2_0.rst (ECO_CLOCK_UP=1)
-CI 17                    1ae3ddc  CI               -          -        -          -         -     -            ci_time.rst (CI17_TIME)
+CI 17                    1ae3ddc  CI               -          -        -          -         -     -            ci_time.rst (27 min 59 s)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
