@@ -135,6 +135,10 @@ none that counts::
 Its closing round also found 26 register inputs under 0.05 ns of hold at
 ff, against one in signoff 11. Moves up the tree stay off.
 
+With the rows now in ``signoff/pending``, ``signoff run --only clocks`` on
+signoff 11's narrow layout reads the two port skew items as open (``OPEN
+clocks 14 of 16 items passed``), and the base has no pending row.
+
 What was not run
 ----------------
 
