@@ -249,6 +249,164 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$moved_buffers == 0} { break }
 }
 
+# Helpers for moving tree buffers between nets
+# A wire is taken to cross a macro when both of its L-shaped routes run
+# through one. Arrivals are the latest at the slow corner, on the estimate.
+proc hsu_segment_hits {x0 y0 x1 y1 boxes} {
+  set ax [expr {min($x0, $x1)}]; set bx [expr {max($x0, $x1)}]
+  set ay [expr {min($y0, $y1)}]; set by [expr {max($y0, $y1)}]
+  foreach box $boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$bx > $mx0 && $ax < $mx1 && $by > $my0 && $ay < $my1} { return 1 }
+  }
+  return 0
+}
+proc hsu_crosses {x0 y0 x1 y1 boxes} {
+  set first [expr {[hsu_segment_hits $x0 $y0 $x1 $y0 $boxes] || [hsu_segment_hits $x1 $y0 $x1 $y1 $boxes]}]
+  set second [expr {[hsu_segment_hits $x0 $y0 $x0 $y1 $boxes] || [hsu_segment_hits $x0 $y1 $x1 $y1 $boxes]}]
+  return [expr {$first && $second}]
+}
+proc hsu_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+proc hsu_is_tree_buffer {inst} {
+  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+}
+proc hsu_tree_root {net} {
+  while {1} {
+    set driver [hsu_driver $net]
+    if {$driver eq "" || ![hsu_is_tree_buffer [$driver getInst]]} { return [$net getName] }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc hsu_arrival {inst mterm} {
+  set pin [get_pins -quiet [$inst getName]/$mterm]
+  if {$pin eq ""} { return "" }
+  return [get_property $pin arrival_max_rise]
+}
+proc hsu_subtree_nets {inst} {
+  set found {}
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      dict set found [$net getName] 1
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || ![hsu_is_tree_buffer [$load getInst]]} { continue }
+        set output [[[$load getInst] findITerm X] getNet]
+        if {$output ne "NULL"} { lappend next $output }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Return the tree nets that a buffer may take its clock from
+# Each entry is {net driver_x driver_y arrival root loads}.
+proc hsu_tree_taps {} {
+  set taps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver [hsu_driver $net]
+    if {$driver eq "" || ![hsu_is_tree_buffer [$driver getInst]]} { continue }
+    set arrival [hsu_arrival [$driver getInst] X]
+    if {$arrival eq ""} { continue }
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    lassign [hsu_iterm_center $driver] x y
+    lappend taps [list $net $x $y $arrival [hsu_tree_root $net] $loads]
+  }
+  return $taps
+}
+
+# Move a tree buffer's input to the nearest tap of its own tree that is
+# clocked within the window of the target arrival (ns), reach in microns
+proc hsu_rehang {inst target window reach taps boxes} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set input [$inst findITerm A]
+  set parent [$input getNet]
+  set root [hsu_tree_root $parent]
+  set own [hsu_subtree_nets $inst]
+  lassign [hsu_iterm_center $input] bx by
+  set best ""
+  foreach tap $taps {
+    lassign $tap net x y arrival tap_root loads
+    if {$tap_root ne $root || $net eq $parent || [dict exists $own [$net getName]]} { continue }
+    if {$loads >= 8 || abs($arrival - $target) > $window} { continue }
+    set distance [expr {[hsu_distance $x $y $bx $by] / double($dbu)}]
+    if {$distance > $reach || [hsu_crosses $x $y $bx $by $boxes]} { continue }
+    set cost [expr {abs($arrival - $target) + $distance * 0.0005}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival $distance] }
+  }
+  if {$best eq ""} { return "" }
+  lassign $best cost net arrival distance
+  $input disconnect
+  $input connect $net
+
+  # Remove the buffers that drive nothing now
+  set block [ord::get_db_block]
+  while {1} {
+    set loads 0
+    foreach iterm [$parent getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    set driver [hsu_driver $parent]
+    if {$loads > 0 || $driver eq "" || ![hsu_is_tree_buffer [$driver getInst]]} { break }
+    set above [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $parent
+    set parent $above
+  }
+  return [list [$net getName] $arrival $distance]
+}
+
+# Take tree wires that cross a macro off the macro
+# The builder's branches can join registers on both sides of a macro row: in
+# signoff 11's narrow tree a level-4 buffer north of the middle row drove
+# three level-5 buffers south of it, and the routed wire round the row took
+# 0.79 ns at ss, which the placement estimate does not see. Such a buffer
+# takes its clock from a tap of its own tree on its side of the row that
+# the estimate clocks within 0.10 ns of its present input, at most 450 um
+# away and with fewer than eight loads. The estimate is made again after
+# each move, so that a tap's new load counts. A wire with no such tap
+# stays. This runs before the driver copies below, so that they share the
+# load of a tap that took several buffers, and again after them, since a
+# copy beside its driver can drive the far half across a row.
+proc hsu_uncross {boxes} {
+  estimate_parasitics -placement
+  set taps [hsu_tree_taps]
+  set crossings {}
+  foreach tap $taps {
+    set net [lindex $tap 0]
+    lassign [hsu_iterm_center [hsu_driver $net]] dx dy
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || ![hsu_is_tree_buffer [$load getInst]]} { continue }
+      if {[[[$load getInst] findITerm X] getNet] eq "NULL"} { continue }
+      lassign [hsu_iterm_center $load] lx ly
+      if {[hsu_crosses $dx $dy $lx $ly $boxes]} { lappend crossings [[$load getInst] getName] }
+    }
+  }
+  set moved 0
+  foreach name $crossings {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set target [hsu_arrival $inst A]
+    set result [hsu_rehang $inst $target 0.10 450 $taps $boxes]
+    if {$result eq ""} {
+      puts "clock_post: [$inst getName] crosses a macro, no tap in reach"
+      continue
+    }
+    incr moved
+    puts [format "clock_post: %s off the macro onto %s, %.3f ns for %.3f, %.0f um" \
+      [$inst getName] [lindex $result 0] [lindex $result 1] $target [lindex $result 2]]
+    estimate_parasitics -placement
+    set taps [hsu_tree_taps]
+  }
+  puts "clock_post: [llength $crossings] tree wires across macros, $moved moved off"
+}
+set_propagated_clock [all_clocks]
+hsu_uncross $macro_boxes
+
 set_propagated_clock [all_clocks]
 for {set pass 1} {$pass <= 6} {incr pass} {
   estimate_parasitics -placement
@@ -280,6 +438,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { set worst_tree [expr {max($worst_tree, [hsu_worst_load_slew $net])}] }
 }
 puts [format "clock_post: worst clock net load slew %.3f ns at the slow corner after copying" $worst_tree]
+hsu_uncross $macro_boxes
 
 # Size the leaves to their load (HSU_LEAF_SIZING=1)
 # Off as release 2.0 was built: a routed trial must first show the clock
