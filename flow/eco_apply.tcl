@@ -64,9 +64,18 @@ set hold_count 0
 proc hsu_eco_hold {pin_name} {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} { error "eco_apply: hold pin $pin_name not found" }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [$inst getLocation] x y
+  # Place the delay cell at a macro's pin, not at the macro's origin
+  # At the origin of u_mem_acc, the delay cell drove addr0[0] over the
+  # width of the macro at 2.19 ns at ss in signoff 12's narrow revision.
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
   incr ::hold_count
   insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_nets -of_objects $pin] \
     -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
