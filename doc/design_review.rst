@@ -434,8 +434,9 @@ Release 1.2 and release 2.0
 The findings G1 to G4 come from reading release 1.2 (signoff 10). P1 to P5
 come from working the plan for release 2.0 (the last-beat flag in the
 sources, then power recovery) through the RTL, the flow scripts, the run
-records and the sign-off configurations of release 1.2. Signoff 11 is the
-release build of release 2.0 (``runs/release_2_0.rst``).
+records and the sign-off configurations of release 1.2. Signoffs 11 and 12
+are the two release builds of release 2.0 (``runs/release_2_0.rst``), and
+B1 and B2 come from them.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +454,9 @@ release build of release 2.0 (``runs/release_2_0.rst``).
      - minor
      - The row and D1 now give the release build's figures, and the row
        stays only as the ``tool:`` row for the SDC's missing pin limit.
-     - the own SRAM pin check in signoff 11 (0.230 and 0.233 ns, passed)
+     - the own SRAM pin check in signoff 11 (0.230 and 0.233 ns, passed);
+       in signoff 12 the base passed (0.229 ns) and the narrow revision
+       failed on one pin (B2)
    * - G2
      - The README gave 403,511 um² of standard cells in its RTL freeze
        paragraph and 403,233 um² in its table, and coverage of 98.97 and
@@ -476,8 +479,9 @@ release build of release 2.0 (``runs/release_2_0.rst``).
        stage changed it by 0.04 ps and no spare group stands beside it.
        Moving far registers to a nearer leaf is built into the leaf sizing
        step (``HSU_LEAF_SIZING``), which is off until a routed trial.
-     - ``clocks`` on both revisions of signoff 11 (124.75 and 133.87 ps at
-       tt, passed), and the trace on signoff 10's databases
+     - ``clocks`` on both revisions of signoffs 11 and 12 (124.75 and 133.87
+       ps, then 122.90 and 132.38 ps at tt, passed), and the trace on
+       signoff 10's databases
    * - G4
      - CI took 34 min 14 s (CI 14) against the 20 min aim, its placements
        about 6 min longer than in CI 11, cause not traced.
@@ -497,12 +501,10 @@ release build of release 2.0 (``runs/release_2_0.rst``).
        the gate's ``CLK`` off ``clk_pix`` and ``clock_post.tcl`` hangs it
        on a nearby leaf through a ``clkbuf_8``; the gates are
        ``sdlclkp_2`` (``clk0`` at most 98 ps at tt at the tree step).
-     - the tree step of both revisions and the own clock report in
-       signoff 11: ``clocks`` passed the clock pin slew on both revisions;
-       the narrow port skew and the own clock report failed on a tree
-       branch that crosses the middle macro row twice, a topology that the
-       tree builder chose with the gated subtrees
-       (``runs/release_2_0.rst``)
+     - ``clocks`` and the own clock report in signoff 12 (clock pin slew
+       122.90 and 132.38 ps, port skew 0.226 and 0.354 ns, own clock report
+       +0.240 and +0.276 ns at ss, passed); in signoff 11 the narrow port
+       skew failed on a branch across the middle macro row (B1)
    * - P2
      - Gating the pixel stages by DE would hold the last pixel through
        blanking, and a gated branch would move the port registers' clock.
@@ -512,9 +514,8 @@ release build of release 2.0 (``runs/release_2_0.rst``).
        has no enabled accumulator. Pixel stages, lane data stages and port
        registers stay on the ungated tree.
      - the locked testbench (``test=blanking`` among its runs) in
-       signoff 11's ``bench`` and ``gatesim``, and the own clock report
-       (bench and gatesim passed on both revisions; own clock report failed,
-       see P1)
+       signoffs 11 and 12 (``bench`` and ``gatesim`` passed on both
+       revisions), and the own clock report in signoff 12 (passed)
    * - P3
      - Smaller leaves and fewer levels repeat trials that put port groups
        0.62 ns early and clock pins at 174 ps at tt.
@@ -532,11 +533,37 @@ release build of release 2.0 (``runs/release_2_0.rst``).
      - The specification's clock section now says that the wrappers'
        registers stay ungated, that ``clk0`` is gated by ``cs``, and that
        the gate's delay comes out of the read's half cycle.
-     - ``slack`` at ss in signoff 11 (setup +0.402 and +0.704 ns, passed);
+     - ``slack`` at ss in signoff 12 (setup +0.444 and +0.799 ns, passed);
        read path slack +3.69 to +4.25 ns at ss at the tree step
    * - P5
      - ``cap_data[30]`` stayed in the allowed constant outputs of both
        base configurations after the flag entered the sources.
      - minor
      - Both configurations drop it.
-     - ``structure`` on both revisions in signoff 11 (passed)
+     - ``structure`` on both revisions in signoffs 11 and 12 (passed)
+   * - B1
+     - Signoff 11's narrow tree drove six west pixel input leaves from a
+       buffer north of the middle macro row. The routed wire round the row
+       took 0.79 ns at ss, which the placement estimate did not see, and the
+       port skew read 0.874 ns (limit 0.5). The base had a 710 um wire of
+       that kind in its north tree (own clock report +0.422 ns).
+     - serious
+     - The tree step moves a tree buffer whose input wire crosses a macro
+       to a net of its own tree on its own side, clocked alike on the
+       estimate, before and after the driver copies (4005dae). Trials with
+       separate trees, with late leaves moved to earlier nets and with
+       moves up the tree in the repair stage were worse and were dropped.
+     - ``clocks`` and the own clock report in signoff 12 (port skew 0.226
+       and 0.354 ns, own clock report +0.240 and +0.276 ns at ss, +0.124
+       and +0.167 ns at ff, passed), and the trials in
+       ``runs/release_2_0.rst``
+   * - B2
+     - In signoff 12's narrow revision the repair stage's closing round put
+       a hold delay cell for ``u_mem_acc.u_macro/addr0[0]`` at the macro's
+       origin, and it drove the pin at 2.194 ns at ss (limit 0.75 ns). The
+       closing round checks nothing after its own edits.
+     - serious
+     - A delay cell for a macro pin is placed at the pin
+       (``flow/eco_apply.tcl``). The closing round still does not measure
+       its own result.
+     - not yet covered by a release build: the repair-stage trial on signoff 12's routed narrow layout (``electrical`` and ``slack`` passed, own SRAM pin check 0.228 ns) in ``runs/release_2_0.rst``

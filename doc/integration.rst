@@ -131,18 +131,18 @@ Static drop, ``VSS``                 0.034% (0.617 mV)  0.034% (0.617 mV)
 
 Release 2.0 gates each SRAM macro's clock by its accesses and stops the
 clocks of the register banks that load under an enable (release notes). Its
-release build, signoff 11, is not signed off on the narrow revision, so
-integrate release 1.2 and its figures above. For planning, signoff 11 read
-on the same workload:
+second release build, signoff 12, is not signed off on the narrow revision,
+so integrate release 1.2 and its figures above. For planning, signoff 12
+read on the same workload:
 
 ===================================  =================  =================
-Figure, signoff 11                   Base               Narrow
+Figure, signoff 12                   Base               Narrow
 ===================================  =================  =================
-Total, all on ``VDD`` (1.80 V)       74.66 mW           74.60 mW
+Total, all on ``VDD`` (1.80 V)       74.56 mW           74.47 mW
 SRAM macros (estimate)               40.90 mW           40.90 mW
-Clock network                        15.12 mW           15.52 mW
-Registers                            13.19 mW           13.17 mW
-Combinational logic                  5.46 mW            5.02 mW
+Clock network                        15.00 mW           15.38 mW
+Registers                            13.18 mW           13.17 mW
+Combinational logic                  5.48 mW            5.03 mW
 Static drop, ``VDD``                 0.026% (0.475 mV)  0.026% (0.475 mV)
 ===================================  =================  =================
 

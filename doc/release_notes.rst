@@ -4,23 +4,27 @@ Release notes
 Release 2.0 (not signed off)
 ----------------------------
 
-Release 2.0 is in progress. Its release build "signoff 11" is ``make
-signoff SIGNOFF_ARGS=--record`` from start to end in a fresh clone of commit
-cee4fd8, beside the locked limits, with nothing run by hand (28 December
-2026, 16:45 to 19:03 UTC; record in ``runs/release_2_0.rst``). Later
-commits change only documents, run records, the pictures and the lever 3
-step, which is off by default and leaves ``make``'s layout as built.
+Release 2.0 is in progress. Its second release build "signoff 12" is
+``make signoff SIGNOFF_ARGS=--record`` from start to end in a fresh clone of
+commit 4005dae, beside the locked limits (28 and 29 December 2026, 23:29 to
+01:32 UTC; record in ``runs/release_2_0.rst``). While placement ran, the
+clone was brought forward to commit d5ab9a3, which changes only the pending
+list. The first build, "signoff 11" of commit cee4fd8, failed the narrow
+revision's clock balance.
 
-Verdicts of the sign-off command in that run::
+Verdicts of the sign-off command in signoff 12::
 
     SIGNOFF PASS garrya_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF FAIL garrya_hsu_narrow (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL garrya_hsu_narrow (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
 
-The narrow revision's ``clocks`` check read its west pixel input registers
-0.874 ns after the register mean at ss (limit 0.5 ns), and the own clock
-report failed at ss on both revisions (base +0.422 ns, limit 0.30 ns). The
-pin comparison and ``make handoff`` passed, and both revisions met the
-80.0 mW power goal. Until both revisions sign off, integrate release 1.2.
+The narrow revision's ``electrical`` check found one SRAM address pin,
+``u_mem_acc.u_macro/addr0[0]``, at 2.194 ns at ss (limit 0.75 ns), behind a
+hold delay cell that the repair stage had placed at the macro's origin, and
+the own SRAM pin check failed on the same pin. The clock balance passed on
+both revisions (port skew 0.226 and 0.354 ns, own clock report +0.240 and
++0.276 ns at ss), as did the pin comparison and ``make handoff``, and both
+revisions met the 80.0 mW power goal. Until both revisions sign off,
+integrate release 1.2.
 
 What changes for you against release 1.2:
 
@@ -35,8 +39,8 @@ What changes for you against release 1.2:
   ``sdlclkp_2``) sit beside each macro's ``clk0`` pin.
 * 51 more clock gates stop the clocks of ``u_line``'s 32 lift entries and
   15 zero-flag groups and of each lane's ``tx_q`` between their loads.
-* Power on the workload run falls from 93.14 to 74.66 mW (base) and from
-  93.73 to 74.60 mW (narrow), against the target of 80.0 mW; the table by
+* Power on the workload run falls from 93.14 to 74.56 mW (base) and from
+  93.73 to 74.47 mW (narrow), against the target of 80.0 mW; the table by
   part is in the integration notes.
 * Both revisions still carry 33 groups of 28 spare cells (``spare_*``),
   and none is used.

@@ -86,4 +86,13 @@ signoff 11, base         cee4fd8  whole sign-off   +0.402     0.000    +0.095   
 signoff 11, narrow       cee4fd8  whole sign-off   +0.704     0.000    +0.092     0         0     522,292      release_2_0.rst (29 pass, clocks fail)
 repair trial, narrow     cee4fd8  repair stage     -          -        -          -         -     -            release_2_0.rst (ECO_CLOCK_UP=1)
 CI 17                    1ae3ddc  CI               -          -        -          -         -     -            ci_time.rst (27 min 59 s)
+split trees, narrow      cee4fd8  clock tree       -          -        -          -         -     -            release_2_0.rst (trial, +0.571)
+leaf advance, narrow     cee4fd8  clock tree       -          -        -          -         -     -            release_2_0.rst (trial, +0.404)
+crossing 1, base         cee4fd8  partial signoff  -          -        -          -         -     -            release_2_0.rst (trial, clocks pass)
+crossing 1, narrow       cee4fd8  partial signoff  -          -        -          -         -     -            release_2_0.rst (trial, clocks fail)
+crossing 2, base         4005dae  partial signoff  -          -        -          -         -     -            release_2_0.rst (clocks pass)
+crossing 2, narrow       4005dae  partial signoff  -          -        -          -         -     -            release_2_0.rst (clocks pass)
+signoff 12, base         4005dae  whole sign-off   +0.444     0.000    +0.098     0         0     524,698      release_2_0.rst (SIGNOFF PASS, 29)
+signoff 12, narrow       4005dae  whole sign-off   +0.799     0.000    +0.053     0         0     522,584      release_2_0.rst (29 pass, electrical fail)
+hold cell trial, narrow  4005dae  repair stage     -          -        -          -         -     -            release_2_0.rst (trial, electrical pass)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================

@@ -2,19 +2,19 @@ name,figure,value
 garrya_hsu,bench_latency_clocks,9
 garrya_hsu,bench_pixels_per_active_clock,4
 garrya_hsu,bench_update_clocks,10799
-garrya_hsu,cell_area_um2,524943
+garrya_hsu,cell_area_um2,524698
 garrya_hsu,core_area_um2,5.87035e+06
 garrya_hsu,die_area_um2,5.9735e+06
-garrya_hsu,excepted_endpoints,1914
+garrya_hsu,excepted_endpoints,1924
 garrya_hsu,exceptions,16
-garrya_hsu,hold_slack_ns,0.095399
+garrya_hsu,hold_slack_ns,0.098088
 garrya_hsu,max_delays_ns,13.333
 garrya_hsu,period_ns,13.333
-garrya_hsu,power_mw,74.6634
-garrya_hsu,setup_slack_ns,0.402023
+garrya_hsu,power_mw,74.557
+garrya_hsu,setup_slack_ns,0.44381
 garrya_hsu,synth_cells,39685
-garrya_hsu,timed_endpoints,40560
-garrya_hsu,wire_length_um,2.80913e+06
+garrya_hsu,timed_endpoints,40565
+garrya_hsu,wire_length_um,2.80955e+06
 garrya_hsu_cap_last,bench_latency_clocks,9
 garrya_hsu_cap_last,bench_pixels_per_active_clock,4
 garrya_hsu_cap_last,bench_update_clocks,10799
@@ -34,19 +34,19 @@ garrya_hsu_cap_last,wire_length_um,2.84699e+06
 garrya_hsu_narrow,bench_latency_clocks,9
 garrya_hsu_narrow,bench_pixels_per_active_clock,4
 garrya_hsu_narrow,bench_update_clocks,10799
-garrya_hsu_narrow,cell_area_um2,522292
+garrya_hsu_narrow,cell_area_um2,522584
 garrya_hsu_narrow,core_area_um2,5.15497e+06
 garrya_hsu_narrow,die_area_um2,5.25033e+06
 garrya_hsu_narrow,excepted_endpoints,1916
 garrya_hsu_narrow,exceptions,16
-garrya_hsu_narrow,hold_slack_ns,0.092307
+garrya_hsu_narrow,hold_slack_ns,0.052788
 garrya_hsu_narrow,max_delays_ns,13.333
 garrya_hsu_narrow,period_ns,13.333
-garrya_hsu_narrow,power_mw,74.603
-garrya_hsu_narrow,setup_slack_ns,0.703547
+garrya_hsu_narrow,power_mw,74.4683
+garrya_hsu_narrow,setup_slack_ns,0.798524
 garrya_hsu_narrow,synth_cells,39685
 garrya_hsu_narrow,timed_endpoints,40561
-garrya_hsu_narrow,wire_length_um,2.65316e+06
+garrya_hsu_narrow,wire_length_um,2.65624e+06
 garrya_hsu_narrow_cap_last,bench_latency_clocks,9
 garrya_hsu_narrow_cap_last,bench_pixels_per_active_clock,4
 garrya_hsu_narrow_cap_last,bench_update_clocks,10799
