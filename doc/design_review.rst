@@ -339,9 +339,11 @@ printed lists (E4); and ``frozen`` passed with via4 and met5 held (E5).
        delay cell drove one narrow pin to 0.365 ns over 51 um; the repair
        stage now gives such a short net a ``buf_4`` driver. In signoff 10
        the worst pin was 0.229 ns on both revisions and in signoff 11
-       0.230 ns (base) and 0.233 ns (narrow), and only the ``tool:`` row
-       stands in ``signoff/pending``.
-     - ``electrical`` and the own SRAM pin check of signoff 11
+       0.230 ns (base) and 0.233 ns (narrow). Signoff 12's narrow miss
+       came from a hold delay cell (B2); in signoff 13 the worst pin is
+       0.229 ns (base) and 0.228 ns (narrow), and only the ``tool:`` row
+       stands in ``signoff/pending`` (tried again on 29 December 2026).
+     - ``electrical`` and the own SRAM pin check of signoff 13
        (``runs/release_2_0.rst``)
    * - D2
      - The base's setup slack fell from +0.616 to +0.314 ns with the split
@@ -435,8 +437,8 @@ The findings G1 to G4 come from reading release 1.2 (signoff 10). P1 to P5
 come from working the plan for release 2.0 (the last-beat flag in the
 sources, then power recovery) through the RTL, the flow scripts, the run
 records and the sign-off configurations of release 1.2. Signoffs 11 and 12
-are the two release builds of release 2.0 (``runs/release_2_0.rst``), and
-B1 and B2 come from them.
+were the first two builds of release 2.0 and signoff 13 is its release
+build (``runs/release_2_0.rst``); B1 and B2 come from signoffs 11 and 12.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +456,8 @@ B1 and B2 come from them.
      - minor
      - The row and D1 now give the release build's figures, and the row
        stays only as the ``tool:`` row for the SDC's missing pin limit.
-     - the own SRAM pin check in signoff 11 (0.230 and 0.233 ns, passed);
-       in signoff 12 the base passed (0.229 ns) and the narrow revision
-       failed on one pin (B2)
+     - the own SRAM pin check in signoff 13 (0.229 and 0.228 ns, passed);
+       in signoff 12 the narrow revision had failed on one pin (B2)
    * - G2
      - The README gave 403,511 um² of standard cells in its RTL freeze
        paragraph and 403,233 um² in its table, and coverage of 98.97 and
@@ -467,7 +468,7 @@ B1 and B2 come from them.
        the first coverage run's. The README now gives each figure once,
        with its run, and the targets table the release build's.
      - the README's targets table and RTL freeze section, and
-       ``coverage`` in signoff 11 (99.66% of lines, 99.10% of branches)
+       ``coverage`` in signoff 13 (99.66% of lines, 99.10% of branches)
    * - G3
      - The base's clock pin slew at tt rose from 108.5 ps (signoff 8) to
        141.4 ps (signoff 10), 8.6 ps under the 150 ps bar, untraced.
@@ -479,8 +480,8 @@ B1 and B2 come from them.
        stage changed it by 0.04 ps and no spare group stands beside it.
        Moving far registers to a nearer leaf is built into the leaf sizing
        step (``HSU_LEAF_SIZING``), which is off until a routed trial.
-     - ``clocks`` on both revisions of signoffs 11 and 12 (124.75 and 133.87
-       ps, then 122.90 and 132.38 ps at tt, passed), and the trace on
+     - ``clocks`` on both revisions of signoff 13 (122.90 and 132.38 ps at
+       tt, passed; 124.75 and 133.87 ps in signoff 11), and the trace on
        signoff 10's databases
    * - G4
      - CI took 34 min 14 s (CI 14) against the 20 min aim, its placements
@@ -501,7 +502,7 @@ B1 and B2 come from them.
        the gate's ``CLK`` off ``clk_pix`` and ``clock_post.tcl`` hangs it
        on a nearby leaf through a ``clkbuf_8``; the gates are
        ``sdlclkp_2`` (``clk0`` at most 98 ps at tt at the tree step).
-     - ``clocks`` and the own clock report in signoff 12 (clock pin slew
+     - ``clocks`` and the own clock report in signoff 13 (clock pin slew
        122.90 and 132.38 ps, port skew 0.226 and 0.354 ns, own clock report
        +0.240 and +0.276 ns at ss, passed); in signoff 11 the narrow port
        skew failed on a branch across the middle macro row (B1)
@@ -514,8 +515,8 @@ B1 and B2 come from them.
        has no enabled accumulator. Pixel stages, lane data stages and port
        registers stay on the ungated tree.
      - the locked testbench (``test=blanking`` among its runs) in
-       signoffs 11 and 12 (``bench`` and ``gatesim`` passed on both
-       revisions), and the own clock report in signoff 12 (passed)
+       signoff 13 (``bench`` and ``gatesim`` passed on both revisions),
+       and the own clock report in signoff 13 (passed)
    * - P3
      - Smaller leaves and fewer levels repeat trials that put port groups
        0.62 ns early and clock pins at 174 ps at tt.
@@ -533,14 +534,14 @@ B1 and B2 come from them.
      - The specification's clock section now says that the wrappers'
        registers stay ungated, that ``clk0`` is gated by ``cs``, and that
        the gate's delay comes out of the read's half cycle.
-     - ``slack`` at ss in signoff 12 (setup +0.444 and +0.799 ns, passed);
+     - ``slack`` at ss in signoff 13 (setup +0.444 and +0.798 ns, passed);
        read path slack +3.69 to +4.25 ns at ss at the tree step
    * - P5
      - ``cap_data[30]`` stayed in the allowed constant outputs of both
        base configurations after the flag entered the sources.
      - minor
      - Both configurations drop it.
-     - ``structure`` on both revisions in signoffs 11 and 12 (passed)
+     - ``structure`` on both revisions in signoff 13 (passed)
    * - B1
      - Signoff 11's narrow tree drove six west pixel input leaves from a
        buffer north of the middle macro row. The routed wire round the row
@@ -553,7 +554,7 @@ B1 and B2 come from them.
        estimate, before and after the driver copies (4005dae). Trials with
        separate trees, with late leaves moved to earlier nets and with
        moves up the tree in the repair stage were worse and were dropped.
-     - ``clocks`` and the own clock report in signoff 12 (port skew 0.226
+     - ``clocks`` and the own clock report in signoff 13 (port skew 0.226
        and 0.354 ns, own clock report +0.240 and +0.276 ns at ss, +0.124
        and +0.167 ns at ff, passed), and the trials in
        ``runs/release_2_0.rst``
@@ -564,6 +565,10 @@ B1 and B2 come from them.
        closing round checks nothing after its own edits.
      - serious
      - A delay cell for a macro pin is placed at the pin
-       (``flow/eco_apply.tcl``). The closing round still does not measure
-       its own result.
-     - not yet covered by a release build: the repair-stage trial on signoff 12's routed narrow layout (``electrical`` and ``slack`` passed, own SRAM pin check 0.228 ns) in ``runs/release_2_0.rst``
+       (``flow/eco_apply.tcl``, 7d09271). The closing round still does not
+       measure its own result; the sign-off run that follows is its only
+       check.
+     - ``electrical`` and the own SRAM pin check on the narrow revision of
+       signoff 13 (all items passed; 0.228 ns at
+       ``u_mem_dist2.u_macro/addr0[3]``), and the repair-stage trial on
+       signoff 12's routed narrow layout (``runs/release_2_0.rst``)

@@ -109,14 +109,32 @@ comparison holds.
 
 The block has one supply pair: ``VDD`` feeds the standard cells and the
 SRAMs (their ``vccd1``), ``VSS`` is the common ground. Power and static
-drop of the delivered layouts of the release build signoff 10, the changed
-revisions of release 1.2 (sign-off's
-``power`` and ``ir`` checks: the bench's workload run, mode ``func``, at
-tt_025C_1v80, 13.333 ns and 20 ns clocks; the SRAMs' figures come from their
-typical-only Liberty and are estimates):
+drop of the delivered layouts of release 2.0, the release build signoff 13
+(sign-off's ``power`` and ``ir`` checks: the bench's workload run, mode
+``func``, at tt_025C_1v80, 13.333 ns and 20 ns clocks; the SRAMs' figures
+come from their typical-only Liberty and are estimates). Release 2.0 gates
+each SRAM macro's clock by its accesses and stops the clocks of the
+register banks that load under an enable (release notes):
 
 ===================================  =================  =================
-Figure                               Base               Narrow
+Figure, signoff 13                   Base               Narrow
+===================================  =================  =================
+Total, all on ``VDD`` (1.80 V)       74.56 mW           74.46 mW
+Current into ``VDD``                 41.4 mA            41.4 mA
+SRAM macros (estimate)               40.90 mW           40.90 mW
+Clock network                        15.00 mW           15.38 mW
+Registers                            13.18 mW           13.17 mW
+Combinational logic                  5.48 mW            5.01 mW
+Leakage, inside the rows above       0.117 mW           0.117 mW
+Static drop, ``VDD``                 0.026% (0.475 mV)  0.026% (0.475 mV)
+Static drop, ``VSS``                 0.025% (0.447 mV)  0.025% (0.447 mV)
+===================================  =================  =================
+
+Release 1.2 (signoff 10, its changed revisions, no gated clocks) read on
+the same workload:
+
+===================================  =================  =================
+Figure, signoff 10                   Base               Narrow
 ===================================  =================  =================
 Total, all on ``VDD`` (1.80 V)       93.14 mW           93.73 mW
 Current into ``VDD``                 51.7 mA            52.1 mA
@@ -129,30 +147,14 @@ Static drop, ``VDD``                 0.035% (0.634 mV)  0.035% (0.634 mV)
 Static drop, ``VSS``                 0.034% (0.617 mV)  0.034% (0.617 mV)
 ===================================  =================  =================
 
-Release 2.0 gates each SRAM macro's clock by its accesses and stops the
-clocks of the register banks that load under an enable (release notes). Its
-second release build, signoff 12, is not signed off on the narrow revision,
-so integrate release 1.2 and its figures above. For planning, signoff 12
-read on the same workload:
-
-===================================  =================  =================
-Figure, signoff 12                   Base               Narrow
-===================================  =================  =================
-Total, all on ``VDD`` (1.80 V)       74.56 mW           74.47 mW
-SRAM macros (estimate)               40.90 mW           40.90 mW
-Clock network                        15.00 mW           15.38 mW
-Registers                            13.18 mW           13.17 mW
-Combinational logic                  5.48 mW            5.03 mW
-Static drop, ``VDD``                 0.026% (0.475 mV)  0.026% (0.475 mV)
-===================================  =================  =================
-
 In release 2.0 scan shift (``scan_en`` high) opens every clock gate, the
 SRAM gates among them, so shift power is that of a free-running clock.
 
 The drop is computed with every met5 pin shape held at its ideal supply
 (70 ``VDD`` and 71 ``VSS`` shapes), so it is the block's own drop only; the
-chip's grid and bumps add theirs. The worst points are at ``u_mem_zone``
-(``VDD``) and ``u_mem_dist2`` (``VSS``). Switching activity comes from a
+chip's grid and bumps add theirs. In signoff 13 the worst point of
+both nets is at ``u_mem_acc`` (in signoff 10, ``u_mem_zone`` for ``VDD``
+and ``u_mem_dist2`` for ``VSS``). Switching activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 Scan
@@ -304,20 +306,21 @@ the routed database and its SPEF. It fails where a setup, hold or clock
 arrival differs from flat timing without derates by more than 5 ps, or where
 a clock-to-output comes out more than 5 ps earlier or 100 ps later.
 
-The figures below come from the delivered layouts of the release build
-signoff 10 (``make signoff`` in a fresh clone of commit cf2d45b, see the
-release notes): the changed revisions ``base_cap_last`` and
-``narrow_cap_last``, with the parasitics that ``make handoff`` extracted
-from them, printed by ``runs/scripts/integration_tables.py`` from its
-check; ``make handoff`` passed every check of both revisions in that run (26
-figures of each model within tolerance of flat timing, each abstract's pins
-against its database, and the pin comparison of the final databases and of
-the abstracts: 463 signal pins, 141 supply shapes). Setup and hold are the
-requirements at the pin, in ns from the clock's edge at the block's clock
-pin. The clock-to-output is at the SDC's load (10 fF, and 20 fF on
-``cap_valid``). Each corner has three columns: the model, flat timing
-without derates, and flat timing with the SDC's derates. The earliest and
-latest arrivals are the clock insertion delay that the models give.
+The figures below come from the delivered layouts of release 2.0, the
+release build signoff 13 (``make signoff`` in a fresh clone of commit
+bf4a50d, see the release notes): the revisions ``base`` and ``narrow``,
+with the parasitics that ``make handoff`` extracted from them, printed by
+``runs/scripts/integration_tables.py`` from its check; ``make handoff``
+passed every check of both revisions in that run (26 figures of each model
+within tolerance of flat timing, each abstract's pins against its database,
+and the pin comparison of the final databases and of the abstracts: 463
+signal pins, 141 supply shapes). Setup and hold are the requirements at the
+pin, in ns from the clock's edge at the block's clock pin. The
+clock-to-output is at the SDC's load (10 fF, and 20 fF on ``cap_valid``).
+Each corner has three columns: the model, flat timing without derates, and
+flat timing with the SDC's derates. The earliest and latest arrivals are
+the clock insertion delay that the models give. Release 1.2's tables
+(signoff 10) are in this document at commit 4b47105.
 
 Base revision:
 
@@ -325,19 +328,19 @@ Base revision:
 Figure (ns)                             ss      ss      ss       ff      ff      ff
                                         model   flat    derated  model   flat    derated
 ======================================  ======  ======  =======  ======  ======  =======
-``pix_in_data[0]`` setup, ``clk_pix``   -4.102  -4.102   -3.778  -1.692  -1.692   -1.570
-``pix_in_data[0]`` hold, ``clk_pix``     4.386   4.386    4.717   1.750   1.750    1.876
-``cap_ready`` setup, ``clk_pix``        -1.107  -1.107   -0.629  -0.637  -0.637   -0.462
-``cap_ready`` hold, ``clk_pix``          3.392   3.392    3.753   1.367   1.367    1.509
-``apb_pwdata[0]`` setup, ``clk_apb``     0.491   0.491    0.729  -0.014  -0.014    0.071
-``apb_pwdata[0]`` hold, ``clk_apb``      1.280   1.280    1.454   0.522   0.522    0.585
-``clk_pix`` to ``pix_out_data[0]``       6.798   6.781    7.120   2.556   2.543    2.670
-``clk_pix`` to ``cap_valid``             7.309   7.253    7.616   2.704   2.680    2.814
-``clk_apb`` to ``apb_prdata[0]``         4.213   4.196    4.406   1.439   1.425    1.496
-``clk_pix`` arrival, earliest            5.079   5.079    4.825   1.960   1.960    1.862
-``clk_pix`` arrival, latest (estimate)   6.082   6.082    6.386   2.327   2.326    2.443
-``clk_apb`` arrival, earliest            2.461   2.461    2.338   0.912   0.912    0.867
-``clk_apb`` arrival, latest              2.669   2.669    2.802   0.977   0.977    1.026
+``pix_in_data[0]`` setup, ``clk_pix``   -3.300  -3.300   -2.893  -1.456  -1.456   -1.305
+``pix_in_data[0]`` hold, ``clk_pix``     3.794   3.794    4.199   1.536   1.536    1.690
+``cap_ready`` setup, ``clk_pix``        -1.750  -1.750   -1.275  -0.897  -0.897   -0.721
+``cap_ready`` hold, ``clk_pix``          4.206   4.206    4.591   1.698   1.698    1.843
+``apb_pwdata[0]`` setup, ``clk_apb``     0.011   0.011    0.227  -0.133  -0.133   -0.059
+``apb_pwdata[0]`` hold, ``clk_apb``      1.222   1.222    1.407   0.536   0.536    0.605
+``clk_pix`` to ``pix_out_data[0]``       7.121   7.104    7.459   2.691   2.677    2.811
+``clk_pix`` to ``cap_valid``             7.591   7.532    7.908   2.815   2.790    2.929
+``clk_apb`` to ``apb_prdata[0]``         3.551   3.534    3.710   1.221   1.208    1.268
+``clk_pix`` arrival, earliest            5.334   5.334    5.067   2.018   2.018    1.917
+``clk_pix`` arrival, latest (estimate)   6.773   6.773    7.112   2.563   2.563    2.691
+``clk_apb`` arrival, earliest            2.288   2.288    2.174   0.844   0.844    0.802
+``clk_apb`` arrival, latest              2.575   2.575    2.703   0.987   0.987    1.036
 ======================================  ======  ======  =======  ======  ======  =======
 
 Narrow revision:
@@ -346,22 +349,22 @@ Narrow revision:
 Figure (ns)                             ss      ss      ss       ff      ff      ff
                                         model   flat    derated  model   flat    derated
 ======================================  ======  ======  =======  ======  ======  =======
-``pix_in_data[0]`` setup, ``clk_pix``   -3.903  -3.903   -3.588  -1.603  -1.603   -1.484
-``pix_in_data[0]`` hold, ``clk_pix``     4.239   4.239    4.558   1.673   1.673    1.795
-``cap_ready`` setup, ``clk_pix``        -0.988  -0.988   -0.505  -0.569  -0.569   -0.392
-``cap_ready`` hold, ``clk_pix``          3.902   3.902    4.226   1.590   1.590    1.711
-``apb_pwdata[0]`` setup, ``clk_apb``     0.337   0.337    0.584  -0.011  -0.011    0.077
-``apb_pwdata[0]`` hold, ``clk_apb``      1.483   1.483    1.667   0.566   0.566    0.634
-``clk_pix`` to ``pix_out_data[0]``       6.680   6.649    6.982   2.480   2.467    2.590
-``clk_pix`` to ``cap_valid``             6.622   6.566    6.894   2.449   2.425    2.546
-``clk_apb`` to ``apb_prdata[0]``         4.213   4.196    4.406   1.462   1.448    1.521
-``clk_pix`` arrival, earliest            5.085   5.085    4.830   1.905   1.905    1.809
-``clk_pix`` arrival, latest (estimate)   6.002   6.002    6.302   2.276   2.276    2.390
-``clk_apb`` arrival, earliest            2.504   2.504    2.379   0.918   0.918    0.873
-``clk_apb`` arrival, latest              2.700   2.700    2.835   1.033   1.033    1.085
+``pix_in_data[0]`` setup, ``clk_pix``   -2.851  -2.851   -2.478  -1.270  -1.270   -1.133
+``pix_in_data[0]`` hold, ``clk_pix``     3.333   3.333    3.704   1.359   1.359    1.498
+``cap_ready`` setup, ``clk_pix``        -1.479  -1.479   -1.012  -0.727  -0.727   -0.553
+``cap_ready`` hold, ``clk_pix``          4.066   4.066    4.417   1.632   1.632    1.764
+``apb_pwdata[0]`` setup, ``clk_apb``     0.384   0.384    0.624  -0.023  -0.023    0.061
+``apb_pwdata[0]`` hold, ``clk_apb``      1.335   1.335    1.521   0.547   0.547    0.615
+``clk_pix`` to ``pix_out_data[0]``       6.734   6.717    7.053   2.518   2.510    2.636
+``clk_pix`` to ``cap_valid``             7.027   6.968    7.317   2.594   2.569    2.697
+``clk_apb`` to ``apb_prdata[0]``         3.747   3.730    3.917   1.302   1.288    1.353
+``clk_pix`` arrival, earliest            4.670   4.670    4.437   1.740   1.740    1.653
+``clk_pix`` arrival, latest (estimate)   6.255   6.255    6.567   2.359   2.359    2.477
+``clk_apb`` arrival, earliest            2.435   2.435    2.313   0.900   0.900    0.855
+``clk_apb`` arrival, latest              2.684   2.684    2.818   1.030   1.030    1.082
 ======================================  ======  ======  =======  ======  ======  =======
 
-The latest ``clk_pix`` arrival of the base is at an SRAM clock pin
-(``u_mem_zone`` at ss and ff), so it is an estimate; the narrow
-revision's is at a register. Every figure that rests on the
+The latest ``clk_pix`` arrival is at an SRAM clock pin on both
+revisions (base: ``u_mem_zone`` at ss, ``u_mem_dist3`` at ff; narrow:
+``u_mem_dist0`` at both), so it is an estimate. Every figure that rests on the
 SRAMs' typical-only view is an estimate.

@@ -1,30 +1,35 @@
 Release notes
 =============
 
-Release 2.0 (not signed off)
-----------------------------
+Release 2.0
+-----------
 
-Release 2.0 is in progress. Its second release build "signoff 12" is
-``make signoff SIGNOFF_ARGS=--record`` from start to end in a fresh clone of
-commit 4005dae, beside the locked limits (28 and 29 December 2026, 23:29 to
-01:32 UTC; record in ``runs/release_2_0.rst``). While placement ran, the
-clone was brought forward to commit d5ab9a3, which changes only the pending
-list. The first build, "signoff 11" of commit cee4fd8, failed the narrow
-revision's clock balance.
+Release 2.0 is commit bf4a50d as built and signed off by the release build
+"signoff 13": ``make signoff SIGNOFF_ARGS=--record`` from start to end in a
+fresh clone of that commit, beside the locked limits, with nothing run by
+hand (29 December 2026, 02:19 to 04:34 UTC; record in
+``runs/release_2_0.rst``). It delivers the revisions ``garrya_hsu`` (base
+outline) and ``garrya_hsu_narrow`` (narrow outline).
 
-Verdicts of the sign-off command in signoff 12::
+Verdicts of the sign-off command in signoff 13::
 
     SIGNOFF PASS garrya_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF FAIL garrya_hsu_narrow (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS garrya_hsu_narrow: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The narrow revision's ``electrical`` check found one SRAM address pin,
-``u_mem_acc.u_macro/addr0[0]``, at 2.194 ns at ss (limit 0.75 ns), behind a
-hold delay cell that the repair stage had placed at the macro's origin, and
-the own SRAM pin check failed on the same pin. The clock balance passed on
-both revisions (port skew 0.226 and 0.354 ns, own clock report +0.240 and
-+0.276 ns at ss), as did the pin comparison and ``make handoff``, and both
-revisions met the 80.0 mW power goal. Until both revisions sign off,
-integrate release 1.2.
+Every own check passed on both revisions, as did the pin comparison (463
+signal pins, 141 supply shapes) and ``make handoff`` (both revisions'
+views, 26 model figures each within tolerance). Setup is +0.444 and +0.798
+ns and hold +0.098 and +0.050 ns in the worst mode and corner (base,
+narrow); port skew at ss is 0.226 and 0.354 ns (limit 0.5), and the own
+clock report's worst port register is +0.240 and +0.276 ns from the mean at
+ss (limit 0.30).
+
+Two earlier builds of release 2.0 were not signed off: "signoff 11" of
+commit cee4fd8 failed the narrow revision's clock balance, and "signoff 12"
+of commit 4005dae failed the narrow revision's ``electrical`` check on one
+SRAM address pin behind a hold delay cell that the repair stage had placed
+at the macro's origin. The flow now takes clock tree wires off the macros
+they cross and places a delay cell for a macro pin at the pin.
 
 What changes for you against release 1.2:
 
@@ -40,8 +45,8 @@ What changes for you against release 1.2:
 * 51 more clock gates stop the clocks of ``u_line``'s 32 lift entries and
   15 zero-flag groups and of each lane's ``tx_q`` between their loads.
 * Power on the workload run falls from 93.14 to 74.56 mW (base) and from
-  93.73 to 74.47 mW (narrow), against the target of 80.0 mW; the table by
-  part is in the integration notes.
+  93.73 to 74.46 mW (narrow), against the goal of 80.0 mW (signoff 13);
+  the table by part is in the integration notes.
 * Both revisions still carry 33 groups of 28 spare cells (``spare_*``),
   and none is used.
 * Outlines, keep-out, pins, pin order and supply straps do not change.

@@ -1,15 +1,138 @@
 Release 2.0
 ===========
 
-Release 2.0 was built twice. Signoff 11 (commit cee4fd8) signed off the
-base revision but failed the narrow revision's port skew. The tree step
+Release 2.0 was built three times. Signoff 11 (commit cee4fd8) signed off
+the base revision but failed the narrow revision's port skew. The tree step
 now takes tree wires off the macros that they cross, and signoff 12 (commit
-4005dae) is the second release build. It signed off the base revision and
-passed the narrow revision's clocks, but failed the narrow revision's
-``electrical`` check on one SRAM address pin.
+4005dae) signed off the base revision and passed the narrow revision's
+clocks, but failed the narrow revision's ``electrical`` check on one SRAM
+address pin behind a hold delay cell. The repair stage now places a delay
+cell for a macro pin at the pin, and signoff 13 (commit bf4a50d), the
+release build, gave SIGNOFF PASS on both revisions.
 
-Signoff 12: the release build
+Signoff 13: the release build
 -----------------------------
+
+Signoff 13 is ``make signoff SIGNOFF_ARGS=--record`` from start to end in a
+fresh clone of commit bf4a50d beside the locked limits, on 29 December 2026
+from 02:19 to 04:34 UTC (2 h 15 min), with nothing run by hand. Commit
+bf4a50d is signoff 12's commit 4005dae with the repair stage's delay cell
+placement (7d09271), the records of signoff 12 and the two narrow
+``electrical`` rows taken out of ``signoff/pending``. In its first minutes
+a four-thread OpenROAD session of a few seconds shared the machine with it
+(the retry of the ``sram_pins`` row, below).
+
+Verdicts::
+
+    SIGNOFF PASS garrya_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS garrya_hsu_narrow: 30 passed; not applicable: rebuilt, levels, faults, record
+
+    signoff: signoff_full exit 0
+    signoff: signoff_narrow exit 0
+    signoff: own_checks exit 0
+    signoff: compare_pins exit 0
+    signoff: handoff exit 0
+
+Both revisions are signed off. ``lock`` passed in both runs (0 of 30
+locked files missing or changed, 0 pending rows off the locked list). Every
+own check passed on both revisions (``OWN CHECKS PASS (base)``, ``OWN CHECKS
+PASS (narrow)``), each bad-input run among them failing as it should. The
+pin comparison passed (463 signal pins and 141 supply shapes, east edge
+moved by -373.060 um) and ``make handoff`` built both revisions' views (26
+model figures each within tolerance, ``handoff_check: PASS``).
+
+The database of every stage up to and including fill
+(``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``, ``5_3_fillcell.odb``)
+has the same checksum as in signoff 12 on both revisions. The base
+revision's ``6_final.odb`` is signoff 12's as well, since its repair stage
+adds no delay cell, so its figures are signoff 12's. The narrow revision's
+``6_final.odb`` is that of the repair-stage trial on signoff 12's routed
+layout (same checksum). Its repair stage made the same first-round edits as
+in signoff 12 (eight resizes, six splits, seven hold delay cells, three of
+them in front of macro pins, now at the pins); its closing round added two
+delay cells on register inputs and none in front of a macro. The narrow
+revision's ``electrical`` items all pass, the worst SRAM input slew
+at ss being 0.235 ns (``u_mem_dil0.u_macro/addr0[1]``, limit 0.75 ns), and
+the own SRAM pin check reads 0.228 ns (``u_mem_dist2.u_macro/addr0[3]``,
+limit 0.30 ns). Own check excerpt (``build/own_checks.log``)::
+
+    sram_pins: 170 pins, worst 0.229 ns at u_mem_zone.u_macro/wmask0[0], limit 0.30 ns, 0 over   (base)
+    sram_pins: 170 pins, worst 0.228 ns at u_mem_dist2.u_macro/addr0[3], limit 0.30 ns, 0 over   (narrow)
+    clock_slow: CLOCK REPORT PASS   west_in worst +0.240 (base), north_in worst +0.276 (narrow)
+    clock_fast: CLOCK REPORT PASS   west_in worst +0.124 (base), west_in worst +0.167 (narrow)
+
+Pictures: ``pictures/signoff13_base_route_small.png``,
+``pictures/signoff13_narrow_route_small.png`` and the congestion maps
+``pictures/signoff13_base_congestion_small.png``,
+``pictures/signoff13_narrow_congestion_small.png`` (the flow's final
+report images, scaled to 900 pixels wide).
+
+Signoff 13 against signoff 10 and signoff 12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signoff 10 is release 1.2's build (commit cf2d45b).
+
+==========================================  ==========================  ==========================  ==========================
+Figure                                      signoff 10                  signoff 12                  signoff 13
+                                            base / narrow               base / narrow               base / narrow
+==========================================  ==========================  ==========================  ==========================
+Power (tt, workload)                        93.14 / 93.73 mW            74.56 / 74.47 mW            74.56 / 74.46 mW
+SRAM, fixed and Liberty                     54.79 / 54.79 mW            40.90 / 40.90 mW            40.90 / 40.90 mW
+Clock network                               16.69 / 17.60 mW            15.00 / 15.38 mW            15.00 / 15.38 mW
+Registers                                   16.16 / 16.26 mW            13.18 / 13.17 mW            13.18 / 13.17 mW
+Combinational                               5.50 / 5.08 mW              5.48 / 5.03 mW              5.48 / 5.01 mW
+Setup, worst mode and corner                +0.295 / +0.464 ns          +0.444 / +0.799 ns          +0.444 / +0.798 ns
+Hold, worst mode and corner                 +0.068 / +0.063 ns          +0.098 / +0.053 ns          +0.098 / +0.050 ns
+Port skew at ss, ``clk_pix`` (limit 0.5)    0.264 / 0.279 ns            0.226 / 0.354 ns            0.226 / 0.354 ns
+Own clock report at ss (limit 0.30)         +0.261 / +0.251 ns          +0.240 / +0.276 ns          +0.240 / +0.276 ns
+Own clock report at ff (limit 0.30)         pass / pass                 +0.124 / +0.167 ns          +0.124 / +0.167 ns
+Clock pin slew at tt (limit 150 ps)         141.44 / 113.69 ps          122.90 / 132.38 ps          122.90 / 132.38 ps
+``clk_pix`` mean insertion at ss            5.76 / 5.49 ns              6.09 / 5.45 ns              6.09 / 5.45 ns
+SRAM address and mask pins at ss (own)      0.229 / 0.229 ns            0.229 / **2.058** ns        0.229 / 0.228 ns
+Slew and capacitance (electrical)           pass / pass                 pass / **fail**             pass / pass
+Static IR drop, ``VDD``                     0.035%                      0.026%                      0.026%
+Standard-cell area, routed                  529,565 / 532,917           524,698 / 522,584           524,698 / 522,454
+                                            um²                         um²                         um²
+DRC, LVS, antenna                           clean                       clean                       clean
+Coverage, lines / branches                  99.66 / 99.10%              99.66 / 99.10%              99.66 / 99.10%
+Mutants, all / control                      93.3 / 85.0%                93.3 / 90.0%                93.3 / 90.0%
+==========================================  ==========================  ==========================  ==========================
+
+Against signoff 10, power fell by 18.58 mW on the base revision (19.9%) and
+by 19.27 mW on the narrow revision (20.6%), to 6.9% and 6.9% under the
+80.0 mW goal. Setup rose on both revisions (+0.149 and +0.334 ns), so no
+revision lost setup against signoff 10. The narrow revision's hold margin
+is +0.0497 ns in the sign-off command's report: above the limit of 0, and
+0.0003 ns under the repair stage's own 0.05 ns aim, which that stage
+measures on its own extraction. The narrow revision's power and area moved
+against signoff 12 only by the delay cell that was taken off
+``u_mem_acc.u_macro/addr0[0]``'s net.
+
+Retry of the ``sram_pins`` row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 29 December 2026 ``set_max_transition 0.30`` was tried again in the
+OpenSTA of OpenROAD 26Q2 on signoff 12's routed base layout, on a pin
+(``u_mem_acc.u_macro/addr0[0]``), its instance, the macro's library cell
+and its library pin. Each gave ``[ERROR STA-0100] unsupported object type``
+(Pin, Instance, LibertyCell, LibertyPort), so the row stays, and the own
+SRAM pin check stands in for it (0.229 and 0.228 ns in signoff 13). The
+probe is ``runs/scripts/sram_pin_limit_probe.tcl``. Signoff 13 ran with
+the row's earlier text; only its text changed after the run (the retry and
+signoff 13's figures).
+
+What was not run on signoff 13
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Lever 3 (the right-sized tree) was not routed; ``runs/power.rst`` gives
+  its trial at the tree step.
+* SRAM timing uses the macros' typical Liberty only, as in every release.
+* CI was not run on commit bf4a50d itself. It differs from the last
+  commit that CI passed (bc3cf8f, with the repair stage change 7d09271)
+  only in ``signoff/pending``.
+
+Signoff 12: the second build
+----------------------------
 
 Signoff 12 is ``make signoff SIGNOFF_ARGS=--record`` from start to end in a
 fresh clone of commit 4005dae beside the locked limits, on 28 and 29
@@ -58,8 +181,8 @@ macro pin at the pin (``flow/eco_apply.tcl``, commit 7d09271). A run of the chan
 delay cell at a macro's origin. On its result ``electrical`` and ``slack``
 passed (setup +0.798 ns, hold +0.050 ns), ``clocks`` passed every item
 (port skew 0.354 ns) and flagged only a pending row that that trial folder
-still held, and the own SRAM pin check read 0.228 ns. A release build with
-the change has not been run.
+still held, and the own SRAM pin check read 0.228 ns. Signoff 13 is the
+release build with the change.
 
 Signoff 12 against signoff 10 and signoff 11
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,19 +34,19 @@ garrya_hsu_cap_last,wire_length_um,2.84699e+06
 garrya_hsu_narrow,bench_latency_clocks,9
 garrya_hsu_narrow,bench_pixels_per_active_clock,4
 garrya_hsu_narrow,bench_update_clocks,10799
-garrya_hsu_narrow,cell_area_um2,522584
+garrya_hsu_narrow,cell_area_um2,522454
 garrya_hsu_narrow,core_area_um2,5.15497e+06
 garrya_hsu_narrow,die_area_um2,5.25033e+06
 garrya_hsu_narrow,excepted_endpoints,1916
 garrya_hsu_narrow,exceptions,16
-garrya_hsu_narrow,hold_slack_ns,0.052788
+garrya_hsu_narrow,hold_slack_ns,0.049715
 garrya_hsu_narrow,max_delays_ns,13.333
 garrya_hsu_narrow,period_ns,13.333
-garrya_hsu_narrow,power_mw,74.4683
-garrya_hsu_narrow,setup_slack_ns,0.798524
+garrya_hsu_narrow,power_mw,74.4571
+garrya_hsu_narrow,setup_slack_ns,0.798037
 garrya_hsu_narrow,synth_cells,39685
 garrya_hsu_narrow,timed_endpoints,40561
-garrya_hsu_narrow,wire_length_um,2.65624e+06
+garrya_hsu_narrow,wire_length_um,2.64995e+06
 garrya_hsu_narrow_cap_last,bench_latency_clocks,9
 garrya_hsu_narrow_cap_last,bench_pixels_per_active_clock,4
 garrya_hsu_narrow_cap_last,bench_update_clocks,10799

@@ -95,3 +95,19 @@ The first case moves the port ``pix_out_data[0]`` onto the net of
 run's SAIF at the testbench's top instead of the design, and the annotated
 share must fall under 95%. The script ends with the count of cases that
 failed as they must, and exits 1 if one was not caught.
+
+SRAM pin slew limit probe
+-------------------------
+
+``sram_pin_limit_probe.tcl`` tries ``set_max_transition 0.30`` on an SRAM
+address pin, its instance, the macro's library cell and its library pin of
+a routed database, and prints whether OpenSTA takes each. It is the retry
+of the ``tool:`` row ``sram_pins`` in ``signoff/pending``; its first lines
+give the command. It exits 2 when a file cannot be read or the pin is
+missing (seen with a database path that does not exist). On 29 December
+2026, in OpenROAD 26Q2 on signoff 12's routed base, it printed::
+
+    probe: pin refused: STA-0100
+    probe: instance refused: STA-0100
+    probe: lib_cell refused: STA-0100
+    probe: lib_pin refused: STA-0100
