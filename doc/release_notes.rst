@@ -18,7 +18,9 @@ Verdicts of the sign-off command in signoff 13::
 
 Every own check passed on both revisions, as did the pin comparison (463
 signal pins, 141 supply shapes) and ``make handoff`` (both revisions'
-views, 26 model figures each within tolerance). Setup is +0.444 and +0.798
+views, 26 model figures each within tolerance). Under the release bars
+(``signoff run --release``, same build) both revisions passed again, with
+nothing open. Setup is +0.444 and +0.798
 ns and hold +0.098 and +0.050 ns in the worst mode and corner (base,
 narrow); port skew at ss is 0.226 and 0.354 ns (limit 0.5), and the own
 clock report's worst port register is +0.240 and +0.276 ns from the mean at

@@ -108,6 +108,21 @@ measures on its own extraction. The narrow revision's power and area moved
 against signoff 12 only by the delay cell that was taken off
 ``u_mem_acc.u_macro/addr0[0]``'s net.
 
+Release bars
+~~~~~~~~~~~~
+
+After signoff 13, ``signoff run CONFIG -j 7 --release`` ran on each
+revision in the same clone and build folder, the two side by side, from
+04:37 to 05:07 UTC (``--out build/release_full`` and
+``build/release_narrow``)::
+
+    SIGNOFF PASS garrya_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS garrya_hsu_narrow: 31 passed; not applicable: rebuilt, levels, faults
+
+The ``record`` check, not applicable under ``--record``, passed here (18 of
+18 figures within tolerance of the ``runs/signoff.csv`` that signoff 13
+wrote), and no item was open.
+
 Retry of the ``sram_pins`` row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -97,4 +97,6 @@ signoff 12, narrow       4005dae  whole sign-off   +0.799     0.000    +0.053   
 hold cell trial, narrow  4005dae  repair stage     -          -        -          -         -     -            release_2_0.rst (trial, electrical pass)
 signoff 13, base         bf4a50d  whole sign-off   +0.444     0.000    +0.098     0         0     524,698      release_2_0.rst (SIGNOFF PASS, 29)
 signoff 13, narrow       bf4a50d  whole sign-off   +0.798     0.000    +0.050     0         0     522,454      release_2_0.rst (SIGNOFF PASS, 30)
+release bars, base       bf4a50d  whole sign-off   +0.444     0.000    +0.098     0         0     524,698      release_2_0.rst (--release, PASS, 30)
+release bars, narrow     bf4a50d  whole sign-off   +0.798     0.000    +0.050     0         0     522,454      release_2_0.rst (--release, PASS, 31)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
