@@ -491,7 +491,7 @@ build (``runs/release_2_0.rst``); B1 and B2 come from signoffs 11 and 12.
        routability rounds (10 to 19 with these netlists) and the share of
        the machine that it gets (``runs/ci_time.rst``). The patched copy's
        bench is gone from CI. The aim is still not reached.
-     - CI 15, CI 16 and CI 17 (``runs/ci_time.rst``)
+     - CI 15 to CI 18 (``runs/ci_time.rst``)
    * - P1
      - A gate in front of each macro's ``clk0`` takes the pin off
        ``clk_pix`` and stops the trunk step, and a gate driving a long wire

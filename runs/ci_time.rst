@@ -356,6 +356,24 @@ min 20 s in CI 16 with the same netlist and the same rounds under more
 load. The 20-minute aim stays out of reach while CI places both revisions
 with routability rounds.
 
+CI 18 is a fresh clone of commit b7c3b88 (the flow and checks of the
+release build bf4a50d, with records after it), run with an empty HOME from
+05:09 to 05:41 UTC on 29 December 2026, with nothing else running on the
+machine. It passed in 32 min 17 s::
+
+    05:08:58  05:14:29   5 min 31 s  signoff-function  passed
+    05:09:55  05:13:21   3 min 26 s  scan              passed
+    05:13:21  05:36:05  22 min 44 s  place-narrow      passed
+    05:13:21  05:39:12  25 min 51 s  place             passed
+    05:39:12  05:41:14   2 min 02 s  early             passed
+    ci: make ci passed after 32 min 16 s
+
+Its global placements took 19 min 36 s (base, 15 rounds, 1,849 s user and
+195 s system CPU) and 17 min 06 s (narrow, 10 rounds, 1,536 s and 181 s),
+the same rounds as CI 17. On an idle machine they took longer than CI 17's
+18 min 10 s and 16 min 35 s under load; why was not traced, so the time of
+one CI run is known only to a few minutes.
+
 Not reached and not checked
 ---------------------------
 

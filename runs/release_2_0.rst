@@ -142,9 +142,9 @@ What was not run on signoff 13
 * Lever 3 (the right-sized tree) was not routed; ``runs/power.rst`` gives
   its trial at the tree step.
 * SRAM timing uses the macros' typical Liberty only, as in every release.
-* CI was not run on commit bf4a50d itself. It differs from the last
-  commit that CI passed (bc3cf8f, with the repair stage change 7d09271)
-  only in ``signoff/pending``.
+* CI was not run on commit bf4a50d itself. It passed on b7c3b88, which
+  adds only records and the ``sram_pins`` row's text (CI 18,
+  ``runs/ci_time.rst``).
 
 Signoff 12: the second build
 ----------------------------

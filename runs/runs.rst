@@ -99,4 +99,5 @@ signoff 13, base         bf4a50d  whole sign-off   +0.444     0.000    +0.098   
 signoff 13, narrow       bf4a50d  whole sign-off   +0.798     0.000    +0.050     0         0     522,454      release_2_0.rst (SIGNOFF PASS, 30)
 release bars, base       bf4a50d  whole sign-off   +0.444     0.000    +0.098     0         0     524,698      release_2_0.rst (--release, PASS, 30)
 release bars, narrow     bf4a50d  whole sign-off   +0.798     0.000    +0.050     0         0     522,454      release_2_0.rst (--release, PASS, 31)
+CI 18                    b7c3b88  CI               -          -        -          -         -     -            ci_time.rst (32 min 17 s)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
