@@ -14,13 +14,9 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
 
-# Hold scan and the reset bypass off, as the functional mode defines. The flow
-# reads this file without SIGNOFF_MODE and leaves both free, so that its
-# repair also covers the shift paths.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
-}
+# Hold scan and the reset bypass off, as the functional mode defines.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # drive and load
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
@@ -58,15 +54,6 @@ set_input_delay {*}$pixel -max 5.3 $pixel_scan_in
 set_input_delay {*}$pixel -min 0.0 $pixel_scan_in
 set_output_delay {*}$pixel -max 5.3 $pixel_scan_out
 set_output_delay {*}$pixel -min 0.0 $pixel_scan_out
-
-# clk_pix: test controls, in the flow only
-# Time them from clk_pix as static inputs with the whole period, so that
-# repair buffers the scan enable to every scan flop without chasing a budget
-# that no mode has. Sign-off holds both by case analysis.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_input_delay {*}$pixel -max 0.0 [get_ports {scan_en test_mode}]
-    set_input_delay {*}$pixel -min 0.0 [get_ports {scan_en test_mode}]
-}
 
 # clk_apb: register bus
 set register [at_mean_arrival clk_apb]

@@ -20,9 +20,10 @@ HSU_RTL_FILES ?= $(addprefix $(HSU_ROOT)/,$(shell python3 -c \
 export VERILOG_FILES = $(HSU_RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 
-# Constraints: the project's func.sdc once it exists (scan_en and test_mode
-# stay free in it, so the flow times shift paths too).
-HSU_SDC ?= $(firstword $(wildcard $(HSU_ROOT)/constraints/func.sdc) $(HSU_ROOT)/build/flow_scratch/func.sdc)
+# Constraints: the flow's copy of the functional mode, which flow.mk writes
+# and passes in (scan_en and test_mode are free in it, so the flow times
+# shift paths too).
+HSU_SDC ?= $(HSU_ROOT)/build/flow/func_flow.sdc
 export SDC_FILE = $(HSU_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 

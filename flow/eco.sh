@@ -9,6 +9,8 @@ rm -rf "$ECO_DIR"
 mkdir -p "$ECO_DIR"
 here=$(cd "$(dirname "$0")" && pwd)
 rounds=${ECO_CLOCK_ROUNDS:-3}
+# the flow's constraints (flow.mk)
+export ECO_SDC=${ECO_SDC:?eco: ECO_SDC names no constraints}
 
 # Nets over the slew target and register inputs under the hold target, on
 # the extracted layout of a round's input
@@ -32,7 +34,7 @@ find_edits 5_3_fillcell.odb "$ECO_DIR/edits.tcl"
 # Port registers far from their clock's mean, on the layout of the round
 clock_find() {
   local db=$1 round=$2
-  ECO_DB_PATH="$results/$db" ECO_SDC="$here/../constraints/func.sdc" ECO_ROUND=$round \
+  ECO_DB_PATH="$results/$db" ECO_ROUND=$round \
     openroad -no_init -no_splash -exit "$here/eco_clock_find.tcl" > "$ECO_DIR/clock_find_$round.log" 2>&1 \
     || { tail -n 20 "$ECO_DIR/clock_find_$round.log"; echo "eco: clock balance search failed"; return 1; }
   grep '^eco_clock_find:' "$ECO_DIR/clock_find_$round.log"

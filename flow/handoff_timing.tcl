@@ -16,10 +16,9 @@ if {$step eq "wrapped"} {
   read_spef $::env(HANDOFF_SPEF)
 }
 
-# Read the functional mode as sign-off does
-# SIGNOFF_MODE holds scan_en and test_mode at 0. The SDC is func.sdc
-# without its driving cells (handoff.mk says why).
-set ::env(SIGNOFF_MODE) func
+# Read the functional mode as sign-off does, with scan_en and test_mode
+# held at 0. The SDC is func.sdc without its driving cells (handoff.mk says
+# why).
 set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

@@ -130,9 +130,11 @@ module hsu_frame_ctrl
   assign t_next = pix_active ? t_step : 9'd0;
   assign width_left = t_next[8:2] < config_set.width_cells;
 
-  // follow the lines of the frame
+  // Follow the lines of the frame. A line that is running when VS rises
+  // stays in its frame to its end; a line that starts with VS high is kept
+  // out by line_start and frame_take.
   assign line_start = de_rise & ~p0_vs & (state == FRAME) & ~lines_done;
-  assign line_next = ~vs_rise & (frame_take | line_start | (p0_de & pix_active & frame_line));
+  assign line_next = frame_take | line_start | (p0_de & pix_active & frame_line);
   assign built_next = frame_take ? (config_valid | config_pending) : frame_built;
   assign in_frame_next = built_next & line_next & width_left;
   assign last_line_y = pix_y == {config_set.height_units - 8'd1, 3'b111};

@@ -29,7 +29,6 @@ if {$parasitics eq "placement"} {
 puts "trace: parasitics $parasitics, corner $corner"
 
 # Constrain as the functional mode
-set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TRACE_SDC)
 set_propagated_clock [all_clocks]
 

@@ -15,7 +15,6 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 }
 read_db $::env(HSU_RESULTS)/6_final.odb
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
 source constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(HSU_RESULTS)/6_final.spef

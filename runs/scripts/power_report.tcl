@@ -21,7 +21,6 @@ if {[catch {
 
 # layout and functional constraints
 if {[catch { read_db $::env(POWER_DB) } message]} { stop "database: $message" }
-set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 if {[catch { source $::env(POWER_SDC) } message]} { stop "SDC: $message" }
 set_propagated_clock [all_clocks]
