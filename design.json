@@ -71,7 +71,8 @@
       "+test=midreset",
       "+test=geometry",
       "+test=extremes",
-      "+test=zone_edge"
+      "+test=zone_edge",
+      "+test=vs_line"
     ],
     "timescale": "1ns/1ps"
   },

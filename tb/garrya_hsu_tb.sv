@@ -2063,6 +2063,123 @@ module garrya_hsu_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // VS rising inside a line that runs through an object
+
+    // dark ground and a 16 x 16 star of red 900 in cell (2, 2)
+    function automatic void vs_line_image();
+      background(128, 128, 4, 16, 8, 200, 499, 80);
+      for (int y = 32; y < 48; y++)
+        for (int x = 32; x < 48; x++) begin
+          bit [31:0] r = hash(x, y, 81);
+          set_px(x, y, 300 + int'(r % 400), 900, 100 + int'((r >> 10) % 100), 100 + int'((r >> 20) % 100));
+        end
+    endfunction
+
+    // Check that every pixel of clocks t0 to t1 in lines y0 to y1 of frame f
+    // leaves with twice its gain, at most 1023, and its colour unchanged.
+    task automatic check_lifted(int f, int y0, int y1, int t0, int t1);
+      logic [159:0] data_in [$];
+      logic [159:0] data_out [$];
+      bit de_out [$];
+      int line_in [$];
+      int clock_in [$];
+      int left = -1;
+      int checked = 0;
+
+      // record the pins until nine clocks after the last pixel
+      wait (fidx == f);
+      while (left != 0) begin
+        @(posedge clk_pix);
+        data_in.push_back(pix_in_data);
+        line_in.push_back(pix_in_de ? cur_line : -1);
+        clock_in.push_back(cur_t);
+        data_out.push_back(pix_out_data);
+        de_out.push_back(pix_out_de);
+        if (left > 0) left--;
+        else if (pix_in_de && cur_line == y1 && cur_t == t1) left = 10;
+      end
+
+      // compare each clock with its output nine clocks later
+      foreach (data_in[k]) begin
+        string bad = "";
+        if (line_in[k] < y0 || line_in[k] > y1 || clock_in[k] < t0 || clock_in[k] > t1) continue;
+        if (!de_out[k + 9]) bad = " pix_out_de low;";
+        for (int p = 0; p < 4; p++) begin
+          logic [39:0] px_in = data_in[k][40 * p +: 40];
+          logic [39:0] px_out = data_out[k + 9][40 * p +: 40];
+          int want = imin(1023, 2 * int'(px_in[39:30]));
+          if (px_out[39:30] != 10'(want))
+            bad = {bad, $sformatf(" x %0d gain %0d in, %0d out, %0d due;", 4 * clock_in[k] + p, px_in[39:30],
+                                  px_out[39:30], want)};
+          if (px_out[29:0] != px_in[29:0])
+            bad = {bad, $sformatf(" x %0d rgb %h in, %h out;", 4 * clock_in[k] + p, px_in[29:0], px_out[29:0])};
+          checked++;
+        end
+        if (bad != "") fail($sformatf("vs_line: frame %0d line %0d clock %0d:%s", f, line_in[k], clock_in[k], bad));
+      end
+      expect_count("star pixels checked for twice their gain", checked, 4 * (y1 - y0 + 1) * (t1 - t0 + 1));
+      note($sformatf("vs_line: %0d star pixels of lines %0d to %0d checked for twice their gain", checked, y0, y1));
+    endtask
+
+    task automatic test_vs_line();
+      hsu_config_t s = base_set(128, 128);
+      hsu_map m;
+      int vb;
+      int f;
+      watchdog_us = 2000.0;
+      ready_mode = 0;
+      s.bright = 700;
+      s.dark = 100;
+      s.seed = 700;
+      s.object = 700;
+      s.weight_a = 2;
+      s.weight_b = 3;
+      s = with_grid(s, 32, 32, 4, 4);
+      for (int n = 0; n < 16; n++) begin
+        s.cap_curve[n] = 10'(450);
+        s.lift_limit[n] = 14'h3fff;
+      end
+      vs_len = 4;
+      back = 8;
+      vb = vblank_for(s);
+      raster(128, 128, vb);
+      vs_line_image();
+      bring_up(s);
+
+      // build two maps
+      frame();
+      frame();
+      note($sformatf("vs_line: %0d updates, frame 2 used a map %0d", worlds[0].n_updates, worlds[0].map_used));
+
+      // cut line 40 of the next frame with VS on its clock 9
+      f = fidx + 1;
+      fork
+        check_lifted(f, 32, 40, 8, 11);
+        begin
+          blank(vs_len, 1);
+          blank(back);
+          for (int y = 0; y < 40; y++) drive_line(y, act, y == 0);
+          for (int t = 0; t < act; t++) drive(1, 0, t >= 9, img[40][t], 40, t);
+          blank(4, 1);
+          blank(hblank);
+          sync();
+        end
+      join
+      m = worlds[0].lane;
+      if (m == null) fail("vs_line: the frame cut by VS did not use a map");
+      else begin
+        expect_count("lift of the star's zone", m.lift[1][1], 2 * ONE);
+        note($sformatf("vs_line: VS rose on clock 9 of line 40, star zone lift %0d (1.0 is %0d)", m.lift[1][1], ONE));
+      end
+
+      // send one whole frame after the cut
+      frame(0);
+      settle(vb);
+      expect_count("frames that used a map", worlds[0].n_frames_used, 2);
+      expect_count("updates", worlds[0].n_updates, 3);
+    endtask
+
+    // ---------------------------------------------------------------------------
     // run
 
     task automatic run_test();
@@ -2079,6 +2196,7 @@ module garrya_hsu_tb;
         "geometry": test_geometry();
         "extremes": test_extremes();
         "zone_edge": test_zone_edge();
+        "vs_line": test_vs_line();
         default: fail({"unknown test ", test});
       endcase
     endtask
