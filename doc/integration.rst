@@ -216,9 +216,10 @@ File                              Contents
 ``garrya_hsu_pins.csv``           pin order for the neighbours
 ================================  ======================================================================
 
-Both constraint files source the sign-off command's SDC helper for
-``at_mean_arrival`` ('signoff help timing'), so read them where that command
-is installed.
+Each constraint file defines its mode by itself: ``func.sdc`` holds
+``scan_en`` and ``test_mode`` at 0, and ``shift.sdc`` holds both at 1. Both
+source the sign-off command's SDC helper for ``at_mean_arrival`` ('signoff
+help timing'), so read them where that command is installed.
 
 Pins
 ~~~~

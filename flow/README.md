@@ -20,6 +20,15 @@ side by side.
 | Checks | `check-floorplan`, `own-checks`, `compare-pins` | the floorplan check on both placed databases, the own checks of each routed revision (below), the pin comparison of the two |
 | Views | `handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order of each revision (`handoff.mk`); `HANDOFF_REVISIONS` names the two revisions, base first |
 
+## Constraints
+
+Every stage reads `build/flow/func_flow.sdc`, which `flow.mk` writes from
+`constraints/func.sdc` and `func_flow_tail.sdc`. It is the functional mode
+with `scan_en` and `test_mode` freed and timed from clk_pix as static inputs
+with the whole period, so that repair also buffers the scan enable and the
+reset bypass. Sign-off, the own checks and the hand-off read
+`constraints/func.sdc`, which holds both ports at 0.
+
 ## Hook scripts
 
 - `plan.tcl` holds the numbers: the two outlines frozen with the RTL, the
