@@ -60,7 +60,9 @@ Offset   Register        Bits    Field                                   Reset
 =======  ==============  ======  ======================================  ========
 0x000    ``CTRL``        0       ``ENABLE``: suppression on              1
                          1       ``COMMIT``: write 1 to commit. Reads 1  0
-                                 while a commit is open or remembered
+                                 while a commit is open or remembered.
+                                 The resend after a pixel reset does
+                                 not show in it
 0x004    ``STATUS``      0       ``GEOMETRY``, sticky, write 1 to clear  0
                          1       ``LATE``, sticky, write 1 to clear      0
                          2       ``STREAM_RESTART``, sticky, w1c         0
@@ -107,7 +109,9 @@ Zone memory
   update writes only between the end of a frame and the end of its update,
   when neither the lanes nor the stream read. In the horizontal blanking the
   lanes are served first and the stream waits, so a beat may be delayed by
-  up to 40 clocks but is never lost or repeated.
+  up to 40 clocks but is never lost or repeated. Otherwise, while
+  ``cap_ready`` is high, each beat follows the one before within four
+  clocks.
 
 Commit during an open transfer
   The second commit is remembered, not lost. The registers as they stand
@@ -119,9 +123,12 @@ Settings written during an open transfer
   Writes go to the registers only. The set in flight does not change.
 
 APB access while the pixel domain is in reset
-  Accesses complete normally. ``STATUS`` keeps the last values delivered. A
-  commit stays open and is taken at the first frame start after the pixel
-  domain has left reset.
+  Accesses complete normally. ``STATUS`` keeps the last values delivered.
+  Within 16 ``clk_apb`` plus 16 ``clk_pix`` cycles after ``rst_pix_n`` is
+  released, ``MAP_USED`` reads 0 and ``FRAME_COUNT`` reads the number of
+  frame starts since the release. A commit stays open and is taken after the
+  pixel domain has left reset, as given under settings in the Garrya-HSU
+  specification.
 
 Pixel traffic while the APB domain is in reset
   Frames continue with the set already taken. The reset values committed at

@@ -204,7 +204,7 @@ If ``CTRL.ENABLE`` is 0 in the set that builds the map, every zone gets
   ``min(floor(level * 2^F / capped), lim)``.
 
 A zone at or under its cap therefore keeps a lift of 1.0. A star of level 600
-under a cap of 512 gets ``floor(600 * 1024 / 512) = 1200``, or 1.17.
+under a cap of 512 gets ``floor(600 * 256 / 512) = 300``, or 1.17.
 
 Gain lanes
 ~~~~~~~~~~
@@ -250,7 +250,9 @@ Every output lags its input by exactly 9 clocks: a value present at
 edge ``n + 8``. ``pix_out_de``, ``pix_out_hs`` and ``pix_out_vs`` are the
 inputs delayed by the same 9 clocks. Every ``pix_out_*`` is 0 while the pixel
 domain is in reset, and stays 0 until the first input clock after the reset
-has passed through the nine stages.
+has passed through the nine stages. The first input clock taken after
+``rst_pix_n`` rises is the one sampled at the third rising edge of
+``clk_pix``.
 
 Cap stream
 ~~~~~~~~~~
@@ -279,9 +281,11 @@ stable, until the beat is transferred. No caps are sent after a pixel-domain
 reset until the first successful update has ended.
 
 When an update starts while a stream is still sending, the beat on the port
-is completed and no further beat of the old stream is sent. If that drops at
-least one beat, the sticky ``STREAM_RESTART`` bit is set. If the new update succeeds, its stream starts
-again at zone 0.
+is completed and the rest of the old stream is dropped. At the ports, the old
+stream can still show a new beat in the first three clocks after the last
+pixel of line ``H-1``, and none later. If at least one beat is dropped, the
+sticky ``STREAM_RESTART`` bit is set. If the new update succeeds, its stream
+starts again at zone 0.
 
 A stream that is cut in this way never sends its beat with bit 30 set. When
 you see bit 31 on a beat that does not follow a beat with bit 30, the set of
@@ -297,26 +301,36 @@ The update of a frame runs in the vertical blanking that follows it:
    clocks, 1,984 at full width).
 2. Backward pass at one cell per clock, with a few clocks at each row turn
    (about ``R * (C + 8)`` clocks, 8,704 at full size). The zone minima become
-   final as the pass leaves each zone row, and the caps and lifts of that row
-   are written to the zone memory behind the pass.
-3. The last zone row is written.
+   final as the pass leaves each zone row.
+3. Zone rows. The caps and lifts of each zone row are written to the zone
+   memory behind the pass, one row at a time, in at most
+   ``20 + 3 * ZONE_COLS`` clocks per row and 8 more for each zone whose level
+   is above its cap. The pass waits at a row turn while the row before is
+   still being written, and the last row is written after the pass, so this
+   step adds at most the sum over the grid (2,088 clocks for 32 x 18 zones,
+   6,696 if every zone is above its cap). On a small raster most of the rows
+   are written while the pass waits.
 4. Preparation. The lanes read the lifts and distance words of line 0 of the
    next frame and set up their interpolation, which takes 64 clocks. The map
    becomes ready and the stream starts on the clock after them.
 
-At 1920 x 1080 with a 32 x 18 grid the update takes about 11,000 clocks. The
-figure ``update_clocks`` is measured at the ports, from the first clock with
-``pix_in_de`` low after the last line of a built frame to the first clock with
-``cap_valid`` high for that update. The block accepts any vertical blanking
-of at least 13,500 clocks (24.5 lines of 550 clocks) at full size. With
-shorter blanking the update is abandoned as described above.
+At 1920 x 1080 with the reset grid (32 x 18 zones of 60 x 60 pixels) only
+the last zone row adds to the pass, and the update takes about 11,000
+clocks. The figure ``update_clocks`` is measured at the ports, from the first
+clock with ``pix_in_de`` low after the last line of a built frame to the
+first clock with ``cap_valid`` high for that update. With that grid the block
+accepts any vertical blanking of at least 13,500 clocks (24.5 lines of 550
+clocks) at full size. With shorter blanking the update is abandoned as
+described above.
 
 The 64 preparation clocks are part of the update and follow the last clock
 of step 3. A frame that starts on that last clock or 1 to 64 clocks after it
 therefore starts during the update, which is abandoned as described under
 maps and their use. A frame that starts 65 or more clocks after it uses the
-map. Because the stream starts only after the preparation, the update has
-always ended by the first clock with ``cap_valid`` high.
+map. At the ports, the update ends six clocks before the first clock with
+``cap_valid`` high. A frame whose line 0 starts on ``pix_in`` six or fewer
+clocks before that clock uses the map, and one that starts seven or more
+clocks before it is late.
 
 
 Settings and status
@@ -326,13 +340,19 @@ The settings registers (thresholds, weights, geometry, zone grid, curves and
 ``CTRL.ENABLE``) are written over APB. They take effect only through a
 *commit*. Writing 1 to ``CTRL.COMMIT`` copies the whole set into a held
 register and sends it to the pixel domain in one request and acknowledge
-handshake. The pixel domain takes a pending set at the next frame start, and
-the set then applies to that whole frame: its geometry, its map and its
+handshake. A write of ``CTRL`` that sets ``COMMIT`` commits the ``ENABLE``
+that it writes. The pixel domain takes a pending set at the next frame start,
+and the set then applies to that whole frame: its geometry, its map and its
 update. ``CTRL.COMMIT`` reads 1 from the write until the set has been taken.
 
 A commit written while an earlier one is still open is remembered. When the
 open one has been taken, the registers as they are at that moment are sent as
 a new set, and ``CTRL.COMMIT`` stays 1 until that set has been taken too.
+
+A committed set is taken by the first frame start that comes 16 ``clk_apb``
+plus 16 ``clk_pix`` cycles or more after the commit write or, while another
+set is in flight, after that set was taken. The resend after a pixel reset is
+taken in the same way, counted from the release of ``rst_pix_n``.
 
 The gain lanes use the set that built the map that they read. It is copied
 when that map's update ends, so caps, lifts, the zone grid and the object
@@ -349,8 +369,9 @@ Events of the pixel domain (``GEOMETRY``, ``LATE``, ``STREAM_RESTART``,
 ``EMPTY_FRAME``), the frame count and ``MAP_USED`` reach ``STATUS`` through a
 second handshake, which runs continuously. Events are sticky in ``STATUS``
 until software writes 1 to the bit. An event reaches ``STATUS`` within 16
-``clk_apb`` cycles plus 16 ``clk_pix`` cycles. Events not yet delivered when
-``rst_pix_n`` is asserted are lost.
+``clk_apb`` cycles plus 16 ``clk_pix`` cycles. Events that occur while the
+APB domain is in reset reach ``STATUS`` after it. Events not yet delivered
+when ``rst_pix_n`` is asserted are lost.
 
 
 Resets
@@ -386,8 +407,11 @@ An APB-domain reset alone:
   pixel domain has taken them at a frame start,
 * does not disturb frames in progress or their map.
 
-After both resets the reset values are taken at the first frame start, so the
-first frame is built with them and the second frame uses its map.
+After both resets the reset values are taken by the first frame start that
+comes 16 ``clk_apb`` plus 16 ``clk_pix`` cycles or more after the later
+release. The frame that takes them is built with them, and the next frame
+uses its map. A frame that starts before they are taken is counted but not
+built.
 
 
 Clocks and modes
