@@ -71,8 +71,7 @@
       "+test=midreset",
       "+test=geometry",
       "+test=extremes",
-      "+test=zone_edge",
-      "+test=vs_line"
+      "+test=zone_edge"
     ],
     "timescale": "1ns/1ps"
   },

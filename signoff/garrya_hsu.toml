@@ -134,3 +134,12 @@ reason = "A cap beat carries zeros in bits 15:10 and 29:26, as the interface def
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "Registers are word aligned, so the byte address is not decoded."
+
+# The bench check takes twelve runs, which design.json's bench fills. The
+# run of a line cut by VS goes in a bench of its own, which the coverage and
+# mutant checks run.
+[[extra_bench]]
+top = "garrya_hsu_tb"
+files = ["tb/hsu_ref_pkg.sv", "tb/garrya_hsu_tb.sv"]
+plusargs = ["+test=vs_line"]
+timescale = "1ns/1ps"
