@@ -148,6 +148,9 @@ proc hsu_net_small {name} {
 }
 
 # The port registers of each edge
+# The last register of each scan chain drives its scan_out port in the
+# functional mode too, so sign-off's port skew counts it. On signoff 14's
+# narrow revision the end of chain 3 arrived 0.507 ns after the mean.
 set eco_edges {
   west_in   {clk_pix in  {pix_in_de pix_in_hs pix_in_vs pix_in_data[*]}}
   east_out  {clk_pix out {pix_out_de pix_out_hs pix_out_vs pix_out_data[*]}}
@@ -155,6 +158,8 @@ set eco_edges {
   north_out {clk_pix out {cap_valid cap_data[*]}}
   south_in  {clk_apb in  {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}}
   south_out {clk_apb out {apb_prdata[*] apb_pready apb_pslverr}}
+  scan_pix  {clk_pix out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}}
+  scan_apb  {clk_apb out {scan_out[7]}}
 }
 set eco_ports {}
 foreach {edge spec} $eco_edges {

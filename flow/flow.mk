@@ -93,8 +93,8 @@ cts-narrow: $(HSU_RESULTS)/narrow/4_cts.odb
 $(HSU_RESULTS)/%/4_cts.odb: $(HSU_RESULTS)/%/3_place.odb $(HSU_CTS_HOOKS) $(HSU_SDC)
 	$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$* do-cts
 
-route: $(HSU_RESULTS)/base/5_4_eco.odb
-route-narrow: $(HSU_RESULTS)/narrow/5_4_eco.odb
+route: $(HSU_RESULTS)/base/5_5_antenna.odb
+route-narrow: $(HSU_RESULTS)/narrow/5_5_antenna.odb
 # Keep the routed layout: as an intermediate of the pattern rules, make
 # deleted it at the end of signoff 6's build, and a later make in the same
 # build folder then routed both revisions again to remake it.
@@ -132,9 +132,20 @@ else
 endif
 	@test -s $@ || { echo "eco: $@ was not written"; exit 1; }
 
+# Antenna repair at the gate: a diode on the free site nearest each gate
+# pin that the repair stage leaves over an antenna rule, and its net routed
+# again (eco_antenna.tcl). A layout with none is saved as it is. The
+# finishing steps read ORFS's copy of the routed layout (5_route.odb).
+$(HSU_RESULTS)/%/5_5_antenna.odb: $(HSU_RESULTS)/%/5_4_eco.odb $(HSU_FLOW_DIR)/eco_antenna.tcl
+	rm -f $@
+	$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$* run RUN_SCRIPT=$(HSU_FLOW_DIR)/eco_antenna.tcl \
+	  RUN_LOG_NAME_STEM=5_5_antenna
+	@test -s $@ || { echo "eco_antenna: $@ was not written"; exit 1; }
+	cp $@ $(HSU_RESULTS)/$*/5_route.odb
+
 final: $(FINAL_GDS)
 final-narrow: $(FINAL_NARROW_GDS)
-$(HSU_RESULTS)/%/6_final.gds: $(HSU_RESULTS)/%/5_4_eco.odb
+$(HSU_RESULTS)/%/6_final.gds: $(HSU_RESULTS)/%/5_5_antenna.odb
 	$(HSU_ORFS) NUM_CORES=$(HSU_ROUTE_CORES) FLOW_VARIANT=$* do-finish
 	$(HSU_ORFS) FLOW_VARIANT=$* do-gds
 	@test -s $(HSU_RESULTS)/$*/6_final.odb || { echo "final: 6_final.odb was not written"; exit 1; }

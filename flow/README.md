@@ -15,6 +15,7 @@ side by side.
 | Clock tree | `cts`, `cts-narrow` | the designed clk_pix trunk, clock gates sized up and clk_apb buffered at its pin, the tree builder with a buffer every 200 um, far tree buffers moved back and slow tree nets shared with copies of their drivers, macro clocks on the register tree, constraints read again, long nets buffered and repair |
 | Routing | `route`, `route-narrow` | a first global route and antenna repair, the global route, the stock repair, antenna repair of what is left and slew repair again, detailed route, antenna repair again and filler cells |
 | Repair stage | (part of `route`) | `eco.sh` splits the nets whose extracted slew at ss is over 0.70 ns with a buffer halfway along their route (a short one gets a `buf_4` driver instead), puts a delay cell in front of register inputs under +0.05 ns of hold at ff, moves port registers far from the clock mean onto nearby leaf nets, routes them again, and ends with a closing round of slew and hold on the result (on by default; `HSU_ECO=0` leaves the routed layout) |
+| Antenna stage | (part of `route`) | `eco_antenna.tcl` puts a diode on the free site nearest each gate pin that the repair stage leaves over an antenna rule, routes its net and the reset nets again, and saves `5_5_antenna.odb`; a layout with no such pin is saved as it is |
 | Finish | `final`, `final-narrow` | final report, `6_final.odb`, `6_final.v`, `6_final.spef` and the GDS |
 | Pictures | `pictures` | the congestion map and routed layout that the final report draws, scaled into `runs/pictures` with ImageMagick |
 | Checks | `check-floorplan`, `own-checks`, `compare-pins` | the floorplan check on both placed databases, the own checks of each routed revision (below), the pin comparison of the two |
@@ -106,8 +107,10 @@ reset bypass. Sign-off, the own checks and the hand-off read
 - In the same stage, `eco_clock_find.tcl` measures every register's clock
   arrival at ss in a session with only that corner, on the layout
   extracted as the final report does (the parasitics that the clock report
-  reads). Each port register over `ECO_CLOCK_TARGET` (0.27 ns) from its
-  clock's register mean moves to a leaf net of its own ungated tree within
+  reads). Each port register (the registers at the pixel, cap and APB
+  ports and the last register of each scan chain, which drives `scan_out`)
+  over `ECO_CLOCK_TARGET` (0.27 ns) from its clock's register mean moves to
+  a leaf net of its own ungated tree within
   `ECO_CLOCK_REACH` (60 um) whose registers arrive nearer the mean, at
   most three to a net; a leaf whose port registers are all early gets a
   `clkbuf_16` at its root. A port register that neither brings within
