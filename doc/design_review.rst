@@ -13,8 +13,8 @@ guide.
 
 Each finding has an ID whose letter names its table (R for the first cases
 on the plan, S for the second, C for the landed design, D for release 1.1,
-E for the metal-only change, G for release 1.2 and P for the power
-recovery plan). Run records and
+E for the metal-only change, G for release 1.2, P for the power
+recovery plan and H for release 2.1). Run records and
 other documents can cite a finding by this ID, and a finding that extends an
 earlier one names it in its fix.
 
@@ -572,3 +572,83 @@ build (``runs/release_2_0.rst``); B1 and B2 come from signoffs 11 and 12.
        signoff 13 (all items passed; 0.228 ns at
        ``u_mem_dist2.u_macro/addr0[3]``), and the repair-stage trial on
        signoff 12's routed narrow layout (``runs/release_2_0.rst``)
+
+Release 2.1
+-----------
+
+H1 and H2 come from reading release 2.0 against the specification and the
+integration notes, H3 to H5 from signoff 14, the first build of release
+2.1, and H6 and H7 from a probe simulation of the blanking schedule outside
+the repository (``runs/release_2_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A line that is running when ``pix_in_vs`` rises left the frame from
+       the rise on: in a frame that uses a map, its star pixels left with
+       their input gain (638 in, 638 out, where 1023 was due).
+     - serious
+     - ``line_next`` in ``hsu_frame_ctrl`` no longer clears the running
+       line at the VS rise (7d9352a).
+     - ``test=vs_line``, which fails on the RTL before 7d9352a (six
+       ``BENCH FAIL`` lines, line 40 clocks 9 to 11) and passes on it; in
+       sign-off an extra bench of the coverage and mutant checks
+       (signoff 15)
+   * - H2
+     - The hand-off ``func.sdc`` held ``scan_en`` and ``test_mode`` at 0
+       only when ``SIGNOFF_MODE`` was set. Read without it, the functional
+       mode timed the reset bypass, the scan paths and ``scan_en`` with a
+       0 ns input budget.
+     - serious
+     - ``func.sdc`` holds both at 0 by itself. The flow reads its own copy,
+       ``build/flow/func_flow.sdc``, with both freed (7d9352a).
+     - ``make handoff`` in signoff 15, and the reading of the hand-off
+       ``func.sdc`` without the variable in ``runs/release_2_1.rst``
+   * - H3
+     - With ``vs_line`` as a thirteenth run, sign-off's design check
+       failed both revisions (at most twelve bench runs).
+     - serious
+     - ``vs_line`` runs as an extra bench of both sign-off configurations,
+       in the coverage and mutant checks (4f8eb85).
+     - ``design``, ``coverage`` and ``mutants`` in signoff 15, and the
+       coverage check failing on the RTL before 7d9352a
+   * - H4
+     - Signoff 14's base failed ``antenna``: ``hold18916/A`` ended a 100 um
+       met1 wire at a side-area ratio of 665 (limit 400), and eleven diodes
+       from ``repair_antennas`` were joined on met2.
+     - serious
+     - An antenna stage after the repair stage puts a ``buf_6`` at each
+       gate still over a rule and routes its nets again (60869ec).
+     - the stage on signoff 14's base (0 nets over), and ``antenna`` in
+       signoff 15
+   * - H5
+     - Signoff 14's narrow failed ``clocks``: ``u_pixin.t2_data[38]``, the
+       last register of scan chain 3, which drives ``scan_out[3]`` in the
+       functional mode, was 0.507 ns from the mean (limit 0.5). The
+       repair stage's clock balance did not count scan chain ends.
+     - serious
+     - The repair stage counts the last register of each chain among the
+       port registers (60869ec).
+     - ``clocks`` in signoff 15
+   * - H6
+     - The blanking schedule's steps 1, 2 and 4 are below what the RTL
+       takes on small grids, so its sum can fall up to 250 clocks short
+       (16 x 1080, 1 x 1 grid).
+     - minor
+     - Open. Step 3 has a bound that holds at every size; the others are
+       not widened yet.
+     - the probe simulation (332 runs), outside the repository
+   * - H7
+     - The testbench accepts no update longer than 13,500 clocks, but a
+       32 x 18 grid of 60 x 16 zones at 1920 x 1080, every zone above its
+       cap, takes 15,078.
+     - minor
+     - Open. No run drives that case.
+     - the same probe simulation

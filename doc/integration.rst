@@ -217,7 +217,9 @@ File                              Contents
 ================================  ======================================================================
 
 Each constraint file defines its mode by itself: ``func.sdc`` holds
-``scan_en`` and ``test_mode`` at 0, and ``shift.sdc`` holds both at 1. Both
+``scan_en`` and ``test_mode`` at 0, and ``shift.sdc`` holds both at 1.
+``make handoff`` reads the delivered ``func.sdc`` alone on each final
+layout and fails if any path starts at either port. Both
 source the sign-off command's SDC helper for ``at_mean_arrival`` ('signoff
 help timing'), so read them where that command is installed.
 

@@ -56,7 +56,8 @@ handoff: $(HANDOFF_REVISIONS:%=handoff-%) $(HANDOFF_WORK)/pins_final.ok $(HANDOF
 	@echo "handoff: views of $(HANDOFF_REVISIONS) in $(HANDOFF_DIR)"
 
 $(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(addprefix $(HANDOFF_DIR)/%/,$(HANDOFF_VIEWS)) \
-                                   $(HANDOFF_WORK)/%/lef_pins.ok $(HANDOFF_WORK)/%/timing_check.ok
+                                   $(HANDOFF_WORK)/%/lef_pins.ok $(HANDOFF_WORK)/%/timing_check.ok \
+                                   $(HANDOFF_WORK)/%/func_sdc.ok
 	@echo "handoff: $* views in $(HANDOFF_DIR)/$*"
 	@for view in $(HANDOFF_VIEWS); do \
 	  printf '  %-30s %12s bytes\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$*/$$view); done
@@ -79,6 +80,15 @@ $(HANDOFF_DIR)/%/func.sdc: $(HANDOFF_ROOT_DIR)/constraints/func.sdc
 $(HANDOFF_DIR)/%/shift.sdc: $(HANDOFF_ROOT_DIR)/constraints/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# func.sdc read alone, as an integrator reads it: no path may start at
+# scan_en or test_mode
+$(HANDOFF_WORK)/%/func_sdc.ok: $(HANDOFF_DIR)/%/func.sdc $(HANDOFF_RESULTS)/%/6_final.gds \
+                               $(HANDOFF_FLOW_DIR)/func_sdc_alone.tcl
+	$(call handoff_step,$* func.sdc read alone,$(HANDOFF_WORK)/$*/func_sdc, \
+	  env -u SIGNOFF_MODE ODB=$(HANDOFF_RESULTS)/$*/6_final.odb SDC=$< SRAM_LIB_DIR=$(HANDOFF_SRAM_LIB) \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW_DIR)/func_sdc_alone.tcl)
+	@touch $@
 
 # ---- abstract and pin order
 $(HANDOFF_DIR)/%/garrya_hsu.lef: $(HANDOFF_RESULTS)/%/6_final.gds $(HANDOFF_FLOW_DIR)/handoff_lef.tcl

@@ -19,7 +19,7 @@ side by side.
 | Finish | `final`, `final-narrow` | final report, `6_final.odb`, `6_final.v`, `6_final.spef` and the GDS |
 | Pictures | `pictures` | the congestion map and routed layout that the final report draws, scaled into `runs/pictures` with ImageMagick |
 | Checks | `check-floorplan`, `own-checks`, `compare-pins` | the floorplan check on both placed databases, the own checks of each routed revision (below), the pin comparison of the two |
-| Views | `handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order of each revision (`handoff.mk`); `HANDOFF_REVISIONS` names the two revisions, base first |
+| Views | `handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order of each revision (`handoff.mk`), and the delivered `func.sdc` read alone on the final layout, where no path may start at `scan_en` or `test_mode` (`func_sdc_alone.tcl`); `HANDOFF_REVISIONS` names the two revisions, base first |
 
 ## Constraints
 
@@ -136,6 +136,7 @@ bad input made at test time.
 | SRAM address and mask pin slew at ss, 0.30 ns | `sram_pins.tcl` | a 0.01 ns limit |
 | Scan shift through every chain | `tests/scan/run.sh` | `tests/scan/run_bad.sh`, a chain tied low and one left open |
 | Four-state reset | `tests/fourstate/run.sh` | `tests/cases/fourstate_bad.v` |
+| Hand-off `func.sdc` read alone: no path from `scan_en` or `test_mode` | `func_sdc_alone.tcl` (in `make handoff`) | the `func.sdc` of commit 59ec735, 11,200 paths |
 | Pins of the two revisions | `compare_pins.py` | `tests/pin_compare_bad.py`, a west pin moved by a track, two east pins swapped, a strap left long |
 
 To bring the flow up on another top, run `make place HSU_RTL_FILES=path/to/top.sv`.
