@@ -109,22 +109,22 @@ comparison holds.
 
 The block has one supply pair: ``VDD`` feeds the standard cells and the
 SRAMs (their ``vccd1``), ``VSS`` is the common ground. Power and static
-drop of the delivered layouts of release 2.0, the release build signoff 13
+drop of the delivered layouts of release 2.1, the release build signoff 15
 (sign-off's ``power`` and ``ir`` checks: the bench's workload run, mode
 ``func``, at tt_025C_1v80, 13.333 ns and 20 ns clocks; the SRAMs' figures
-come from their typical-only Liberty and are estimates). Release 2.0 gates
-each SRAM macro's clock by its accesses and stops the clocks of the
+come from their typical-only Liberty and are estimates). Since release 2.0
+the block gates each SRAM macro's clock by its accesses and stops the clocks of the
 register banks that load under an enable (release notes):
 
 ===================================  =================  =================
-Figure, signoff 13                   Base               Narrow
+Figure, signoff 15                   Base               Narrow
 ===================================  =================  =================
-Total, all on ``VDD`` (1.80 V)       74.56 mW           74.46 mW
-Current into ``VDD``                 41.4 mA            41.4 mA
+Total, all on ``VDD`` (1.80 V)       74.58 mW           75.06 mW
+Current into ``VDD``                 41.4 mA            41.7 mA
 SRAM macros (estimate)               40.90 mW           40.90 mW
-Clock network                        15.00 mW           15.38 mW
-Registers                            13.18 mW           13.17 mW
-Combinational logic                  5.48 mW            5.01 mW
+Clock network                        14.81 mW           15.82 mW
+Registers                            13.22 mW           13.17 mW
+Combinational logic                  5.65 mW            5.17 mW
 Leakage, inside the rows above       0.117 mW           0.117 mW
 Static drop, ``VDD``                 0.026% (0.475 mV)  0.026% (0.475 mV)
 Static drop, ``VSS``                 0.025% (0.447 mV)  0.025% (0.447 mV)
@@ -147,14 +147,14 @@ Static drop, ``VDD``                 0.035% (0.634 mV)  0.035% (0.634 mV)
 Static drop, ``VSS``                 0.034% (0.617 mV)  0.034% (0.617 mV)
 ===================================  =================  =================
 
-In release 2.0 scan shift (``scan_en`` high) opens every clock gate, the
+Scan shift (``scan_en`` high) opens every clock gate, the
 SRAM gates among them, so shift power is that of a free-running clock.
 
 The drop is computed with every met5 pin shape held at its ideal supply
 (70 ``VDD`` and 71 ``VSS`` shapes), so it is the block's own drop only; the
-chip's grid and bumps add theirs. In signoff 13 the worst point of
-both nets is at ``u_mem_acc`` (in signoff 10, ``u_mem_zone`` for ``VDD``
-and ``u_mem_dist2`` for ``VSS``). Switching activity comes from a
+chip's grid and bumps add theirs. Signoff 15's worst drops equal signoff
+13's, whose worst point of both nets was at ``u_mem_acc``; signoff 15's
+worst point was not read. Switching activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 Scan
@@ -309,21 +309,21 @@ the routed database and its SPEF. It fails where a setup, hold or clock
 arrival differs from flat timing without derates by more than 5 ps, or where
 a clock-to-output comes out more than 5 ps earlier or 100 ps later.
 
-The figures below come from the delivered layouts of release 2.0, the
-release build signoff 13 (``make signoff`` in a fresh clone of commit
-bf4a50d, see the release notes): the revisions ``base`` and ``narrow``,
-with the parasitics that ``make handoff`` extracted from them, printed by
+The figures below come from the delivered layouts of release 2.1, the
+release build signoff 15 (``make signoff`` of commit 8c08095, see the
+release notes): the revisions ``base`` and ``narrow``, with the parasitics
+that ``make handoff`` extracted from them, printed by
 ``runs/scripts/integration_tables.py`` from its check; ``make handoff``
 passed every check of both revisions in that run (26 figures of each model
 within tolerance of flat timing, each abstract's pins against its database,
-and the pin comparison of the final databases and of the abstracts: 463
-signal pins, 141 supply shapes). Setup and hold are the requirements at the
-pin, in ns from the clock's edge at the block's clock pin. The
-clock-to-output is at the SDC's load (10 fF, and 20 fF on ``cap_valid``).
-Each corner has three columns: the model, flat timing without derates, and
-flat timing with the SDC's derates. The earliest and latest arrivals are
-the clock insertion delay that the models give. Release 1.2's tables
-(signoff 10) are in this document at commit 4b47105.
+each ``func.sdc`` read alone, and the pin comparison of the final databases
+and of the abstracts: 463 signal pins, 141 supply shapes). Setup and hold
+are the requirements at the pin, in ns from the clock's edge at the block's
+clock pin. The clock-to-output is at the SDC's load (10 fF, and 20 fF on
+``cap_valid``). Each corner has three columns: the model, flat timing
+without derates, and flat timing with the SDC's derates. The earliest and
+latest arrivals are the clock insertion delay that the models give. Release
+2.0's tables (signoff 13) are in this document at commit 59ec735.
 
 Base revision:
 
@@ -331,19 +331,19 @@ Base revision:
 Figure (ns)                             ss      ss      ss       ff      ff      ff
                                         model   flat    derated  model   flat    derated
 ======================================  ======  ======  =======  ======  ======  =======
-``pix_in_data[0]`` setup, ``clk_pix``   -3.300  -3.300   -2.893  -1.456  -1.456   -1.305
-``pix_in_data[0]`` hold, ``clk_pix``     3.794   3.794    4.199   1.536   1.536    1.690
-``cap_ready`` setup, ``clk_pix``        -1.750  -1.750   -1.275  -0.897  -0.897   -0.721
-``cap_ready`` hold, ``clk_pix``          4.206   4.206    4.591   1.698   1.698    1.843
-``apb_pwdata[0]`` setup, ``clk_apb``     0.011   0.011    0.227  -0.133  -0.133   -0.059
-``apb_pwdata[0]`` hold, ``clk_apb``      1.222   1.222    1.407   0.536   0.536    0.605
-``clk_pix`` to ``pix_out_data[0]``       7.121   7.104    7.459   2.691   2.677    2.811
-``clk_pix`` to ``cap_valid``             7.591   7.532    7.908   2.815   2.790    2.929
-``clk_apb`` to ``apb_prdata[0]``         3.551   3.534    3.710   1.221   1.208    1.268
-``clk_pix`` arrival, earliest            5.334   5.334    5.067   2.018   2.018    1.917
-``clk_pix`` arrival, latest (estimate)   6.773   6.773    7.112   2.563   2.563    2.691
-``clk_apb`` arrival, earliest            2.288   2.288    2.174   0.844   0.844    0.802
-``clk_apb`` arrival, latest              2.575   2.575    2.703   0.987   0.987    1.036
+``pix_in_data[0]`` setup, ``clk_pix``   -3.894  -3.894   -3.471  -1.667  -1.667   -1.509
+``pix_in_data[0]`` hold, ``clk_pix``     4.390   4.390    4.811   1.765   1.765    1.924
+``cap_ready`` setup, ``clk_pix``        -1.955  -1.955   -1.416  -0.969  -0.969   -0.774
+``cap_ready`` hold, ``clk_pix``          3.940   3.940    4.390   1.638   1.638    1.809
+``apb_pwdata[0]`` setup, ``clk_apb``     0.363   0.363    0.587  -0.064  -0.064    0.015
+``apb_pwdata[0]`` hold, ``clk_apb``      1.199   1.199    1.383   0.478   0.478    0.543
+``clk_pix`` to ``pix_out_data[0]``       7.660   7.642    8.024   2.893   2.878    3.022
+``clk_pix`` to ``cap_valid``             8.537   8.478    8.902   3.170   3.144    3.302
+``clk_apb`` to ``apb_prdata[0]``         3.821   3.804    3.994   1.333   1.319    1.385
+``clk_pix`` arrival, earliest            5.714   5.714    5.428   2.157   2.157    2.049
+``clk_pix`` arrival, latest (estimate)   7.314   7.314    7.680   2.768   2.768    2.906
+``clk_apb`` arrival, earliest            2.365   2.365    2.247   0.907   0.907    0.862
+``clk_apb`` arrival, latest              2.551   2.551    2.678   0.943   0.943    0.990
 ======================================  ======  ======  =======  ======  ======  =======
 
 Narrow revision:
@@ -352,22 +352,22 @@ Narrow revision:
 Figure (ns)                             ss      ss      ss       ff      ff      ff
                                         model   flat    derated  model   flat    derated
 ======================================  ======  ======  =======  ======  ======  =======
-``pix_in_data[0]`` setup, ``clk_pix``   -2.851  -2.851   -2.478  -1.270  -1.270   -1.133
-``pix_in_data[0]`` hold, ``clk_pix``     3.333   3.333    3.704   1.359   1.359    1.498
-``cap_ready`` setup, ``clk_pix``        -1.479  -1.479   -1.012  -0.727  -0.727   -0.553
-``cap_ready`` hold, ``clk_pix``          4.066   4.066    4.417   1.632   1.632    1.764
-``apb_pwdata[0]`` setup, ``clk_apb``     0.384   0.384    0.624  -0.023  -0.023    0.061
-``apb_pwdata[0]`` hold, ``clk_apb``      1.335   1.335    1.521   0.547   0.547    0.615
-``clk_pix`` to ``pix_out_data[0]``       6.734   6.717    7.053   2.518   2.510    2.636
-``clk_pix`` to ``cap_valid``             7.027   6.968    7.317   2.594   2.569    2.697
-``clk_apb`` to ``apb_prdata[0]``         3.747   3.730    3.917   1.302   1.288    1.353
-``clk_pix`` arrival, earliest            4.670   4.670    4.437   1.740   1.740    1.653
-``clk_pix`` arrival, latest (estimate)   6.255   6.255    6.567   2.359   2.359    2.477
-``clk_apb`` arrival, earliest            2.435   2.435    2.313   0.900   0.900    0.855
-``clk_apb`` arrival, latest              2.684   2.684    2.818   1.030   1.030    1.082
+``pix_in_data[0]`` setup, ``clk_pix``   -2.940  -2.940   -2.584  -1.300  -1.300   -1.168
+``pix_in_data[0]`` hold, ``clk_pix``     3.379   3.379    3.735   1.375   1.375    1.508
+``cap_ready`` setup, ``clk_pix``        -0.550  -0.550   -0.087  -0.412  -0.412   -0.234
+``cap_ready`` hold, ``clk_pix``          2.930   2.930    3.304   1.241   1.242    1.383
+``apb_pwdata[0]`` setup, ``clk_apb``     1.554   1.554    1.842   0.406   0.406    0.507
+``apb_pwdata[0]`` hold, ``clk_apb``      1.015   1.015    1.211   0.406   0.406    0.478
+``clk_pix`` to ``pix_out_data[0]``       6.567   6.550    6.877   2.456   2.448    2.571
+``clk_pix`` to ``cap_valid``             6.867   6.809    7.149   2.538   2.513    2.639
+``clk_apb`` to ``apb_prdata[0]``         3.996   3.978    4.177   1.381   1.367    1.435
+``clk_pix`` arrival, earliest            4.804   4.804    4.564   1.801   1.801    1.711
+``clk_pix`` arrival, latest (estimate)   6.283   6.283    6.597   2.376   2.376    2.495
+``clk_apb`` arrival, earliest            2.421   2.421    2.300   0.890   0.890    0.845
+``clk_apb`` arrival, latest              2.632   2.632    2.764   0.968   0.968    1.017
 ======================================  ======  ======  =======  ======  ======  =======
 
 The latest ``clk_pix`` arrival is at an SRAM clock pin on both
-revisions (base: ``u_mem_zone`` at ss, ``u_mem_dist3`` at ff; narrow:
-``u_mem_dist0`` at both), so it is an estimate. Every figure that rests on the
+revisions (base: ``u_mem_zone``; narrow: ``u_mem_dist0``, at both
+corners), so it is an estimate. Every figure that rests on the
 SRAMs' typical-only view is an estimate.

@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is commit 8c08095 as built and signed off by the release build
+"signoff 15": ``make signoff SIGNOFF_ARGS=--record`` in the working
+checkout, beside the locked limits, on layouts that ``make`` had built
+there from the same inputs (30 December 2026, 01:27 to 01:59 UTC; record
+in ``runs/release_2_1.rst``). It delivers the revisions ``garrya_hsu``
+(base outline) and ``garrya_hsu_narrow`` (narrow outline).
+
+Verdicts of the sign-off command in signoff 15::
+
+    SIGNOFF PASS garrya_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS garrya_hsu_narrow: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own check passed on both revisions, as did the pin comparison (463
+signal pins, 141 supply shapes) and ``make handoff`` (both revisions'
+views, 26 model figures each within tolerance, each ``func.sdc`` read
+alone with no path from the test controls). Setup is +0.331
+and +0.001 ns and hold +0.053 and +0.041 ns in the worst mode and corner
+(base, narrow); port skew at ss is 0.319 and 0.258 ns (limit 0.5). The
+narrow revision's setup has no margin left: its worst path runs from
+``cap_ready`` to the cap stream's data register enables.
+
+What changes for you against release 2.0:
+
+* A line that is running when ``pix_in_vs`` rises stays in the frame that
+  it started in to its end, as the specification says. In release 2.0 its
+  pixels after the rise left the frame: they kept their input gain and were
+  not counted in the statistics.
+* The delivered ``func.sdc`` holds ``scan_en`` and ``test_mode`` at 0 with
+  no environment variable. Release 2.0's file did so only with
+  ``SIGNOFF_MODE`` set, and read without it timed the reset bypass and the
+  scan paths in the functional mode.
+* The layouts are new, from the changed RTL. Power on the workload run is
+  74.58 mW (base) and 75.06 mW (narrow), against the goal of 80.0 mW.
+  The timing models, SPEF and port tables in the integration notes are
+  those of signoff 15.
+* Outlines, keep-out, pins, pin order and supply straps do not change, and
+  the spare cells are unused.
+
 Release 2.0
 -----------
 

@@ -100,4 +100,9 @@ signoff 13, narrow       bf4a50d  whole sign-off   +0.798     0.000    +0.050   
 release bars, base       bf4a50d  whole sign-off   +0.444     0.000    +0.098     0         0     524,698      release_2_0.rst (--release, PASS, 30)
 release bars, narrow     bf4a50d  whole sign-off   +0.798     0.000    +0.050     0         0     522,454      release_2_0.rst (--release, PASS, 31)
 CI 18                    b7c3b88  CI               -          -        -          -         -     -            ci_time.rst (32 min 17 s)
+signoff 14, base         7d9352a  whole sign-off   -          -        -          0         -     -            release_2_1.rst (stopped; antenna, design fail)
+signoff 14, narrow       7d9352a  whole sign-off   -          -        -          0         -     -            release_2_1.rst (stopped; clocks, design fail)
+antenna stage, base      7d9352a  antenna stage    -          -        -          -         -     -            release_2_1.rst (trial, 0 nets over)
+signoff 15, base         8c08095  whole sign-off   +0.331     0.000    +0.053     0         0     528,263      release_2_1.rst (SIGNOFF PASS, 29)
+signoff 15, narrow       8c08095  whole sign-off   +0.001     0.000    +0.041     0         0     524,299      release_2_1.rst (SIGNOFF PASS, 30)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================

@@ -111,3 +111,6 @@ missing (seen with a database path that does not exist). On 29 December
     probe: instance refused: STA-0100
     probe: lib_cell refused: STA-0100
     probe: lib_pin refused: STA-0100
+
+It printed the same four lines on 30 December 2026 on signoff 15's narrow
+revision.
