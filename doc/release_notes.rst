@@ -19,7 +19,9 @@ Verdicts of the sign-off command in signoff 15::
 Every own check passed on both revisions, as did the pin comparison (463
 signal pins, 141 supply shapes) and ``make handoff`` (both revisions'
 views, 26 model figures each within tolerance, each ``func.sdc`` read
-alone with no path from the test controls). Setup is +0.331
+alone with no path from the test controls). Under the release bars
+(``signoff run --release``, same build) both revisions passed again, with
+nothing open. Setup is +0.331
 and +0.001 ns and hold +0.053 and +0.041 ns in the worst mode and corner
 (base, narrow); port skew at ss is 0.319 and 0.258 ns (limit 0.5). The
 narrow revision's setup has no margin left: its worst path runs from

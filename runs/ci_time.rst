@@ -374,6 +374,25 @@ the same rounds as CI 17. On an idle machine they took longer than CI 17's
 18 min 10 s and 16 min 35 s under load; why was not traced, so the time of
 one CI run is known only to a few minutes.
 
+CI 19 is a fresh clone of commit 8c08095 (the flow and checks of release
+2.1's release build, signoff 15), run with an empty HOME from 01:58 to
+02:31 UTC on 30 December 2026. The release-bar runs of signoff 15 (two
+sign-off runs of four threads) shared the machine until 02:27. It passed
+in 32 min 48 s::
+
+    01:58:24  02:06:15   7 min 50 s  signoff-function  passed
+    01:59:07  02:02:13   3 min 06 s  scan              passed
+    02:02:13  02:25:56  23 min 43 s  place-narrow      passed
+    02:02:13  02:29:43  27 min 30 s  place             passed
+    02:29:43  02:31:11   1 min 28 s  early             passed
+    ci: make ci passed after 32 min 48 s
+
+Its global placements took 23 min 08 s (base, 3,161 routability
+iterations, 2,393 s of user CPU) and 19 min 17 s (narrow, 1,480
+iterations, 1,833 s), on the netlist of release 2.1, which differs from
+CI 18's. With the load and the netlist both changed, the difference to CI
+18 is not attributed.
+
 Not reached and not checked
 ---------------------------
 

@@ -174,6 +174,27 @@ under). Every limit holds, but three margins shrank: the narrow setup
 0.05 ns aim) and the narrow clock pin slew (142.52 of 150 ps).
 
 
+Release bars
+~~~~~~~~~~~~
+
+After signoff 15, ``signoff run CONFIG -j 4 --release`` ran on each
+revision in the same build folder, the two side by side, from 01:59 to
+02:27 UTC (``--out build/release_full`` and ``build/release_narrow``),
+beside CI 19::
+
+    SIGNOFF PASS garrya_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS garrya_hsu_narrow: 31 passed; not applicable: rebuilt, levels, faults
+
+The ``record`` check passed (18 of 18 figures within tolerance of the
+``runs/signoff.csv`` that signoff 15 wrote), and no item was open.
+
+CI 19
+~~~~~
+
+``.ci/run`` in a fresh clone of 8c08095 with an empty HOME passed in 32 min
+48 s (``ci_time.rst``). It builds up to placement and the early sign-off
+runs; it does not route.
+
 The mend of a line cut by VS
 ----------------------------
 

@@ -105,4 +105,7 @@ signoff 14, narrow       7d9352a  whole sign-off   -          -        -        
 antenna stage, base      7d9352a  antenna stage    -          -        -          -         -     -            release_2_1.rst (trial, 0 nets over)
 signoff 15, base         8c08095  whole sign-off   +0.331     0.000    +0.053     0         0     528,263      release_2_1.rst (SIGNOFF PASS, 29)
 signoff 15, narrow       8c08095  whole sign-off   +0.001     0.000    +0.041     0         0     524,299      release_2_1.rst (SIGNOFF PASS, 30)
+release bars, base       8c08095  whole sign-off   +0.331     0.000    +0.053     0         0     528,263      release_2_1.rst (--release, PASS, 30)
+release bars, narrow     8c08095  whole sign-off   +0.001     0.000    +0.041     0         0     524,299      release_2_1.rst (--release, PASS, 31)
+CI 19                    8c08095  CI               -          -        -          -         -     -            ci_time.rst (32 min 48 s)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
