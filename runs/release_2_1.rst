@@ -13,8 +13,8 @@ Signoff 14: the first build
 
 Signoff 14 is ``make -j2 final final-narrow`` in the working checkout at
 commit 7d9352a (29 December 2026, 21:47 to 00:14 UTC), then ``make signoff
-SIGNOFF_ARGS=--record`` at commit f6d1547, whose later commits changed only
-the testbench, ``design.json`` and documents. It was stopped at 00:31 UTC,
+SIGNOFF_ARGS=--record`` at commit f6d1547, whose commits after 7d9352a
+changed only the testbench, ``design.json`` and documents. It was stopped at 00:31 UTC,
 after these verdicts and before DRC, LVS, the mutants and the hand-off::
 
     base:   FAIL design   13 of 14 items passed
