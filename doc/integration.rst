@@ -109,7 +109,7 @@ comparison holds.
 
 The block has one supply pair: ``VDD`` feeds the standard cells and the
 SRAMs (their ``vccd1``), ``VSS`` is the common ground. Power and static
-drop of the delivered layouts of release 2.1, the release build signoff 15
+drop of the layouts of release 2.1 in signoff 15, its best run (not signed off)
 (sign-off's ``power`` and ``ir`` checks: the bench's workload run, mode
 ``func``, at tt_025C_1v80, 13.333 ns and 20 ns clocks; the SRAMs' figures
 come from their typical-only Liberty and are estimates). Since release 2.0
@@ -309,9 +309,9 @@ the routed database and its SPEF. It fails where a setup, hold or clock
 arrival differs from flat timing without derates by more than 5 ps, or where
 a clock-to-output comes out more than 5 ps earlier or 100 ps later.
 
-The figures below come from the delivered layouts of release 2.1, the
-release build signoff 15 (``make signoff`` of commit 8c08095, see the
-release notes): the revisions ``base`` and ``narrow``, with the parasitics
+The figures below come from the layouts of release 2.1 in signoff 15, its
+best run, which is not a build from a clean checkout (``make signoff`` of
+commit 8c08095, see the release notes): the revisions ``base`` and ``narrow``, with the parasitics
 that ``make handoff`` extracted from them, printed by
 ``runs/scripts/integration_tables.py`` from its check; ``make handoff``
 passed every check of both revisions in that run (26 figures of each model

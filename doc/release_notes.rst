@@ -4,12 +4,13 @@ Release notes
 Release 2.1
 -----------
 
-Release 2.1 is commit 8c08095 as built and signed off by the release build
-"signoff 15": ``make signoff SIGNOFF_ARGS=--record`` in the working
-checkout, beside the locked limits, on layouts that ``make`` had built
-there from the same inputs (30 December 2026, 01:27 to 01:59 UTC; record
-in ``runs/release_2_1.rst``). It delivers the revisions ``garrya_hsu``
-(base outline) and ``garrya_hsu_narrow`` (narrow outline).
+Release 2.1 is not signed off: no ``make signoff`` from a clean checkout
+has passed on it. Its best run is "signoff 15": ``make signoff
+SIGNOFF_ARGS=--record`` of commit 8c08095 in the working checkout, beside
+the locked limits, on layouts that ``make`` had built there from the same
+inputs, so that it rebuilt no layout (30 December 2026, 01:27 to 01:59
+UTC; record in ``runs/release_2_1.rst``). It delivers the revisions
+``garrya_hsu`` (base outline) and ``garrya_hsu_narrow`` (narrow outline).
 
 Verdicts of the sign-off command in signoff 15::
 

@@ -6,7 +6,9 @@ RTL. A line that is running when ``pix_in_vs`` rises now stays in its frame
 to its end (7d9352a), and the hand-off ``func.sdc`` holds ``scan_en`` and
 ``test_mode`` at 0 without any environment variable (7d9352a). It was
 built twice. Signoff 14 failed three checks, each mended in the flow or the
-sign-off configuration, and signoff 15, the release build, gave SIGNOFF PASS on both revisions.
+sign-off configuration. Signoff 15 gave SIGNOFF PASS on both revisions,
+but it rebuilt no layout, so it does not sign release 2.1 off; it is
+release 2.1's best run.
 
 Signoff 14: the first build
 ---------------------------
@@ -70,8 +72,8 @@ clock balance counted only the pixel, cap and APB port registers, and
 reported none over its 0.27 ns target. It now counts the last register of
 each chain as well (60869ec).
 
-Signoff 15: the release build
------------------------------
+Signoff 15: the best run
+------------------------
 
 Signoff 15 is ``make signoff SIGNOFF_ARGS=--record`` in the working
 checkout at commit 8c08095, on 30 December 2026 from 01:27 to 01:59 UTC.
