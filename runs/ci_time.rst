@@ -375,7 +375,7 @@ the same rounds as CI 17. On an idle machine they took longer than CI 17's
 one CI run is known only to a few minutes.
 
 CI 19 is a fresh clone of commit 8c08095 (the flow and checks of release
-2.1's release build, signoff 15), run with an empty HOME from 01:58 to
+2.1's best run, signoff 15), run with an empty HOME from 01:58 to
 02:31 UTC on 30 December 2026. The release-bar runs of signoff 15 (two
 sign-off runs of four threads) shared the machine until 02:27. It passed
 in 32 min 48 s::
