@@ -638,17 +638,22 @@ the repository (``runs/release_2_1.rst``).
        port registers (60869ec).
      - ``clocks`` in signoff 15
    * - H6
-     - The blanking schedule's steps 1, 2 and 4 are below what the RTL
-       takes on small grids, so its sum can fall up to 250 clocks short
-       (16 x 1080, 1 x 1 grid).
+     - The blanking schedule's steps 1, 2 and 4 were below what the RTL
+       takes on small rasters, so their sum with step 3's bound fell up to
+       250 clocks short of ``update_clocks`` (16 x 1080, 1 x 1 grid).
      - minor
-     - Open. Step 3 has a bound that holds at every size; the others are
-       not widened yet.
-     - the probe simulation (332 runs), outside the repository
+     - Each step now has an upper bound that holds at every size and grid:
+       ``16C + 115`` clocks for step 1, ``R * (8 * ceil(C / 8) + 9) + 8``
+       for step 2 and 70 for step 4 (specification, blanking schedule).
+     - a probe simulation outside the repository: 7,416 runs over all 120
+       widths, 1 to 68 cell rows, seven zone grids and four images, each
+       step within its bound and the sum at least ``update_clocks`` in
+       every run
    * - H7
      - The testbench accepts no update longer than 13,500 clocks, but a
        32 x 18 grid of 60 x 16 zones at 1920 x 1080, every zone above its
        cap, takes 15,078.
      - minor
      - Open. No run drives that case.
-     - the same probe simulation
+     - the first 332 runs of the probe simulation of H6, outside the
+       repository

@@ -297,11 +297,13 @@ Blanking schedule
 The update of a frame runs in the vertical blanking that follows it:
 
 1. Flush. The detector and dilation lag the statistics by four cell rows,
-   which are processed at one cell per four clocks (``4 * (4C + 16)``
-   clocks, 1,984 at full width).
-2. Backward pass at one cell per clock, with a few clocks at each row turn
-   (about ``R * (C + 8)`` clocks, 8,704 at full size). The zone minima become
-   final as the pass leaves each zone row.
+   which are processed at one cell per four clocks. From the first clock
+   with ``pix_in_de`` low after line ``H-1`` to the start of the backward
+   pass this takes at most ``16C + 115`` clocks (2,035 at full width).
+2. Backward pass at one cell per clock over each row rounded up to words of
+   eight cells, with a few clocks at each row turn: at most
+   ``R * (8 * ceil(C / 8) + 9) + 8`` clocks (8,780 at full size). The zone
+   minima become final as the pass leaves each zone row.
 3. Zone rows. The caps and lifts of each zone row are written to the zone
    memory behind the pass, one row at a time, in at most
    ``20 + 3 * ZONE_COLS`` clocks per row and 8 more for each zone whose level
@@ -312,16 +314,19 @@ The update of a frame runs in the vertical blanking that follows it:
    are written while the pass waits.
 4. Preparation. The lanes read the lifts and distance words of line 0 of the
    next frame and set up their interpolation, which takes 64 clocks. The map
-   becomes ready and the stream starts on the clock after them.
+   becomes ready and the stream starts on the clock after them, and
+   ``cap_valid`` first goes high 70 clocks after the last clock of step 3.
 
 At 1920 x 1080 with the reset grid (32 x 18 zones of 60 x 60 pixels) only
 the last zone row adds to the pass, and the update takes about 11,000
 clocks. The figure ``update_clocks`` is measured at the ports, from the first
 clock with ``pix_in_de`` low after the last line of a built frame to the
-first clock with ``cap_valid`` high for that update. With that grid the block
-accepts any vertical blanking of at least 13,500 clocks (24.5 lines of 550
-clocks) at full size. With shorter blanking the update is abandoned as
-described above.
+first clock with ``cap_valid`` high for that update. At every size and grid
+the sum of the four steps is at least ``update_clocks``, so a vertical
+blanking of that sum is long enough. With the reset grid the block accepts
+any vertical blanking of at least 13,500 clocks (24.5 lines of 550 clocks)
+at full size. With blanking shorter than the update, the update is
+abandoned as described above.
 
 The 64 preparation clocks are part of the update and follow the last clock
 of step 3. A frame that starts on that last clock or 1 to 64 clocks after it

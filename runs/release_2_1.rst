@@ -257,9 +257,34 @@ bound. The same runs found the schedule's steps 1, 2 and 4 below the RTL
 on small grids, so the schedule's sum fell short in 107 runs, by up to 250
 clocks (16 x 1080, 1 x 1 grid), and had 71 clocks to spare at full size.
 A 32 x 18 grid of 60 x 16 zones at 1920 x 1080, every zone above its cap,
-took 15,078 clocks, above the 13,500 that the testbench accepts. Both are
-open (review rows H6 and H7). The probe's sources are not in the
+took 15,078 clocks, above the 13,500 that the testbench accepts. These
+became review rows H6 and H7. The probe's sources are not in the
 repository, so these figures cannot be rebuilt from it.
+
+Steps 1, 2 and 4 then got upper bounds from the RTL's flush timer, the
+backward pass's word-wide row and the preparation counter: ``16C + 115``,
+``R * (8 * ceil(C / 8) + 9) + 8`` and 70 clocks. The same probe testbench
+(on the RTL of 7d9352a, unchanged since) ran 7,416 more updates on 30
+December 2026: every width from 16 to 1920 at 1 and 3 cell rows with seven
+zone grids (1 x 1 over the frame, 32 x 18 of 16 x 16, 7 x 5 of 48 x 40,
+1 x 18, 32 x 1, 0 x 0 and 33 x 19, which read as 1 x 1 and 32 x 18) and
+four images (dark, every zone above a cap of 450, stars on a dark ground,
+and a textured picture), every width at 1, 2 and 8 cell rows with one
+zone over a dark frame, and 14 widths at 9, 33, 67 and 68 cell rows with
+three grids and two images. Each run split
+``update_clocks`` into the four steps at the flush's end, the backward
+pass's start and end and the zone unit's last write; the four parts added
+up to ``update_clocks`` in every run, each of steps 1, 2 and 4 stayed within
+its bound, and the sum of the four bounds (step 3's taken with every zone
+above its cap for the three bright images) was at least
+``update_clocks``. Step 1 took exactly ``16C + 115`` clocks for ``C`` of 2 or more (``16C + 99`` at
+``C = 1``), step 2 came within 3 clocks of its bound for ``C`` from 3 to 8,
+and step 4 took 70 clocks in every run. With a 1 x 1 grid whose zone is above
+a cap of 450, four rasters took 1,037 clocks (16 x 1080, bounds' sum
+1,396), 539 (144 x 128, 568), 400 (32 x 160, 426) and 416 (64 x 128, 424).
+At 1920 x 1080 the steps' bounds are 2,035, 8,780 and 70 clocks, against
+2,035, 8,576 and 70 measured. Row H6 is closed by these bounds; H7 stays
+open.
 
 What was not run
 ----------------
