@@ -59,6 +59,16 @@ sram-clock:
 sram-clock-bad:
 	tests/sram_clock/run_bad.sh build/sram_clock/bad u_mem_dist1
 
+# STATUS across an APB reset with the pixel domain held in reset, on the RTL
+.PHONY: status-reset status-reset-bad
+status-reset:
+	tests/status_reset/run.sh build/status_reset/check
+
+# show that bench failing on a copy of the RTL whose APB reset does not clear
+# STATUS.MAP_USED
+status-reset-bad:
+	tests/status_reset/run_bad.sh build/status_reset/bad
+
 # constraints and taps on the placed revisions
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff_early
@@ -99,7 +109,7 @@ layouts: $(HSU_SCAN_V)
 # continuous integration
 # Each step runs in its own make, prints its start, end and elapsed time,
 # and adds a line to build/ci_steps.txt for the summary at the end.
-CI_FUNCTION := signoff-function model-test fourstate-bad sram-clock sram-clock-bad
+CI_FUNCTION := signoff-function model-test fourstate-bad sram-clock sram-clock-bad status-reset-bad
 CI_LAYOUT   := synth scan place place-narrow early early-narrow check-floorplan compare-pins-selftest \
                fourstate scan-sim scan-sim-bad
 CI_STEPS    := $(addprefix ci-step-,$(CI_LAYOUT) $(CI_FUNCTION))

@@ -154,3 +154,12 @@ top = "garrya_hsu_tb"
 files = ["tb/hsu_ref_pkg.sv", "tb/garrya_hsu_tb.sv"]
 plusargs = ["+test=vs_line"]
 timescale = "1ns/1ps"
+
+# A directed bench of STATUS across an APB reset while the pixel domain is
+# held in reset, the one time when no status transfer overwrites the APB
+# side's status registers before a read.
+[[extra_bench]]
+top = "hsu_status_reset_tb"
+files = ["tb/hsu_status_reset_tb.sv"]
+plusargs = ["+test=status_reset"]
+timescale = "1ns/1ps"
