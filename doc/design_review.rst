@@ -578,8 +578,9 @@ Release 2.1
 
 H1 and H2 come from reading release 2.0 against the specification and the
 integration notes, H3 to H5 from signoff 14, the first build of release
-2.1, and H6 and H7 from a probe simulation of the blanking schedule outside
-the repository (``runs/release_2_1.rst``).
+2.1, H6 and H7 from a probe simulation of the blanking schedule outside
+the repository (``runs/release_2_1.rst``), and H8 from a one-line fault in
+the RTL that every test in CI passed at f86a797 (``runs/mutants.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -657,3 +658,16 @@ the repository (``runs/release_2_1.rst``).
      - Open. No run drives that case.
      - the first 332 runs of the probe simulation of H6, outside the
        repository
+   * - H8
+     - With the reset of ``map_used_q`` removed from ``hsu_apb_regs``, every
+       test in CI passed. No run read ``STATUS`` after an APB reset before a
+       status transfer had written it again. That happens only while the
+       pixel domain is held in reset.
+     - minor
+     - A directed bench, ``tb/hsu_status_reset_tb.sv``, an extra bench of
+       both sign-off configurations, reads ``STATUS`` nine times after an
+       APB reset with ``rst_pix_n`` held low (d2ca2d7). No RTL changed.
+     - status reset 1 (the bench passes on the RTL and fails all nine reads
+       with the fault), fault copy 1 (coverage and mutants fail with the
+       fault) and bench 4, mutants 4, in ``runs/mutants.rst``, and
+       ``make status-reset-bad`` in CI

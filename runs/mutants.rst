@@ -186,3 +186,59 @@ control  ``hsu_zone.sv`` line 1191              ``ring_flush`` inverted in ``gat
 The tool left these five undecided after its time limit, so they still count
 against both scores. The arguments above are not a formal proof. Gate-level
 simulation and equivalence were not part of these runs.
+
+A lost reset of ``STATUS.MAP_USED``
+-----------------------------------
+
+With the reset of ``map_used_q`` removed from ``hsu_apb_regs``
+(``rtl/hsu_apb_regs.sv`` line 312, ``map_used_q <= 1'b0;`` made ``;``), every
+test in CI passed at commit f86a797. The fault shows at the ports only in a
+``STATUS`` read that comes after an APB reset and before the next status
+transfer. The main bench resets the APB domain only while the pixel domain
+runs. The status handshake then runs continuously, and a transfer reaches
+``STATUS`` before ``apb_pready`` rises, six cycles after the release. Its
+first read therefore shows the delivered ``MAP_USED`` with or without the
+reset. No transfer runs while ``rst_pix_n`` is low, so an APB reset in a
+pixel reset leaves the APB side's registers to be read as the reset left
+them.
+
+``tb/hsu_status_reset_tb.sv`` (``tb/README.rst``, STATUS reset bench) reads
+``STATUS`` there. Both sign-off configurations run it as an extra bench
+(commit d2ca2d7). The runs below used the files of that commit.
+
+Status reset 1: ``make status-reset`` built the bench in 16 s. It simulated
+208 us in 0.18 s and printed ``STATUS RESET PASS``. Frame 3 was the first to
+use a map. ``make status-reset-bad`` applies
+``tests/cases/status_reset_bad.patch`` (the fault above) to a copy of the
+RTL. There the bench fails on all nine reads between the APB reset and the
+release of ``rst_pix_n``, and nowhere else::
+
+    [204.583 us] frame 3 used a map
+    [206.143 us] APB reset released with rst_pix_n low
+    BENCH FAIL at 206.283 us: first read after the APB reset, rst_pix_n low: STATUS read
+      0x00000010 (FRAME_COUNT 0, MAP_USED 1, sticky 0000), expected 0x00000000 (FRAME_COUNT 0,
+      MAP_USED 0, sticky 0000)
+    ... (reads 2 to 9 the same, 206.383 to 207.083 us)
+    STATUS RESET FAIL
+    status_reset bad: the bench failed on the 9 STATUS reads after the APB reset (MAP_USED held
+      at 1), and nowhere else
+
+``run_bad.sh`` was also run once in a copy of the tree with a patch that
+changes only a comment. The bench passed there, and the script exited 1
+(``the bench ended with status 0, not 1``).
+
+Bench 4, mutants 4: ``signoff run signoff/garrya_hsu.toml -j 4 --only
+lock,design,bench,coverage,mutants`` on the RTL gave SIGNOFF PARTIAL with
+all five checks passed. Bench took 16 of 16 items. Coverage was 99.657% of
+lines and 99.100% of branches. The mutant check caught 28 of 30 (93.3%) and
+18 of 20 (90.0%) in 614 s. The draw and survivors were those of signoff 15:
+``map_busy_q`` at ``hsu_lift_line.sv`` line 377,
+``u_mem_dil1.read_q`` stuck at 1, ``out_data`` at ``hsu_zone.sv`` line 401
+and ``issue_word_end`` at ``hsu_distance.sv`` line 224. Fault copy 1 was the
+same command without ``lock``, in a copy of the tree with the patch
+applied. Its bench passed 16 of 16 items, since the twelve runs and
+``vs_line`` do not see the fault. Coverage and mutants gave ERROR on
+``test=status_reset`` (``STATUS read 0x00000010``, the first read after the
+APB reset), and the verdict was SIGNOFF FAIL. Both runs shared the machine.
+The narrow configuration passed ``lock`` and ``design`` with the new entry.
+Its coverage and mutant checks were not run.

@@ -108,4 +108,7 @@ signoff 15, narrow       8c08095  whole sign-off   +0.001     0.000    +0.041   
 release bars, base       8c08095  whole sign-off   +0.331     0.000    +0.053     0         0     528,263      release_2_1.rst (--release, PASS, 30)
 release bars, narrow     8c08095  whole sign-off   +0.001     0.000    +0.041     0         0     524,299      release_2_1.rst (--release, PASS, 31)
 CI 19                    8c08095  CI               -          -        -          -         -     -            ci_time.rst (32 min 48 s)
+status reset 1           d2ca2d7  RTL simulation   -          -        -          -         -     -            mutants.rst (pass; bad case fails 9 reads)
+bench 4, mutants 4       d2ca2d7  RTL simulation   -          -        -          -         -     -            mutants.rst (16 of 16, 28/30, 18/20)
+fault copy 1             d2ca2d7  RTL simulation   -          -        -          -         -     -            mutants.rst (fault planted, SIGNOFF FAIL)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
