@@ -393,6 +393,38 @@ iterations, 1,833 s), on the netlist of release 2.1, which differs from
 CI 18's. With the load and the netlist both changed, the difference to CI
 18 is not attributed.
 
+CI 20 is a fresh clone of commit d2ca2d7, which adds the STATUS reset
+bench and ``make status-reset-bad`` to the function steps. It ran with an
+empty HOME from 21:33 to 22:33 UTC on 30 December 2026. The bench and
+mutant runs of ``runs/mutants.rst`` had ended before it started, and
+nothing else ran beside it. It passed in 60 min 32 s::
+
+    21:33:03  21:33:21   0 min 18 s  status-reset-bad  passed
+    21:33:03  21:34:36   1 min 33 s  synth             passed
+    21:33:03  21:42:07   9 min 04 s  signoff-function  passed
+    21:34:36  21:39:03   4 min 27 s  scan              passed
+    21:39:03  22:19:42  40 min 39 s  place-narrow      passed
+    21:39:03  22:30:19  51 min 16 s  place             passed
+    22:30:19  22:33:34   3 min 15 s  early             passed
+    ci: make ci passed after 60 min 31 s
+
+The RTL and the flow are those of CI 19, but the global placements took
+longer. They ran more iterations and more routability rounds, and each
+iteration took about 30% more CPU time::
+
+    CI 20 base    [INFO GPL-1001] Global placement finished at iteration 3544
+                  25 routability rounds (GPL-0040)
+                  Elapsed time: 43:14.13  CPU time: user 3476.70 sys 257.58 (143%)
+    CI 20 narrow  [INFO GPL-1001] Global placement finished at iteration 1853
+                  12 routability rounds (GPL-0040)
+                  Elapsed time: 31:35.12  CPU time: user 2524.23 sys 239.46 (145%)
+
+In CI 19 the base took 3,161 iterations and 2,393 s of user CPU, and the
+narrow revision 1,480 and 1,833 s. CI 19's netlist was not kept, so it is
+not known whether CI 20 placed the same netlist. The cause of the extra
+rounds was not traced, and neither was the slower iteration, which may be
+the machine.
+
 Not reached and not checked
 ---------------------------
 

@@ -111,4 +111,5 @@ CI 19                    8c08095  CI               -          -        -        
 status reset 1           d2ca2d7  RTL simulation   -          -        -          -         -     -            mutants.rst (pass; bad case fails 9 reads)
 bench 4, mutants 4       d2ca2d7  RTL simulation   -          -        -          -         -     -            mutants.rst (16 of 16, 28/30, 18/20)
 fault copy 1             d2ca2d7  RTL simulation   -          -        -          -         -     -            mutants.rst (fault planted, SIGNOFF FAIL)
+CI 20                    d2ca2d7  CI               -          -        -          -         -     -            ci_time.rst (60 min 32 s)
 =======================  =======  ===============  =========  =======  =========  ========  ====  ===========  ==============================
